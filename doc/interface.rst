@@ -1,0 +1,738 @@
+Yampah-LEC interface
+====================
+
+Yampah-LEC is one logic-evaluation cluster of a processor-based emulation ASIC.
+Eight tiles (``lec_tile``) each step through a program of 256 instructions per
+design cycle and evaluate four-input functions on a window of 256 net values.
+The cluster top (``lec_cluster``) carries cut nets between the tiles and to the
+neighboring clusters, holds the emulated design's memories, and gives a board
+controller access to every register over a serial ring.
+
+This document gives what you can see at the ports and registers of both levels,
+and it is written to be verified from. Every figure that a test needs is given
+here once.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+   * - ``clk_core``
+     - 850 MHz (1.1765 ns)
+     - port, chip PLL
+   * - ``clk_net``
+     - 425 MHz
+     - ``clk_core`` divided by 2, one divider in each tile and one at the crossbar
+   * - ``clk_link``
+     - 212.5 MHz
+     - ``clk_core`` divided by 4 at the cluster top, forwarded on ``clk_link_out``
+   * - ``clk_ring``
+     - 100 MHz
+     - port, board controller, asynchronous to the others
+
+``clk_core``, ``clk_net`` and ``clk_link`` form one synchronous family. Every
+rising edge of ``clk_link`` falls on a rising edge of ``clk_net``, and every
+rising edge of ``clk_net`` falls on a rising edge of ``clk_core``. The ten
+dividers are cleared together, so after every core reset and after every scan
+shift they all rise on the same ``clk_core`` edge. ``clk_ring`` may run at any
+frequency up to half that of ``clk_core``.
+
+The core edges on which ``clk_net`` also rises are called net edges. Every
+flit-rate port of the tile (``net_*`` and ``mem_*``) changes only on net edges
+and is sampled only on net edges.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - all four, dividers running
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk_core`` and ``clk_ring`` at 200 MHz; every divider is bypassed, so
+       the ``clk_net`` and ``clk_link`` registers are clocked by ``clk_core``
+
+``test_mode`` and ``scan_en`` change only while the clocks are stopped. While
+``test_mode`` is 1 the divider clear is held, so the dividers restart in phase
+on the first ``clk_core`` edge after ``test_mode`` falls.
+
+Cluster ports
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - ring clock
+   * - ``clk_link_out``
+     - out
+     - 1
+     -
+     - forwarded ``clk_link``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - asynchronous
+     - core and network reset, low active
+   * - ``rst_link_n``
+     - in
+     - 1
+     - asynchronous
+     - east link reset, low active
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - asynchronous
+     - ring reset, low active
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - static
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - ``clk_core`` (bit 0), ``clk_ring`` (bit 1)
+     - scan chains
+   * - ``west_in_data``, ``west_in_valid``
+     - in
+     - 16, 1
+     - ``clk_core``
+     - half-flits from the west neighbor
+   * - ``west_in_credit``
+     - out
+     - 1
+     - ``clk_core``
+     - credit to the west neighbor
+   * - ``west_out_data``, ``west_out_valid``
+     - out
+     - 16, 1
+     - ``clk_core``
+     - half-flits to the west neighbor
+   * - ``west_out_credit``
+     - in
+     - 1
+     - ``clk_core``
+     - credit from the west neighbor
+   * - ``east_in_data``, ``east_in_valid``
+     - in
+     - 64, 1
+     - ``clk_link``
+     - words from the link
+   * - ``east_in_credit``
+     - out
+     - 1
+     - ``clk_link``
+     - credit to the link
+   * - ``east_out_data``, ``east_out_valid``
+     - out
+     - 64, 1
+     - ``clk_link``
+     - words to the link
+   * - ``east_out_credit``
+     - in
+     - 1
+     - ``clk_link``
+     - credit from the link
+   * - ``ring_in``, ``ring_out``
+     - in, out
+     - 1
+     - ``clk_ring``
+     - serial ring
+
+All data ports launch on a rising edge of their clock and are sampled on a
+rising edge. The east port's clock at the boundary is ``clk_link_out``.
+
+Tile ports
+----------
+
+The cluster connects the tiles. They are listed because a tile is hardened on
+its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``clk_core``, ``clk_ring``
+     - in
+     - 1
+     -
+     - clocks
+   * - ``rst_core_n``
+     - in
+     - 1
+     - ``clk_core``
+     - registered core reset from the top, low active
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - ``clk_ring``
+     - registered ring reset from the top, low active
+   * - ``div_clear``
+     - in
+     - 1
+     - ``clk_core``
+     - registered divider clear from the top
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - static
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - ``clk_core`` (bit 0), ``clk_ring`` (bit 1)
+     - scan chains
+   * - ``tile_id``
+     - in
+     - 3
+     - static
+     - tile number, tied at the cluster
+   * - ``cycle_parity``
+     - out
+     - 1
+     - ``clk_core``
+     - parity of the tile's design cycle
+   * - ``cycle_go``
+     - in
+     - 1
+     - ``clk_core``
+     - the tile may start its next design cycle
+   * - ``net_tx_data``, ``net_tx_valid``
+     - out
+     - 32, 1
+     - ``clk_core``, net edges
+     - flits to the crossbar
+   * - ``net_tx_ready``
+     - in
+     - 1
+     - ``clk_core``, net edges
+     - crossbar input can take flits
+   * - ``net_rx_data``, ``net_rx_valid``
+     - in
+     - 32, 1
+     - ``clk_core``, net edges
+     - flits from the crossbar
+   * - ``net_rx_ready``
+     - out
+     - 1
+     - ``clk_core``, net edges
+     - tile can take flits
+   * - ``mem_req_data``, ``mem_req_valid``
+     - out
+     - 32, 1
+     - ``clk_core``, net edges
+     - requests to the emulated memories
+   * - ``mem_req_ready``
+     - in
+     - 1
+     - ``clk_core``, net edges
+     - memory request buffer can take requests
+   * - ``mem_rsp_data``, ``mem_rsp_valid``
+     - in
+     - 32, 1
+     - ``clk_core``, net edges
+     - read responses
+   * - ``mem_rsp_ready``
+     - out
+     - 1
+     - ``clk_core``, net edges
+     - tile can take responses
+   * - ``ring_in``, ``ring_out``
+     - in, out
+     - 1
+     - ``clk_ring``
+     - serial ring
+
+Every tile port is launched or captured by a ``clk_core`` or ``clk_ring``
+register at the tile boundary.
+
+Valid and ready
+---------------
+
+A transfer takes place on a net edge at which both valid and ready are
+sampled high, except that every receiver facing a registered boundary
+(crossbar inputs, memory request buffers, tile receive ports) takes every
+valid flit that arrives up to two net cycles after it lowers ready. Ready is
+therefore an almost-full signal with a skid of two entries. A sender stops
+sending within two net cycles of ready falling, and the receiver takes what
+arrives in that time. Ready is low while the logic behind the port is in
+reset.
+
+Tile program
+------------
+
+A tile has ``PROCESSORS`` processors (4 in this cluster; 2, 4 or 6 are legal)
+and ``PROCESSORS/2`` instruction memories of 256 words by 128 bits. Word
+``s`` of memory ``k`` holds step ``s`` of processor ``2k`` in bits 63 to 0 and
+of processor ``2k+1`` in bits 127 to 64. Each processor's 64 bits are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``table``
+     - truth table; the result is ``table[{v3, v2, v1, v0}]``
+   * - 23:16
+     - ``op0``
+     - window address of operand ``v0``
+   * - 31:24
+     - ``op1``
+     - window address of operand ``v1``
+   * - 39:32
+     - ``op2``
+     - window address of operand ``v2``
+   * - 47:40
+     - ``op3``
+     - window address of operand ``v3``
+   * - 51:48
+     - ``sel``
+     - send selector
+   * - 55:52
+     - ``dest``
+     - send destination code
+   * - 62:56
+     - ``slot``
+     - receive slot that the step awaits
+   * - 63
+     - ``await``
+     - 1: the step waits for the token of ``slot``
+
+A design cycle is steps 0 to 255 in order. Step 255 is followed by step 0 of
+the next design cycle at no cost. With no token wait, no full queue and no
+barrier wait, a tile executes one step every ``clk_core`` cycle, so a design
+cycle takes exactly 256 ``clk_core`` cycles.
+
+Window
+------
+
+The window has 256 addresses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Content
+   * - 0 to 127
+     - local results: processor ``p`` writes its result of step ``s`` to
+       address ``(s * PROCESSORS + p) mod 128``
+   * - 128 to 255
+     - receive slot ``r = address - 128``, copy of the tile's current
+       design-cycle parity
+
+A result written by step ``n`` is read by step ``n + 1`` and later steps, until
+it is overwritten ``128 / PROCESSORS`` steps later (32 steps with four
+processors). Reads in one step see the window as it was before that step's
+writes.
+
+Each receive slot has two copies, one for each design-cycle parity, and each
+copy has a token. A received net or memory response writes the copy of the
+parity that it carries and sets that copy's token. A processor reads the copy
+of the parity of the design cycle that its step belongs to. If a write meets a
+copy whose token is already set, the value is written and the tile's
+``OVERRUN`` error bit is set.
+
+The window values and all tokens are 0 after a core reset.
+
+Token waits
+-----------
+
+A step with ``await`` set in any processor's field is not executed until the
+token of each awaited slot (in the copy of the step's parity) is set. The
+tokens that a step awaited are cleared when the step executes. A token set
+by a write on net edge ``e`` can release a step that executes in the second
+``clk_core`` cycle after ``e`` at the earliest. While a step waits, nothing of
+it takes effect: no window write, no send, no memory request, no token clear.
+
+A step also waits while its sends do not fit the free entries of the send
+queue (8 nets), or its memory requests do not fit the free entries of the
+memory request queue (4 requests). A stalled step never loses a send.
+
+Sends
+-----
+
+Each processor's ``dest`` code decides what is done with its result when the
+step executes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dest``
+     - Action
+   * - 0 to 7
+     - send the result to tile ``dest`` of this cluster
+   * - 8
+     - send the result west; it arrives at tile ``tile_id`` of the west
+       neighbor
+   * - 9
+     - send the result east; it arrives at tile ``tile_id`` of the far cluster
+   * - 10
+     - write the result into bit ``sel`` of the memory request register
+   * - 11
+     - write the result into bit ``16 + sel`` of the memory request register
+   * - 12
+     - if the result is 1, issue a memory request from the memory request
+       register
+   * - 13, 14
+     - reserved, no action
+   * - 15
+     - no action
+
+A net sent with ``dest`` 0 to 9 goes to receive slot ``{sel, tile_id}`` (slot
+``sel * 8 + tile_id``) of the destination tile, with the parity of the step's
+design cycle. A tile may send to itself. The nets of one step enter the send
+queue in processor order, and the queue keeps their order.
+
+Memory requests from one step enter the memory request queue in processor
+order. A request uses the memory request register as it was before the step,
+so bits written by the same step take effect from the next step on.
+
+Flits
+-----
+
+Net flit, 32 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - destination port: 0 to 7 tile, 8 west, 9 east, 15 empty
+   * - 27
+     - design-cycle parity
+   * - 26:18
+     - net 2: valid (26), slot (25:19), value (18)
+   * - 17:9
+     - net 1: valid (17), slot (16:10), value (9)
+   * - 8:0
+     - net 0: valid (8), slot (7:1), value (0)
+
+Net 0 is valid in every flit that is not empty. The tile sends one flit per
+net cycle at most. It forms the flit from the net at the head of the send
+queue and up to two more nets that follow it directly in the queue and have
+the same destination and parity. A flit from a tile never has destination 15.
+
+Memory request, 32 bits, formed from the memory request register ``M``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - write (``M[31]``)
+   * - 30
+     - write data (``M[30]``)
+   * - 29:28
+     - memory bank (``M[29:28]``)
+   * - 27:20
+     - word (``M[27:20]``)
+   * - 19:14
+     - bit within the 64-bit word (``M[19:14]``)
+   * - 13
+     - design-cycle parity of the issuing step
+   * - 12:6
+     - receive slot for the read response (``M[12:6]``)
+   * - 5:0
+     - 0
+
+Memory response, 32 bits: bit 0 is the value read, bits 7:1 the receive slot,
+bit 8 the parity, and bits 31:9 are 0. A response writes its receive slot and
+sets the token, like a received net. A write has no response.
+
+Crossbar
+--------
+
+The crossbar has ten ports: tiles 0 to 7, west (8) and east (9). Each input
+has a buffer of four flits and each output a round-robin arbiter over the
+inputs. An input offers only the flit at the head of its buffer. One flit
+leaves each output per net cycle. Flits from one input to one output keep
+their order. Flits that meet at an output are sent in round-robin order, and
+you must not rely on their relative order.
+
+Emulated memories
+-----------------
+
+Four memories of 256 words by 64 bits hold the emulated design's memories.
+They are shared by the eight tiles through one round-robin arbiter, which
+grants one request per net cycle at most. A write is a read-modify-write of
+one bit and takes the memory for two net cycles.
+
+Requests from one tile are performed in the order issued, so a read after a
+write of the same bit from the same tile returns the written value. Requests
+from different tiles that meet on one bit in one design cycle are performed in
+round-robin order, and their order is free: the compiler must not place a
+write and another tile's access to the same word in one design cycle. The
+memories are not cleared by reset, and a read of a bit never written returns
+an unknown value.
+
+Design-cycle barrier
+--------------------
+
+Each tile drives ``cycle_parity``, which flips when the tile executes step
+255. The barrier keeps one parity for the cluster and drives ``cycle_go`` low
+to each tile whose parity differs from it. It flips the cluster parity when
+every tile enabled in ``BARRIER_MASK`` has flipped. A tile executes step 0
+only while ``cycle_go`` is high. So a tile can start design cycle ``d + 2``
+only when every enabled tile has started ``d + 1``. Tiles that keep in step
+never wait at the barrier. A tile left out of ``BARRIER_MASK`` always sees
+``cycle_go`` high and holds no other tile back.
+
+West port
+---------
+
+The west port carries flits as two 16-bit halves on ``clk_core``, the low half
+first. ``*_valid`` is high in each cycle that carries a half. The halves of one
+flit may be sent in consecutive cycles or apart.
+
+Each direction counts credits in flits. The receiver has a buffer of four
+flits, grants one credit per cycle in which its ``*_credit`` is high, and
+grants one credit each time a flit leaves its buffer. A sender holds a credit
+count, starts a flit only when it holds one, and spends it on the flit's first
+half.
+
+A flit received from the west is delivered to tile ``slot[2:0]`` of its net 0,
+whatever its destination field says. A flit sent west keeps destination 8.
+
+East port
+---------
+
+The east port carries 64-bit words on ``clk_link``, each holding two flits,
+flit 0 in bits 31:0. A word's second flit is empty (destination 15) when only
+one flit was ready, and a received empty flit is dropped. Credits count words,
+the buffer holds four words, and credit pulses are one ``clk_link`` cycle
+long. A flit received from the east is delivered to tile ``slot[2:0]`` of its
+net 0.
+
+Resets
+------
+
+Each reset input is asserted asynchronously and synchronized at the cluster
+top. It must be held low for at least four cycles of its clock, with that
+clock running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Does not clear
+   * - ``rst_core_n``
+     - tiles (sequencer, window, tokens, queues, ports, tile registers),
+       crossbar, memory arbiter, west port, the net side of the east port,
+       the link side of the east port, barrier, cluster registers
+     - instruction memories, emulated memories, ring logic
+   * - ``rst_link_n``
+     - the link side of the east port
+     - everything else
+   * - ``rst_ring_n``
+     - ring master and the ring logic of every tile
+     - everything else
+
+A core reset stops every tile (``RUN`` is 0 after it) and loses every net in
+flight. After ``rst_core_n`` rises, the core reset ends within 32 ``clk_core``
+cycles. In the first cycle after it ends, the west port raises
+``west_in_credit`` and keeps it high for four cycles, granting its full
+buffer, and every other core port accepts transfers from that cycle on.
+
+A reset of a credit port's domain is a link reset. While in reset the port
+discards every arriving word or half, returns no credit and sends nothing. On
+release it grants its full buffer depth and holds no credit, and the west
+half-flit pairing restarts with a low half. Your partner must reset its side
+of the link in the same window. A core reset is a link reset of the west port
+and of the east port. A link reset (``rst_link_n`` alone) is a link reset of
+the east port only. The east port then ends its reset within 6 ``clk_link``
+cycles after ``rst_link_n`` rises, and grants four credits in its first four
+``clk_link`` cycles out of reset. Flits that the crossbar holds for the east
+stay in the crossbar during the link reset, and tiles whose sends back up
+behind them wait. If a word arrives while the east port is in a link reset,
+or the link side held a flit when the link reset began, the cluster's
+``EAST_LOST`` error bit is set.
+
+A ring reset loses the frame in flight. The ring takes a frame whose start
+bit arrives at the fourth rising ``clk_ring`` edge after ``rst_ring_n`` is high,
+or later.
+
+Ring
+----
+
+The ring is a serial line on ``clk_ring`` that runs from ``ring_in`` through
+the ring master (node 8), then through tiles 0 to 7 in order, and back through
+the ring master to ``ring_out``. The line is 0 when idle. A frame is 56 bits,
+sent first bit first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - start, 1
+   * - 1
+     - 1 write, 0 read
+   * - 5:2
+     - node, least significant bit first: 0 to 7 tile, 8 cluster, 15 all tiles
+       (writes only)
+   * - 11:6
+     - register, least significant bit first
+   * - 21:12
+     - gap, sent as 0
+   * - 53:22
+     - data, least significant bit first: the write data, or 0 in a read
+   * - 54
+     - busy, sent as 0
+   * - 55
+     - done, sent as 0
+
+Each node passes the line on with a fixed delay, so frames leave ``ring_out``
+in the order sent, 56 bits long, at most 40 ``clk_ring`` cycles after they
+entered. The addressed node replaces the data of a read with the register's
+value and sets either the busy or the done bit. A frame that leaves with both
+bits 0 was answered by no node. A frame can follow the previous one's last bit
+directly.
+
+A node answers busy, and does nothing, when the logic behind it is in reset,
+or when its previous access is still under way. A write answered done is
+performed; a read answered done carries the register's value. In a broadcast
+write every tile performs the write and each status bit is the OR of the
+tiles' answers.
+
+Tile registers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ``RUN``, bit 1 ``CLEAR``
+   * - 1
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 running, bit 1 clearing, bits 15:8 step of the last executed
+       instruction, bits 31:16 design cycles completed since reset (wraps)
+   * - 2
+     - ``ERRORS``
+     - RW1C
+     - 0
+     - bit 0 ``OVERRUN``, bit 1 ``LOAD_BUSY``
+   * - 3
+     - ``INSTR_ADDR``
+     - W
+     - 0
+     - bits 7:0 word, bits 9:8 memory, bit 16 read; a write starts the access
+   * - 4 to 7
+     - ``INSTR_DATA0`` to ``INSTR_DATA3``
+     - RW
+     - 0
+     - instruction word bits 31:0 to 127:96
+   * - 8
+     - ``TILE_INFO``
+     - RO
+     -
+     - bits 2:0 ``tile_id``, bits 7:4 ``PROCESSORS``
+
+Writing ``RUN`` to 1 starts a stopped tile at step 0 of its next design
+cycle. Writing it to 0 stops the tile after it executes step 255; until then
+the running bit stays 1. Writing ``CLEAR`` to 1 while the tile is stopped
+writes zeros into every word of every instruction memory, which takes 256
+``clk_core`` cycles; the bit reads 1 until it is done. A zero instruction
+reads address 0 four times, takes the table's bit 0 (0), and sends nothing.
+
+A write of ``INSTR_ADDR`` while the tile is stopped and not clearing writes
+``INSTR_DATA0`` to ``INSTR_DATA3`` into the word, or, with bit 16 set, reads
+the word into them. At any other time it does nothing and sets ``LOAD_BUSY``.
+Writing ``CLEAR`` or ``RUN`` to 1 while the tile is clearing likewise does
+nothing and sets ``LOAD_BUSY``.
+
+A tile that awaits a token that never comes waits until a core reset.
+
+Cluster registers
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0
+     - ``BARRIER_MASK``
+     - RW
+     - ``0xFF``
+     - bit ``i``: tile ``i`` takes part in the barrier
+   * - 1
+     - ``ERRORS``
+     - RW1C
+     - 0
+     - bit 0 ``EAST_LOST``
+   * - 2
+     - ``INFO``
+     - RO
+     -
+     - ``0x1EC0_0008``: bits 7:0 number of tiles, bits 31:16 ``0x1EC0``
+
+Cluster registers are in the core domain: they read busy and are cleared
+during a core reset.
+
+Compiler rules
+--------------
+
+The hardware relies on the program to keep these rules. Breaking one gives
+wrong values, an ``OVERRUN`` error or a tile that waits for ever.
+
+* Each receive slot receives at most one net (or memory response) per design
+  cycle, and a step of that design cycle awaits it before or at its first
+  read.
+* A cut net sent by a step is used at least 14 ``clk_core`` cycles later. That
+  holds for one flit per tile per two steps. Each further flit queued ahead
+  of it adds 2 cycles.
+* A local result is read within ``128 / PROCESSORS`` steps after it is
+  written.
+* A write and any other tile's access to the same memory word are not placed
+  in one design cycle.
+* Neighbor clusters keep within one design cycle of each other.
