@@ -1,0 +1,157 @@
+Design review
+=============
+
+*Yampah-LEC plan* was reviewed before any design work by reviewers who had no
+part in writing it. Concrete cases were worked through the plan step by step
+(area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards), its
+budgets were recomputed, and only faults that could be shown with a failing
+case were reported. Every finding's fix is in the plan, and no requirement was
+eased. One fault was found twice, in different cases, and is recorded once as
+R4. The table gives each finding with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A divider clear held for the whole core reset stops ``clk_net`` and
+       ``clk_link``, so the reset ends before their first edge. Tokens,
+       packers, crossbar buffers and arbiters carry their old or unknown state
+       into the new run.
+     - high
+     - ``div_clear`` is a pulse of a few ``clk_core`` cycles at the start of
+       each core reset, held only while ``test_mode`` is 1. The core reset
+       outlasts it by at least 8 ``clk_core`` cycles.
+     - four-state reset simulation (``tests/reset_x``), ``reset_core``
+   * - R2
+     - With one word buffered and three credits held by the PCS,
+       ``rst_link_n`` alone drops words that the PCS may still send. On
+       release the link is dead or the PCS holds 6 credits for 4 slots, and on
+       the west port the half-flit pairing slips.
+     - high
+     - A reset of a credit port's domain is a link reset. The port discards
+       arriving words and returns no credit in reset, and on release grants
+       its full depth and restarts the half-flit phase. The partner resets its
+       side in the same window, and lost cut nets set a sticky error bit.
+     - ``reset_core``, ``reset_link``
+   * - R3
+     - The PCS withholds east credits for 800 ``clk_core`` cycles, and tile
+       2's input buffer backs up behind an east-bound flit while tile 2 keeps
+       stepping. Its packer overflows and tile 5 waits for a dropped token,
+       and memory requests under eight-way contention fail the same way.
+     - high
+     - The registered stall has a second term, set when the step's sends or
+       memory requests do not fit the free entries of their queue. It is
+       computed one stage early from registered occupancy.
+     - ``credit_east``, ``credit_west``, ``slow_tile``
+   * - R4
+     - Tile 7 loses 12 cycles per design cycle in the memory arbiter while
+       tile 0 never waits, until tile 0's next value of a net overwrites one
+       that tile 7 has not read. A tile stalled for 254 cycles, or stopped for
+       loading, reads the next cycle's value and then waits for ever.
+     - high
+     - Receive slots and tokens have two copies chosen by the design-cycle
+       parity that every flit carries. The cycle barrier keeps every tile
+       within one design cycle, and a write over a set token raises a sticky
+       overrun error. The integration rules keep neighbor clusters within one
+       design cycle.
+     - ``slow_tile``
+   * - R5
+     - The divider and divider-clear flops are on the scan chains, and a
+       flush leaves two tiles' dividers at opposite values. Their ``clk_net``
+       stay one ``clk_core`` cycle apart until the next core reset.
+     - high
+     - The ``div_clear`` registers and the ten divider flops stay off the
+       chains, so they keep loading the clear during shift and all ten
+       restart together.
+     - divider-phase simulation (``tests/divider_phase``), scan shift
+       simulation
+   * - R6
+     - The crossbar lowers ``net_tx_ready`` just before a net edge while the
+       tile's boundary register still shows it high. The tile moves past flit
+       F, which is lost and later sent twice, setting a token that was
+       already consumed.
+     - high
+     - Every receiver that faces a registered boundary takes every valid flit
+       that arrives up to two net cycles after it lowers ready, so ready is an
+       almost-full signal with a skid of two entries.
+     - ``backpressure``
+   * - R7
+     - The SRAM samples address 41 on the edge that sets the stall for step
+       40, so step 41 is skipped and the next stall is decided from the wrong
+       word. Lowering ``ce_in`` to hold the output reads X.
+     - high
+     - During a stall the sequencer presents the last sampled address again
+       with ``ce_in`` high and the instruction register holds. The stall is
+       recomputed each cycle from the held instruction and gates the send
+       queue and memory requests.
+     - ``token_waits``
+   * - R8
+     - Step 11 ends on a ``clk_core`` edge that is not a net edge, evaluate
+       moves on to step 12, and processor 0's send is never packed.
+     - high
+     - Each step's sends are written into a send queue on ``clk_core`` at the
+       end of evaluate, and the packer drains it at the net rate.
+     - ``latency``, ``workload``
+   * - R9
+     - Four processors send to four tiles in one step. One flit leaves per
+       net cycle, so the fourth cut net is used 18 or 19 cycles after
+       evaluation.
+     - medium
+     - None keeps 14 cycles for four destinations on one 32-bit port at
+       425 MHz. The specification states that 14 cycles hold for one flit per
+       tile per step pair and that each further flit adds 2, and the compiler
+       schedules with that rule.
+     - ``latency``
+   * - R10
+     - With only the sequencer and instruction register in the strip (about
+       160 um2 in 2,464 um2), the south band takes about 2,240 um2 of cells in
+       2,904 um2 (77%) and about 75,000 um of read-port wire.
+     - high
+     - The window and read ports take an inverted T made of the south band
+       and the strip, with the operand fields at the junction. The plan gives
+       an area table per region at 48%.
+     - congestion map and per-region utilization of the placed tile
+   * - R11
+     - Instruction register clock-to-output (97 ps), 40 to 80 um of wire
+       (65 ps) and an 8-to-256 decode (240 ps) ahead of the read mux give
+       about 1,290 ps with OCV against 1,141 ps.
+     - medium
+     - The operand addresses are partly decoded between the SRAM output and
+       the instruction register, where about 800 ps of slack is left. The
+       operand fields stand beside the read ports, and LVT and SLVT are
+       allowed on the path.
+     - slow-corner timing report of the placed and routed tile
+   * - R12
+     - From a south pin up the channel to the band's center is 235 um, and on
+       to a corner tile's clock pin another 210 um. That costs 300 to 337 ps
+       at RVT before the tile, so with the tile's 340 ps the insertion passes
+       710 ps.
+     - medium
+     - ``clk_core`` and ``clk_ring`` enter at the west end of the band, about
+       357 um from the farthest tile clock pin, with LVT clock buffers
+       allowed. The cluster tree's share is 300 ps.
+     - insertion delay from the target measurement script, cluster timing
+       report
+   * - R13
+     - In ``shift`` the bypass mux drops the divider's clock-to-output (82 to
+       96 ps at SS). Registers balanced in ``func`` then sit about 90 ps ahead
+       of the ``clk_core`` registers, and skew exceeds 100 ps.
+     - medium
+     - The ``clk_core`` input of each bypass mux passes a delay matched to
+       the divider's clock-to-output, and skew is measured in both modes.
+     - skew in ``func`` and ``shift`` from the target measurement script
+   * - R14
+     - Tiles 0, 3, 4 and 7 are about 111 um across and 99 um up or down from
+       the middle of the band, so their pins are 210 um from the crossbar,
+       not 150 um.
+     - low
+     - The crossbar's input and output registers for each tile port stand
+       next to that tile's pins, and the figure is corrected.
+     - placement and timing reports of the cluster, flat timing script

@@ -1,0 +1,229 @@
+Integrating Yampah-LEC
+======================
+
+Yampah-LEC is delivered as a hardened cluster of about 294 x 470 um, routed on
+M1 to M7, with its supply pins on M7 straps. Inside it, eight copies of a
+hardened tile (about 66 x 132 um, M1 to M6) stand in two rows beside a central
+band that holds the crossbar, the emulated memories, the port gearboxes and the
+ring master. A die carries 16 clusters. You connect each cluster to the chip
+clock, to its west neighbor across the chip's network spine, to a link PCS on
+its east side, and to the board controller's ring.
+
+The ports, registers and the behavior of each reset are specified in
+*Yampah-LEC interface*. The implementation, its budgets and the floorplan are
+in *Yampah-LEC plan*.
+
+Hand-off views
+--------------
+
+The Makefile builds the hand-off views into ``build/handoff/`` from the routed
+databases of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Content
+   * - Tile layout
+     - ``lec_tile.gds``
+     - the routed tile
+   * - Tile abstract
+     - ``lec_tile.lef``
+     - outline, pins and obstructions on M1 to M6
+   * - Tile timing
+     - ``lec_tile_slow.lib``, ``lec_tile_fast.lib``
+     - timing model at SS (0.63 V, 100 C) and at FF, one file per corner
+   * - Cluster layout
+     - ``lec_cluster.gds``
+     - the routed cluster with the eight tiles merged in
+   * - Netlists
+     - ``lec_tile.v``, ``lec_cluster.v``
+     - routed netlists with the scan chains stitched
+   * - Parasitics
+     - ``lec_tile.spef``, ``lec_cluster.spef``
+     - extracted from the routed layouts
+   * - Constraints
+     - ``lec_tile_func.sdc``, ``lec_tile_shift.sdc``,
+       ``lec_cluster_func.sdc``, ``lec_cluster_shift.sdc``
+     - one file per level and mode
+
+To time the cluster flat, read both netlists and ``lec_cluster.spef``, and
+read ``lec_tile.spef`` once for each tile instance with ``-path u_tile_0`` to
+``-path u_tile_7``. The tile's timing model relates every arc to
+``clk_core`` or ``clk_ring``, because every tile port has a register of one of
+these clocks at the tile boundary.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - ``func``
+     - ``shift``
+     - Relation
+   * - ``clk_core``
+     - 850 MHz
+     - 200 MHz
+     - from the chip PLL, the same clock as the west neighbor's
+   * - ``clk_ring``
+     - 100 MHz
+     - 200 MHz
+     - from the board controller, asynchronous to ``clk_core``, at most half
+       its frequency
+   * - ``clk_link_out`` (output)
+     - 212.5 MHz
+     - not constrained
+     - ``clk_core`` divided by 4 in the cluster, forwarded to the link PCS
+
+You provide only ``clk_core`` and ``clk_ring``. The cluster divides
+``clk_core`` by 2 for its network and by 4 for the link itself, and keeps all
+ten dividers in phase after every core reset and every scan shift.
+
+Insertion delay inside the cluster is at most 710 ps from the ``clk_core`` pin
+to any register. The measured insertion to the registers of each port is to be
+filled from the sign-off run.
+
+Resets
+------
+
+Each of ``rst_core_n``, ``rst_link_n`` and ``rst_ring_n`` can be used alone.
+Assert it asynchronously and hold it low for at least four cycles of its own
+clock, with that clock running. The cluster synchronizes each reset itself.
+
+A core reset is a link reset of the west port and of the east port, and
+``rst_link_n`` alone is a link reset of the east port. The partner of a credit
+link must reset its side of the link in the same window. A port leaves reset
+holding no credit, so a side that leaves reset later than its partner loses
+the credits that the partner granted meanwhile, and the link stalls.
+
+* West. Drive ``rst_core_n`` of the two neighboring clusters from one register
+  on ``clk_core``, and time its release to the first synchronizer stage of
+  both clusters. Both clusters then leave the core reset in the same cycle and
+  grant each other four credits.
+* East. Reset the link PCS together with ``rst_link_n`` and with
+  ``rst_core_n``, and release it no later than the cluster's reset. The PCS
+  must grant its first credit only after the east port has left reset. The
+  east port does so at most 6 ``clk_link`` cycles after ``rst_link_n`` rises,
+  and at most 32 ``clk_core`` cycles after ``rst_core_n`` rises. It then
+  grants four credits in its first four ``clk_link`` cycles.
+
+Neighboring clusters must stay within one design cycle of each other, because
+no barrier spans clusters. Release their core resets together as above, and
+start their tiles with frames that leave the board controller on the same
+``clk_ring`` edge. After that, the cut nets that the program awaits across
+the west and east ports hold the clusters together, as the compiler rules in
+*Yampah-LEC interface* require.
+
+Test
+----
+
+Change ``test_mode`` and ``scan_en`` only while ``clk_core`` and ``clk_ring``
+are stopped. To shift, stop the clocks, set both to 1, and run ``clk_core``
+and ``clk_ring`` at 200 MHz. To return, stop the clocks and lower both. The
+dividers restart in phase when ``test_mode`` falls. Apply all three resets
+before functional use, because the registers hold whatever the chains left in
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chain
+     - Budget in ``shift``
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - every register on ``clk_core``, ``clk_net`` and ``clk_link``
+     - 1.5 ns in and out against ``clk_core``
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - every register on ``clk_ring``
+     - 1.5 ns in and out against ``clk_ring``
+
+Each chain runs through the top's own registers of its domain and through
+every tile in floorplan order, ``u_tile_0`` to ``u_tile_3`` along the north
+row and then ``u_tile_7`` to ``u_tile_4`` along the south row. The divider and
+divider-clear registers are not on any chain. The order of cells is in the
+routed netlist, and the chain lengths are to be filled from the sign-off run.
+
+West port
+---------
+
+The west port runs on ``clk_core`` with an input delay and an output delay of
+765 ps, counted from the mean clock arrival at the cluster's west port
+registers. That leaves 1176 - 765 - 35 = 376 ps inside the cluster, so each
+west port register stands next to its pin.
+
+Two neighboring clusters face each other with their west ports. The path from
+one cluster's output register to the other's input register has 1141 ps after
+the 35 ps setup uncertainty. The two clusters use 376 ps each, so 1141 - 2 x
+376 = 389 ps remain for the wire across the spine and the clock skew between
+the two clusters' west port registers. You must meet that at chip level, and
+hold at FF with 8 ps of uncertainty.
+
+East port
+---------
+
+The east port runs on ``clk_link`` and is timed against ``clk_link_out`` at
+the cluster boundary, with 2.1 ns in and out. Clock the PCS from
+``clk_link_out``. It samples ``east_out_data``, ``east_out_valid`` and
+``east_in_credit`` on the rising edge of ``clk_link_out``, and it must launch
+``east_in_data``, ``east_in_valid`` and ``east_out_credit`` from the same edge.
+The cluster keeps 4706 - 2100 - 141 = 2465 ps inside, and the PCS and its
+wires get the 2.1 ns in each direction.
+
+Ring
+----
+
+The board controller drives ``ring_in`` and samples ``ring_out`` on the rising
+edge of ``clk_ring``. Both have 4.0 ns outside the cluster, counted from the
+mean clock arrival at the ring registers, so the cluster keeps
+10000 - 4000 - 300 = 5700 ps. On the board, add the cluster's insertion delay
+from the ``clk_ring`` pin to those registers, which is to be filled from the
+sign-off run.
+
+Frames are 56 bits long and may follow each other directly. A frame leaves
+``ring_out`` at most 40 ``clk_ring`` cycles after it entered, with the read
+data and the status filled in. If the status is busy, send the frame again.
+After ``rst_ring_n`` rises, the first start bit may arrive at the fourth rising
+``clk_ring`` edge or later. The frame and the register map are given in
+*Yampah-LEC interface*.
+
+To load and start a program:
+
+#. Write ``CONTROL`` to 0 in every tile (node 15), and read each tile's
+   ``STATUS`` until it is no longer running.
+#. For each instruction word, write ``INSTR_DATA0`` to ``INSTR_DATA3`` and
+   then ``INSTR_ADDR`` of the tile. Check ``LOAD_BUSY`` in ``ERRORS`` at the
+   end.
+#. Set ``BARRIER_MASK`` to the tiles that run the program.
+#. Write ``RUN`` to 1 with a broadcast write to node 15.
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - ``fakeram_256x128``, 16 per cluster
+     - 4 mW each
+   * - ``fakeram_256x64``, 4 per cluster
+     - 2.5 mW each
+   * - tile, typical corner
+     - 30 mW, plan estimate
+   * - cluster, typical corner
+     - 260 mW, plan estimate (about 1.9 W/mm2)
+   * - 16 clusters, typical corner
+     - about 4.2 W, plan estimate
+   * - cluster, from the workload run's activity
+     - to be filled from the sign-off run
+
+The static IR-drop limit of 3% per rail is spent inside the cluster. The tile
+takes 1.2% from its M6 supply pins, and the cluster top takes 1.8% from its M7
+supply pins, because the two drops add. The drop of the chip grid down to the
+cluster's M7 straps is not part of this share, and you must plan for it in the
+chip's own budget. The cluster's analysis feeds its M7 straps at points that
+model the chip grid, and the measured drop at each level is to be filled from
+the sign-off run.
