@@ -1,0 +1,166 @@
+# Yampah-LEC build
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+.DEFAULT_GOAL := tile
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_LIB := flow/lib
+SIGNOFF_DIR := /opt/signoff
+KLAYOUT ?= klayout
+
+include tools/tools.mk
+include flow/tile/settings.mk
+
+# Tile build folders
+RTL_DIR ?= rtl
+RTL_FILES ?= $(addprefix $(RTL_DIR)/,$(addsuffix .sv,$(TILE_MODULES)))
+TILE_BUILD ?= build/tile
+TILE_SYNTH := $(TILE_BUILD)/synth
+TILE_RESULTS := $(TILE_BUILD)/results
+TILE_REPORTS := $(TILE_BUILD)/reports
+TILE_LOGS := $(TILE_BUILD)/logs
+FINAL_STAGE ?= 7_final
+
+export RTL_FILES FLOW_LIB SIGNOFF_DIR
+tile_env = DESIGN_DIR=flow/tile RESULTS_DIR=$(TILE_RESULTS) REPORTS_DIR=$(TILE_REPORTS) LOGS_DIR=$(TILE_LOGS) \
+  SYNTH_NETLIST=$(TILE_SYNTH)/$(DESIGN).v FINAL_STAGE=$(FINAL_STAGE)
+
+# Run one layout stage of the tile: stage name, script, further settings, script folder
+define tile_stage
+	@mkdir -p $(TILE_LOGS) $(TILE_RESULTS) $(TILE_REPORTS)
+	@echo "tile: $(1)"
+	@$(tile_env) $(3) $(PNR_TOOL) -log $(TILE_LOGS)/$(1).log $(or $(4),$(FLOW_LIB))/$(2).tcl > /dev/null
+endef
+
+.PHONY: synth-tile floorplan-tile place-tile cts-tile groute-tile route-tile eco-tile tile tile-gds tile-views \
+  tile-clocks tile-ir check-tile check-tile-fault ci-flow tile-run clean-tile FORCE
+
+# Settings of each stage, rewritten only when they change, so a stage reruns from the first one touched
+TILE_VARS := $(TILE_BUILD)/settings
+define stage_settings
+$(TILE_VARS)/$(1): FORCE
+	@mkdir -p $$(@D)
+	@printf '%s\n' $$(foreach var,$(2),'$$(var)=$$($$(var))') | cmp -s - $$@ || \
+	  printf '%s\n' $$(foreach var,$(2),'$$(var)=$$($$(var))') > $$@
+endef
+$(eval $(call stage_settings,synth,$(DESIGN_VARS) $(SYNTH_VARS) TILE_MODULES SYNTH_EFFORT))
+$(eval $(call stage_settings,floorplan,$(FLOORPLAN_VARS) $(SCAN_VARS)))
+$(eval $(call stage_settings,pdn,$(PDN_VARS)))
+$(eval $(call stage_settings,place,$(PLACE_VARS) $(SCAN_VARS)))
+$(eval $(call stage_settings,cts,$(CTS_VARS)))
+$(eval $(call stage_settings,route,$(ROUTE_VARS)))
+$(eval $(call stage_settings,finish,$(FINISH_VARS)))
+FORCE:
+
+# Synthesis
+synth-tile: $(TILE_SYNTH)/$(DESIGN).v
+$(TILE_SYNTH)/$(DESIGN).v: $(RTL_FILES) tools/synth.tcl $(SDC_FILE) $(TILE_VARS)/synth
+	@mkdir -p $(TILE_SYNTH)
+	@echo "tile: synthesis"
+	@SYNTH_DIR=$(TILE_SYNTH) SYNTH_SDC=$(SDC_FILE) $(call synth_tool,$(TILE_SYNTH)) > $(TILE_SYNTH)/synth.log 2>&1
+
+# Layout stages
+STAGE_COMMON := $(FLOW_LIB)/setup.tcl flow/tile/setup.tcl $(FLOW_HOOKS) $(SDC_FILE)
+
+floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_SYNTH)/$(DESIGN).v $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/scan.tcl \
+    flow/tile/floorplan.tcl $(STAGE_COMMON) $(TILE_VARS)/floorplan
+	$(call tile_stage,2_floorplan,floorplan)
+
+$(TILE_RESULTS)/3_pdn.odb: $(TILE_RESULTS)/2_floorplan.odb $(FLOW_LIB)/pdn.tcl $(TILE_VARS)/pdn
+	$(call tile_stage,3_pdn,pdn)
+
+place-tile: $(TILE_RESULTS)/4_1_gplace.odb
+$(TILE_RESULTS)/4_1_gplace.odb: $(TILE_RESULTS)/3_pdn.odb $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan.tcl $(TILE_VARS)/place
+	$(call tile_stage,4_1_gplace,place)
+
+$(TILE_RESULTS)/4_2_place.odb: $(TILE_RESULTS)/4_1_gplace.odb $(FLOW_LIB)/detail_place.tcl
+	$(call tile_stage,4_2_place,detail_place)
+
+cts-tile: $(TILE_RESULTS)/5_cts.odb
+$(TILE_RESULTS)/5_cts.odb: $(TILE_RESULTS)/4_2_place.odb $(FLOW_LIB)/cts.tcl flow/tile/clock.tcl $(TILE_VARS)/cts
+	$(call tile_stage,5_cts,cts)
+
+groute-tile: $(TILE_RESULTS)/6_1_groute.odb
+$(TILE_RESULTS)/6_1_groute.odb: $(TILE_RESULTS)/5_cts.odb $(FLOW_LIB)/route.tcl $(TILE_VARS)/route
+	$(call tile_stage,6_1_groute,route)
+
+route-tile: $(TILE_RESULTS)/6_2_route.odb
+$(TILE_RESULTS)/6_2_route.odb: $(TILE_RESULTS)/6_1_groute.odb $(FLOW_LIB)/detail_route.tcl
+	$(call tile_stage,6_2_route,detail_route)
+
+$(TILE_RESULTS)/7_final.odb: $(TILE_RESULTS)/6_2_route.odb $(FLOW_LIB)/finish.tcl $(TILE_VARS)/finish
+	$(call tile_stage,7_final,finish)
+
+# ECO round on the final layout; FINAL_STAGE=7_eco hands off its result
+eco-tile: $(TILE_RESULTS)/7_eco.odb
+$(TILE_RESULTS)/7_eco.odb: $(TILE_RESULTS)/7_final.odb $(FLOW_LIB)/eco.tcl flow/tile/eco.tcl
+	$(call tile_stage,7_eco,eco,,flow/tile)
+
+# GDS: cells merged into the routed DEF
+tile-gds: $(TILE_RESULTS)/$(DESIGN).gds
+$(TILE_RESULTS)/$(DESIGN).gds: $(TILE_RESULTS)/$(FINAL_STAGE).odb $(FLOW_LIB)/stream.py
+	@echo "tile: gds"
+	@$(KLAYOUT) -zz -r $(FLOW_LIB)/stream.py -rd design=$(DESIGN) -rd layout_def=$(TILE_RESULTS)/$(FINAL_STAGE).def \
+	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd gds="$(SC_GDS)" \
+	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd out=$@ > $(TILE_LOGS)/gds.log 2>&1
+
+# Views: abstract and one timing model per corner, each in a session of its own
+TILE_VIEWS := $(TILE_RESULTS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(TILE_RESULTS)/$(DESIGN)_$(corner).lib)
+tile-views: $(TILE_VIEWS)
+$(TILE_RESULTS)/$(DESIGN)_%.lib: $(TILE_RESULTS)/$(FINAL_STAGE).odb $(FLOW_LIB)/views.tcl
+	$(call tile_stage,8_views_$*,views,CORNERS=$* VIEW_CORNER=$* VIEW_ABSTRACT=0)
+$(TILE_RESULTS)/$(DESIGN).lef: $(TILE_RESULTS)/$(FINAL_STAGE).odb $(FLOW_LIB)/views.tcl
+	$(call tile_stage,8_abstract,views,CORNERS=slow VIEW_CORNER=slow VIEW_ABSTRACT=1)
+
+# Clock insertion and skew in each mode, a session each
+TILE_CLOCK_REPORTS := $(foreach mode,$(CLOCK_MODES),$(TILE_REPORTS)/8_clocks_$(mode).rpt) \
+  $(TILE_REPORTS)/8_clocks_slew.rpt
+tile-clocks: $(TILE_CLOCK_REPORTS)
+$(TILE_REPORTS)/8_clocks_%.rpt: $(TILE_RESULTS)/$(FINAL_STAGE).odb $(FLOW_LIB)/clocks.tcl $(MODE_SDC)
+	$(call tile_stage,8_clocks_$*,clocks,CLOCK_MODE=$* CLOCK_MODE_SDC=$(subst %,$*,$(MODE_SDC)))
+$(TILE_REPORTS)/8_clocks_slew.rpt: $(TILE_RESULTS)/$(FINAL_STAGE).odb $(FLOW_LIB)/clocks.tcl $(SDC_FILE)
+	$(call tile_stage,8_clocks_slew,clocks,CLOCK_MODE=slew CLOCK_MODE_SDC=$(SDC_FILE) CORNERS=$(CLOCK_SLEW_CORNER))
+
+# Static supply drop at the typical corner
+IR_STAGE ?= $(FINAL_STAGE)
+tile-ir: $(TILE_REPORTS)/8_ir.rpt
+$(TILE_REPORTS)/8_ir.rpt: $(TILE_RESULTS)/$(IR_STAGE).odb $(FLOW_LIB)/ir.tcl
+	$(call tile_stage,8_ir,ir,CORNERS=$(IR_CORNER) IR_STAGE=$(IR_STAGE))
+	grep '^ir:' $(TILE_LOGS)/8_ir.log | tee $@
+
+tile: $(TILE_RESULTS)/$(DESIGN).gds tile-views tile-clocks tile-ir
+
+# Own checks of the placed tile against its floorplan and scan targets
+CHECK_STAGE ?= 4_1_gplace
+check-tile: $(TILE_RESULTS)/$(CHECK_STAGE).odb
+	@echo "tile: check of $(CHECK_STAGE)"
+	$(tile_env) CHECK_STAGE=$(CHECK_STAGE) $(PNR_TOOL) -log $(TILE_LOGS)/check_$(CHECK_STAGE).log flow/tile/check.tcl \
+	  | grep '^check:'
+
+# The same check on a damaged copy, which it must fail
+check-tile-fault: $(TILE_RESULTS)/$(CHECK_STAGE).odb
+	@echo "tile: check of a damaged $(CHECK_STAGE)"
+	$(tile_env) CHECK_STAGE=$(CHECK_STAGE) FAULT_DIR=$(TILE_BUILD)/fault $(PNR_TOOL) \
+	  -log $(TILE_LOGS)/check_fault_damage.log flow/tile/check_fault.tcl > /dev/null
+	grep -v 'set_output_delay.*core_outputs' $(SDC_FILE) > $(TILE_BUILD)/fault/tile.sdc
+	echo 'set_load 5 [get_ports no_such_port]' >> $(TILE_BUILD)/fault/tile.sdc
+	if $(tile_env) RESULTS_DIR=$(TILE_BUILD)/fault SDC_FILE=$(TILE_BUILD)/fault/tile.sdc CHECK_STAGE=$(CHECK_STAGE) \
+	    $(PNR_TOOL) -log $(TILE_LOGS)/check_fault.log flow/tile/check.tcl > /dev/null; then \
+	  echo "tile: the check passed a damaged tile"; exit 1; fi
+	grep '^check: FAIL' $(TILE_LOGS)/check_fault.log
+
+# CI: the tile through global placement, held to its constraints and floorplan, and the check seen to fail
+ci-flow: place-tile check-tile check-tile-fault
+
+# Any script in a stage's surroundings, for reports and trials
+tile-run:
+	@mkdir -p $(TILE_LOGS)
+	$(tile_env) $(PNR_TOOL) -log $(TILE_LOGS)/run_$(notdir $(basename $(SCRIPT))).log $(SCRIPT)
+
+clean-tile:
+	rm -rf $(TILE_BUILD)
+
+# ---- Cluster flow: targets of the cluster level live in their own include ----
+-include flow/cluster/cluster.mk

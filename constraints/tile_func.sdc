@@ -1,0 +1,80 @@
+# Tile constraints, functional mode
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name clk_core -period 1176.5 [get_ports clk_core]
+set_clock_uncertainty -setup 35.3 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# Net clock
+# Defined on the bypass mux output, not on the divider register, because the tree builder stops on a clock
+# created at a register output. The mux's test input is held off by test_mode below. A tile whose RTL has
+# no divider of its own gets no clk_net.
+set net_clock_pin [get_pins -quiet u_clock_div/u_mux/u_gate/Y]
+if {[llength $net_clock_pin]} {
+  create_generated_clock -name clk_net -source [get_ports clk_core] -master_clock clk_core -divide_by 2 $net_clock_pin
+  set_clock_uncertainty -setup 70.6 [get_clocks clk_net]
+  set_clock_uncertainty -hold 8 [get_clocks clk_net]
+}
+
+# Ring clock
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+set_clock_uncertainty -setup 300 [get_clocks clk_ring]
+set_clock_uncertainty -hold 8 [get_clocks clk_ring]
+
+# Mode
+# Functional mode: the dividers run and the scan muxes pass functional data.
+set_case_analysis 0 [get_ports test_mode]
+# Functional mode: scan shift is off, so scan_in reaches no register here.
+set_case_analysis 0 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM has a typical view only, so it takes 10% either way in place of the 5%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+# Ring to core crossings
+# clk_ring is asynchronous to clk_core, and every crossing passes a two-flop synchronizer. Setup is bounded by
+# one core period without clock latency so the handshake stays within a core cycle, and hold is not checked.
+set_max_delay -ignore_clock_latency 1176.5 -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# The same holds from clk_core into the ring node's synchronizers.
+set_max_delay -ignore_clock_latency 1176.5 -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_ring}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+
+# Core ports: resets, divider clear, barrier and scan chain 0
+set core_inputs [get_ports {rst_core_n div_clear cycle_go scan_in[0]}]
+set core_outputs [get_ports {cycle_parity scan_out[0]}]
+
+# Core ports: crossbar and memory, sampled on net edges by clk_core registers
+lappend core_inputs {*}[get_ports {net_tx_ready net_rx_data[*] net_rx_valid mem_req_ready mem_rsp_data[*] mem_rsp_valid}]
+lappend core_outputs {*}[get_ports {net_tx_data[*] net_tx_valid net_rx_ready mem_req_data[*] mem_req_valid mem_rsp_ready}]
+
+# Core port budgets
+set core_outside [at_mean_arrival clk_core]
+set_input_delay {*}$core_outside -max 706 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 706 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# Tile number
+# tile_id is tied off at the cluster and also reaches the ring node's registers, so its outside delay is only
+# a token 100 ps.
+set_input_delay {*}$core_outside -max 100 [get_ports {tile_id[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {tile_id[*]}]
+
+# Ring ports and scan chain 1
+set ring_inputs [get_ports {rst_ring_n ring_in scan_in[1]}]
+set ring_outputs [get_ports {ring_out scan_out[1]}]
+set ring_outside [at_mean_arrival clk_ring]
+set_input_delay {*}$ring_outside -max 5000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 5000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs

@@ -1,0 +1,199 @@
+# Cluster flow
+
+include flow/cluster/settings.mk
+
+CLUSTER_SYNTH := $(CLUSTER_BUILD)/synth
+CLUSTER_RESULTS := $(CLUSTER_BUILD)/results
+CLUSTER_REPORTS := $(CLUSTER_BUILD)/reports
+CLUSTER_LOGS := $(CLUSTER_BUILD)/logs
+CLUSTER_NETLIST := $(CLUSTER_SYNTH)/$(CLUSTER_DESIGN).v
+CLUSTER_VIEWS := $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
+
+# Settings that the stage scripts read, in place of the tile's
+cluster_env = DESIGN=$(CLUSTER_DESIGN) DESIGN_DIR=flow/cluster \
+  RESULTS_DIR=$(CLUSTER_RESULTS) REPORTS_DIR=$(CLUSTER_REPORTS) LOGS_DIR=$(CLUSTER_LOGS) \
+  SYNTH_NETLIST=$(CLUSTER_NETLIST) \
+  SDC_FILE=$(CLUSTER_SDC) SDC_SHIFT_FILE=$(CLUSTER_SHIFT_SDC) \
+  SIGNOFF_DIR=/opt/signoff \
+  MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" MACRO_LIBS="$(CLUSTER_MACRO_LIBS)" \
+  SLOW_LIB_FILES="$(CLUSTER_SLOW_LIB_FILES)" FAST_LIB_FILES="$(CLUSTER_FAST_LIB_FILES)" \
+  CLUSTER_ASPECT=$(CLUSTER_ASPECT) CLUSTER_EDGE=$(CLUSTER_EDGE) CLUSTER_CHANNEL=$(CLUSTER_CHANNEL) \
+  CLUSTER_SRAM_GAP=$(CLUSTER_SRAM_GAP) CLUSTER_PORT_DEPTH=$(CLUSTER_PORT_DEPTH) \
+  CLUSTER_WEST_SPAN=$(CLUSTER_WEST_SPAN) CLUSTER_CLOCK_BOX=$(CLUSTER_CLOCK_BOX) \
+  CLUSTER_ROW_MIN_WIDTH=$(CLUSTER_ROW_MIN_WIDTH) CLUSTER_ROW_MIN_HEIGHT=$(CLUSTER_ROW_MIN_HEIGHT) \
+  SCAN_EXCLUDE="$(CLUSTER_SCAN_EXCLUDE)" SCAN_HEAD=$(CLUSTER_SCAN_HEAD) \
+  PDN_PIN_LAYER=$(CLUSTER_PDN_PIN_LAYER) PDN_M7="$(CLUSTER_PDN_M7)" PDN_V6_CUT_PITCH=$(CLUSTER_PDN_V6_CUT_PITCH) \
+  PLACE_DENSITY=$(CLUSTER_PLACE_DENSITY) CTS_MAX_SKEW=$(CLUSTER_CTS_MAX_SKEW) \
+  CLOCK_ROOT_PINS="$(CLUSTER_CLOCK_ROOT_PINS)" CLOCK_MUX_PINS="$(CLUSTER_CLOCK_MUX_PINS)" \
+  CLOCK_DELAY_CELL=$(CLUSTER_CLOCK_DELAY_CELL) CLOCK_DELAY_STEP=$(CLUSTER_CLOCK_DELAY_STEP) \
+  CLOCK_DELAY_MAX=$(CLUSTER_CLOCK_DELAY_MAX) \
+  CTS_BUFFERS="$(CLUSTER_CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CLUSTER_CTS_ROOT_BUFFER) \
+  CLOCK_ROOT_BUFFER=$(CLUSTER_CTS_ROOT_BUFFER) MAX_ROUTING_LAYER=$(CLUSTER_MAX_ROUTING_LAYER) \
+  ROUTING_ADJUSTMENTS="$(CLUSTER_ROUTING_ADJUSTMENTS)" ROUTE_WITH_OVERFLOW=$(CLUSTER_ROUTE_WITH_OVERFLOW) \
+  PLACE_PADDING=$(CLUSTER_PLACE_PADDING)
+
+# Run one layout stage of the cluster: stage name, script
+define cluster_stage
+	@mkdir -p $(CLUSTER_LOGS) $(CLUSTER_RESULTS) $(CLUSTER_REPORTS)
+	@echo "cluster: $(1)"
+	@$(cluster_env) $(PNR_TOOL) $(2) > $(CLUSTER_LOGS)/$(1).log 2>&1 || { tail -20 $(CLUSTER_LOGS)/$(1).log; exit 1; }
+	@grep -h "^$(1)\|^cluster:\|^clock:\|^scan:\|^floorplan:" $(CLUSTER_LOGS)/$(1).log || true
+endef
+
+CLUSTER_STAGES := $(CLUSTER_NETLIST) $(addprefix $(CLUSTER_RESULTS)/,2_floorplan.odb 3_pdn.odb 4_1_gplace.odb \
+  4_2_place.odb 5_cts.odb 6_1_groute.odb 6_2_route.odb 7_final.odb 8_eco.odb)
+CLUSTER_FINAL := 8_eco
+$(CLUSTER_STAGES): PNR_THREADS := $(CLUSTER_THREADS)
+$(CLUSTER_STAGES): SYNTH_THREADS := $(CLUSTER_THREADS)
+
+.PHONY: cluster-tile-views synth-cluster floorplan-cluster place-cluster cts-cluster route-cluster eco-cluster \
+  cluster-gds cluster clean-cluster
+
+# The tile's hand-off views, copied once so that the tile can go on while the cluster is built from a fixed copy;
+# the netlist, parasitics and database of its final stage serve the flat checks
+CLUSTER_TILE_VIEWS := lec_tile.lef lec_tile_slow.lib lec_tile_fast.lib lec_tile_typical.lib lec_tile.gds
+CLUSTER_TILE_STAGE := v spef odb
+cluster-tile-views:
+	@mkdir -p $(TILE_VIEW_DIR)
+	@for file in $(CLUSTER_TILE_VIEWS) $(addprefix $(FINAL_STAGE).,$(CLUSTER_TILE_STAGE)); do \
+	  [ -e $(TILE_RESULTS)/$$file ] || { echo "cluster: the tile has no $$file yet"; exit 1; }; done
+	@for file in $(CLUSTER_TILE_VIEWS); do cp -p $(TILE_RESULTS)/$$file $(TILE_VIEW_DIR)/; done
+	@for kind in $(CLUSTER_TILE_STAGE); do \
+	  cp -p $(TILE_RESULTS)/$(FINAL_STAGE).$$kind $(TILE_VIEW_DIR)/lec_tile.$$kind; done
+	@cd $(TILE_VIEW_DIR) && ls -l --time-style=+%FT%T $(CLUSTER_TILE_VIEWS) $(addprefix lec_tile.,$(CLUSTER_TILE_STAGE)) \
+	  | awk '{print $$6, $$7}' > views.txt && echo "stage $(FINAL_STAGE)" >> views.txt
+	@echo "cluster: tile views taken from $(TILE_RESULTS)"; cat $(TILE_VIEW_DIR)/views.txt
+
+# Synthesis, with the tile taken from its timing view
+synth-cluster: $(CLUSTER_NETLIST)
+$(CLUSTER_NETLIST): $(CLUSTER_RTL_FILES) tools/synth.tcl $(CLUSTER_SDC) $(TILE_SLOW_LIB)
+	@mkdir -p $(CLUSTER_SYNTH)
+	@echo "cluster: synthesis"
+	@DESIGN=$(CLUSTER_DESIGN) RTL_FILES="$(CLUSTER_RTL_FILES)" SYNTH_DIR=$(CLUSTER_SYNTH) SIGNOFF_DIR=/opt/signoff \
+	  SYNTH_SDC=$(CLUSTER_SDC) \
+	  SYNTH_LIB_FILES="$(CLUSTER_SYNTH_LIBS)" SYNTH_LEF_FILES="$(TECH_LEF) $(SC_LEFS) $(CLUSTER_MACRO_LEFS)" \
+	  $(call synth_tool,$(CLUSTER_SYNTH)) > $(CLUSTER_SYNTH)/synth.log 2>&1 || { tail -20 $(CLUSTER_SYNTH)/synth.log; exit 1; }
+	@grep -h "cells.*registers" $(CLUSTER_SYNTH)/synth.log || true
+
+# Layout stages
+floorplan-cluster: $(CLUSTER_RESULTS)/2_floorplan.odb
+$(CLUSTER_RESULTS)/2_floorplan.odb: $(CLUSTER_NETLIST) $(CLUSTER_VIEWS) $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/scan.tcl \
+    flow/cluster/floorplan.tcl
+	$(call cluster_stage,2_floorplan,$(FLOW_LIB)/floorplan.tcl)
+
+$(CLUSTER_RESULTS)/3_pdn.odb: $(CLUSTER_RESULTS)/2_floorplan.odb $(FLOW_LIB)/pdn.tcl flow/cluster/pdn.tcl \
+    flow/cluster/regions.tcl
+	$(call cluster_stage,3_pdn,$(FLOW_LIB)/pdn.tcl)
+
+place-cluster: $(CLUSTER_RESULTS)/4_2_place.odb
+$(CLUSTER_RESULTS)/4_1_gplace.odb: $(CLUSTER_RESULTS)/3_pdn.odb $(FLOW_LIB)/place.tcl flow/cluster/scan.tcl
+	$(call cluster_stage,4_1_gplace,$(FLOW_LIB)/place.tcl)
+
+$(CLUSTER_RESULTS)/4_2_place.odb: $(CLUSTER_RESULTS)/4_1_gplace.odb $(FLOW_LIB)/detail_place.tcl
+	$(call cluster_stage,4_2_place,$(FLOW_LIB)/detail_place.tcl)
+
+cts-cluster: $(CLUSTER_RESULTS)/5_cts.odb
+$(CLUSTER_RESULTS)/5_cts.odb: $(CLUSTER_RESULTS)/4_2_place.odb $(FLOW_LIB)/cts.tcl flow/cluster/clock.tcl
+	$(call cluster_stage,5_cts,$(FLOW_LIB)/cts.tcl)
+
+$(CLUSTER_RESULTS)/6_1_groute.odb: $(CLUSTER_RESULTS)/5_cts.odb $(FLOW_LIB)/route.tcl
+	$(call cluster_stage,6_1_groute,$(FLOW_LIB)/route.tcl)
+
+route-cluster: $(CLUSTER_RESULTS)/6_2_route.odb
+$(CLUSTER_RESULTS)/6_2_route.odb: $(CLUSTER_RESULTS)/6_1_groute.odb $(FLOW_LIB)/detail_route.tcl
+	$(call cluster_stage,6_2_route,$(FLOW_LIB)/detail_route.tcl)
+
+$(CLUSTER_RESULTS)/7_final.odb: $(CLUSTER_RESULTS)/6_2_route.odb $(FLOW_LIB)/finish.tcl
+	$(call cluster_stage,7_final,$(FLOW_LIB)/finish.tcl)
+
+# Hold repair in scan shift on the routed design
+eco-cluster: $(CLUSTER_RESULTS)/8_eco.odb
+$(CLUSTER_RESULTS)/8_eco.odb: $(CLUSTER_RESULTS)/7_final.odb $(FLOW_LIB)/eco.tcl flow/cluster/eco.tcl \
+    $(CLUSTER_SHIFT_SDC) flow/cluster/setup.tcl
+	$(call cluster_stage,8_eco,flow/cluster/eco.tcl)
+
+# GDS: cells and the tile's own GDS merged into the routed DEF, with paths made absolute because the reader
+# takes LEF files relative to the DEF; the memories keep their abstracts
+cluster-gds: $(CLUSTER_RESULTS)/$(CLUSTER_DESIGN).gds
+$(CLUSTER_RESULTS)/$(CLUSTER_DESIGN).gds: $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).odb $(FLOW_LIB)/stream.py \
+    $(TILE_VIEW_DIR)/lec_tile.gds
+	@echo "cluster: gds"
+	@$(KLAYOUT) -zz -r $(FLOW_LIB)/stream.py -rd design=$(CLUSTER_DESIGN) -rd layout_def=$(CLUSTER_RESULTS)/$(CLUSTER_FINAL).def \
+	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(abspath $(TECH_LEF) $(SC_LEFS) $(CLUSTER_MACRO_LEFS))" \
+	  -rd gds="$(abspath $(SC_GDS) $(TILE_VIEW_DIR)/lec_tile.gds)" -rd allow_empty="fakeram_.*" -rd out=$@ \
+	  > $(CLUSTER_LOGS)/gds.log 2>&1 || { tail -20 $(CLUSTER_LOGS)/gds.log; exit 1; }
+	@grep -h "^gds:" $(CLUSTER_LOGS)/gds.log
+
+cluster: $(CLUSTER_RESULTS)/$(CLUSTER_DESIGN).gds
+
+clean-cluster:
+	rm -rf $(CLUSTER_BUILD)
+
+# Flat timing across the hierarchy: the final netlists and parasitics of the top and of every tile copy. The checks
+# below take the layout as it stands and never rebuild it.
+TILE_NETLIST ?= $(TILE_VIEW_DIR)/lec_tile.v
+TILE_SPEF ?= $(TILE_VIEW_DIR)/lec_tile.spef
+CLUSTER_FLAT := $(CLUSTER_BUILD)/flat
+flat_env = FLAT_OUT=$(CLUSTER_FLAT) FLAT_CLUSTER_NETLIST=$(CLUSTER_RESULTS)/$(CLUSTER_FINAL).v \
+  FLAT_CLUSTER_SPEF=$(CLUSTER_RESULTS)/$(CLUSTER_FINAL).spef \
+  FLAT_TILE_NETLIST=$(TILE_NETLIST) FLAT_TILE_SPEF=$(TILE_SPEF) FLAT_TILE_MUX_PIN=$(CLOCK_MUX_PIN)
+flat_libs = FLAT_LIBS="$(if $(filter slow,$(1)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES)) $(CLUSTER_MACRO_LIBS) $(MACRO_LIBS)"
+flat_sdc = FLAT_SDC=$(if $(filter func,$(1)),$(CLUSTER_SDC),$(CLUSTER_SHIFT_SDC))
+
+# One session for each mode and corner: mode, corner, script, further settings; a failed session is noted and the
+# others go on
+define flat_run
+	@mkdir -p $(CLUSTER_FLAT)
+	@$(flat_env) $(4) $(call flat_libs,$(2)) $(call flat_sdc,$(1)) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+	  $(PNR_TOOL) $(3) > $(CLUSTER_FLAT)/$(notdir $(basename $(3)))_$(1)_$(2).log 2>&1 \
+	  || echo "$(notdir $(3)) $(1) $(2)" >> $(CLUSTER_FLAT)/failed
+	@grep -h "^flat:\|^clocks:\|^Error" $(CLUSTER_FLAT)/$(notdir $(basename $(3)))_$(1)_$(2).log || true
+endef
+
+.PHONY: cluster-flat-timing cluster-clock-checks
+cluster-flat-timing: PNR_THREADS := $(CLUSTER_THREADS)
+cluster-flat-timing:
+	@rm -f $(CLUSTER_FLAT)/failed $(CLUSTER_FLAT)/slack_*.tsv
+	$(call flat_run,func,slow,scripts/flat_timing.tcl)
+	$(call flat_run,func,fast,scripts/flat_timing.tcl)
+	$(call flat_run,shift,slow,scripts/flat_timing.tcl)
+	$(call flat_run,shift,fast,scripts/flat_timing.tcl)
+	@tclsh scripts/slack_table.tcl $(CLUSTER_FLAT)
+
+# Clock insertion, skew, SLVT share and utilization of the flat cluster
+TILE_DB ?= $(TILE_VIEW_DIR)/lec_tile.odb
+check_env = CHECK_INSERTION_PS=$(CLUSTER_INSERTION_PS) CHECK_SKEW_PS=$(CLUSTER_SKEW_PS) \
+  CHECK_SLVT_PCT=$(CLUSTER_SLVT_PCT) CHECK_ROOT_REGISTERS="$(CLUSTER_ROOT_REGISTERS)"
+area_run = @$(flat_env) AREA_LEFS="$(TECH_LEF) $(SC_LEFS) $(CLUSTER_MACRO_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef" \
+  AREA_DB=$(1) $(PNR_TOOL) scripts/cluster_area.tcl > $(CLUSTER_FLAT)/area_$(notdir $(basename $(1))).log 2>&1 \
+  || echo "cluster_area.tcl $(1)" >> $(CLUSTER_FLAT)/failed; grep -h "^area:" $(CLUSTER_FLAT)/area_$(notdir $(basename $(1))).log || true
+
+cluster-clock-checks: PNR_THREADS := $(CLUSTER_THREADS)
+cluster-clock-checks:
+	@mkdir -p $(CLUSTER_FLAT)
+	@rm -f $(CLUSTER_FLAT)/failed $(CLUSTER_FLAT)/area_*.tsv $(CLUSTER_FLAT)/crossing_pairs.tsv
+	$(call flat_run,func,slow,scripts/clock_checks.tcl,$(check_env))
+	$(call flat_run,shift,slow,scripts/clock_checks.tcl,$(check_env))
+	$(call area_run,$(CLUSTER_RESULTS)/$(CLUSTER_FINAL).odb)
+	$(call area_run,$(TILE_DB))
+	@tclsh scripts/area_table.tcl $(CLUSTER_FLAT) 8
+	@if [ -e $(CLUSTER_FLAT)/failed ]; then cat $(CLUSTER_FLAT)/failed; echo "cluster clock checks: FAIL"; exit 1; fi
+	@echo "cluster clock checks: PASS"
+
+# Static IR drop estimate at the typical corner, and the feed points that model the chip's grid
+.PHONY: cluster-ir
+cluster-ir: PNR_THREADS := $(CLUSTER_THREADS)
+cluster-ir:
+	@echo "cluster: ir"
+	@$(cluster_env) FINAL_STAGE=$(CLUSTER_FINAL) CORNERS=typical \
+	  TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES) $(TILE_VIEW_DIR)/lec_tile_typical.lib" \
+	  FEED_PITCH=$(CLUSTER_FEED_PITCH) FEED_VOLTS=$(CLUSTER_FEED_VOLTS) TILE_MW=$(CLUSTER_TILE_MW) \
+	  SRAM_MW=$(CLUSTER_SRAM_MW) $(PNR_TOOL) flow/cluster/ir.tcl > $(CLUSTER_LOGS)/ir.log 2>&1 \
+	  || { tail -20 $(CLUSTER_LOGS)/ir.log; exit 1; }
+	@grep -h "^ir:" $(CLUSTER_LOGS)/ir.log
+
+# A script of your own in the stages' settings, to look into a stage: make cluster-script SCRIPT=look.tcl
+.PHONY: cluster-script
+cluster-script: PNR_THREADS := $(CLUSTER_THREADS)
+cluster-script:
+	@$(cluster_env) $(PNR_TOOL) $(SCRIPT)

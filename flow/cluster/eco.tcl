@@ -1,0 +1,25 @@
+# Cluster ECO stage: hold in scan shift
+# The layout stages time the functional constraints alone, where every divider runs. In shift every register of
+# the core family hangs on clk_core, the divided ones through the bypass delays, so the mean arrival that the port
+# budgets count from moves, and the scan paths meet registers of other trees. Hold is repaired here once more, on
+# the routed design and its extracted wires, at both corners with the shift constraints.
+source $env(FLOW_LIB)/setup.tcl
+source $env(FLOW_LIB)/eco.tcl
+
+# Shift constraints as sign-off reads them, scan_en held; the flat timing checks functional mode afterwards
+
+set env(SDC_FILE) $env(SDC_SHIFT_FILE)
+set ::hold_scan_enable 1
+eco_open 7_final
+report_stage 8_eco_before
+
+repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+
+# Placement is settled, so the guide regions go: the hold buffers crowd the small clock region near the pin,
+# and the final layout carries no region that a later legality check holds cells to
+set block [ord::get_db_block]
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+flow_hook eco
+eco_close 8_eco

@@ -1,0 +1,91 @@
+# Cluster floorplan
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDefUnits]
+set site [[lindex [$db getLibs] 0] findSite $env(PLACE_SITE)]
+set site_width [expr {[$site getWidth] / double($units)}]
+set row_height [expr {[$site getHeight] / double($units)}]
+proc microns {value} { expr {$value / double($::units)} }
+proc snap {value pitch} { expr {round($value / $pitch) * $pitch} }
+
+# Tiles and memories of the netlist
+set tiles {}
+set rams {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    lec_tile { dict set tiles [$inst getName] $inst }
+    fakeram_256x64 { lappend rams $inst }
+  }
+}
+set rams [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $rams]
+if {[dict size $tiles] != 8 || [llength $rams] != 4} {
+  error "floorplan: expected 8 tiles and 4 memories, found [dict size $tiles] and [llength $rams]"
+}
+
+# Outline from the tile's size: four tiles and three channels across, 1.6 times as tall as wide. Columns step
+# on a common multiple of the site and the M5 track pitch, so that the tiles' pins stay on tracks.
+set tile_master [$db findMaster lec_tile]
+set tile_width [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+set edge $env(CLUSTER_EDGE)
+set step [expr {8 * $site_width}]
+set pitch [expr {ceil(($tile_width + $env(CLUSTER_CHANNEL)) / $step) * $step}]
+set left [expr {round($edge / $step) * $step}]
+set channel [expr {$pitch - $tile_width}]
+set width [snap [expr {2 * $left + 3 * $pitch + $tile_width}] $site_width]
+set height [snap [expr {$env(CLUSTER_ASPECT) * $width}] $row_height]
+set band_bottom [expr {$edge + $tile_height}]
+set band_top [expr {$height - $edge - $tile_height}]
+initialize_floorplan -site $env(PLACE_SITE) -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+source $env(MAKE_TRACKS)
+puts [format "floorplan: tile %.3f x %.3f um, die %.3f x %.3f um, band %.3f um tall, channels %.3f um" \
+  $tile_width $tile_height $width $height [expr {$band_top - $band_bottom}] $channel]
+
+# North row u_tile_0 to u_tile_3 as drawn, south row u_tile_4 to u_tile_7 mirrored, pin edges on the band
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {$left + $column * $pitch}]
+  place_macro -macro_name u_tile_$column -location [list $x $band_top] -orientation R0 -exact
+  place_macro -macro_name u_tile_[expr {$column + 4}] -location [list $x $edge] -orientation MX -exact
+}
+
+# Memories in the middle of the band, two on each side of a channel that their pins face
+set ram_master [[lindex $rams 0] getMaster]
+set ram_width [microns [$ram_master getWidth]]
+set ram_height [microns [$ram_master getHeight]]
+set middle_x [expr {$width / 2}]
+set middle_y [expr {($band_bottom + $band_top) / 2}]
+set gap $env(CLUSTER_SRAM_GAP)
+foreach ram $rams side {-1 1 -1 1} level {1 1 -1 -1} {
+  set x [expr {$side < 0 ? $middle_x - $gap / 2 - $ram_width : $middle_x + $gap / 2}]
+  set y [expr {$level > 0 ? $middle_y + $env(MACRO_HALO) : $middle_y - $env(MACRO_HALO) - $ram_height}]
+  place_macro -macro_name [$ram getName] -location [list [snap $x $site_width] [snap $y $row_height]] \
+    -orientation [expr {$side < 0 ? "MY" : "R0"}]
+}
+foreach inst [concat [dict values $tiles] $rams] {
+  $inst setPlacementStatus FIRM
+  puts "floorplan: [$inst getName] at [lmap v [$inst getLocation] { microns $v }] [$inst getOrient]"
+}
+
+# Clock inputs at the middle of the west pins
+place_pin -pin_name clk_core -layer M4 -location [list 0 [snap $middle_y 0.048]] -force_to_die_boundary
+place_pin -pin_name clk_ring -layer M4 -location [list 0 [snap [expr {$middle_y - 3}] 0.048]] -force_to_die_boundary
+
+# West end of the band: west port, reset inputs, test controls and scan inputs around the clock inputs
+set west_low [expr {$middle_y - $env(CLUSTER_WEST_SPAN) / 2}]
+set west_high [expr {$middle_y + $env(CLUSTER_WEST_SPAN) / 2}]
+set_io_pin_constraint -region left:$west_low-$west_high \
+  -pin_names [get_ports {west_* rst_* test_mode scan_en scan_in*}]
+
+# East end of the band: east port, forwarded clock and scan outputs
+set_io_pin_constraint -region right:[expr {$band_bottom + $gap}]-[expr {$band_top - $gap}] \
+  -pin_names [get_ports {east_* clk_link_out scan_out*}]
+
+# South edge: the ring, through the channel between u_tile_5 and u_tile_6
+set ring_left [expr {$left + $pitch + $tile_width}]
+set_io_pin_constraint -region bottom:[expr {$ring_left + 1}]-[expr {$ring_left + $channel - 1}] \
+  -pin_names [get_ports {ring_in ring_out}]
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1
+
+# Rows: pieces in the tile channels and the edge strips are too short for taps, so they go
+cut_rows -halo_width_x $env(MACRO_HALO) -halo_width_y $env(MACRO_HALO) \
+  -row_min_width $env(CLUSTER_ROW_MIN_WIDTH) -row_min_height $env(CLUSTER_ROW_MIN_HEIGHT)

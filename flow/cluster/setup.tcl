@@ -1,0 +1,4 @@
+# Cluster constraints for the flow
+# Leave scan_en free in layout, so the scan paths get hold repair beside the functional ones; the sign-off
+# modes hold it by case analysis, and so does the shift-mode repair after routing.
+if {![info exists ::hold_scan_enable]} { unset_case_analysis [get_ports scan_en] }

@@ -1,0 +1,102 @@
+# Tile floorplan
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDefUnits]
+set site [[lindex [$db getLibs] 0] findSite $env(PLACE_SITE)]
+set site_width [expr {[$site getWidth] / double($units)}]
+set row_height [expr {[$site getHeight] / double($units)}]
+
+# Standard-cell area, counting each flop that will be swapped at its scan size
+set swapped [scan_candidates]
+set cell_area 0.0
+set rams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend rams $inst
+    continue
+  }
+  if {$inst in $swapped} { set master [$db findMaster [scan_master_for [$master getName]]] }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
+}
+set rams [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $rams]
+if {[llength $rams] != 2} { error "floorplan: expected two SRAMs, found [llength $rams]" }
+
+# SRAM footprint with its halo towards the core
+set halo $env(MACRO_HALO)
+set ram_master [[lindex $rams 0] getMaster]
+set ram_width [expr {[$ram_master getWidth] / double($units)}]
+set ram_height [expr {[$ram_master getHeight] / double($units)}]
+set ram_area [expr {2 * ($ram_width + $halo) * ($ram_height + $halo)}]
+
+# Portrait core at the starting utilization
+set util [expr {$env(CORE_UTILIZATION) / 100.0}]
+set aspect $env(CORE_ASPECT)
+set width [expr {sqrt(($cell_area / $util + $ram_area) / $aspect)}]
+set width [expr {ceil($width / $site_width) * $site_width}]
+set height [expr {max($aspect * $width, $ram_height + $halo + $env(SOUTH_BAND_MIN))}]
+set height [expr {ceil($height / $row_height) * $row_height}]
+set margin $env(CORE_MARGIN)
+initialize_floorplan -site $env(PLACE_SITE) \
+  -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+source $env(MAKE_TRACKS)
+set free [expr {$width * $height - $ram_area}]
+puts [format "floorplan: core %.3f x %.3f um, cells %.1f um2, free %.1f um2, utilization %.1f%%" \
+  $width $height $cell_area $free [expr {100 * $cell_area / $free}]]
+
+# SRAMs at the north end against the west and east edges, pins facing each other across the strip
+set core [$block getCoreArea]
+set left [expr {[$core xMin] / double($units)}]
+set right [expr {[$core xMax] / double($units)}]
+set bottom [expr {[$core yMin] / double($units)}]
+set top [expr {[$core yMax] / double($units)}]
+set ram_y [expr {$bottom + floor(($top - $ram_height - $bottom) / $row_height) * $row_height}]
+place_macro -macro_name [[lindex $rams 0] getName] -location [list $left $ram_y] -orientation MY
+place_macro -macro_name [[lindex $rams 1] getName] -location [list [expr {$right - $ram_width}] $ram_y] -orientation R0
+foreach ram $rams {
+  $ram setPlacementStatus FIRM
+  puts "floorplan: [$ram getName] at [lmap v [$ram getLocation] { expr {$v / double($units)} }] [$ram getOrient]"
+}
+
+# Sequencer high in the strip, near the SRAM address pins
+set strip_left [expr {$left + $ram_width + $halo}]
+set strip_right [expr {$right - $ram_width - $halo}]
+set sequencer [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] u_sequencer*]
+if {[llength $sequencer]} {
+  set region [odb::dbRegion_create $block sequencer]
+  odb::dbBox_create $region [expr {int($strip_left * $units)}] [expr {int(($top - $env(SEQUENCER_DEPTH)) * $units)}] \
+    [expr {int($strip_right * $units)}] [expr {int($top * $units)}]
+  set group [odb::dbGroup_create $region sequencer]
+  foreach name $sequencer { $group addInst [$block findInst $name] }
+  puts "floorplan: [llength $sequencer] sequencer cells kept in the top $env(SEQUENCER_DEPTH) um of the strip"
+} else {
+  puts "floorplan: no sequencer cells found, no region made"
+}
+
+# Pins along the south edge, in a fixed order from west to east
+set order {}
+foreach pattern $env(PIN_ORDER) {
+  set pattern [string map {[ \\[ ] \\]} $pattern]
+  set names [lsort -dictionary [lmap bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]] && [$bterm getSigType] ni {POWER GROUND}} { $bterm getName } else continue
+  }]]
+  foreach name $names { if {$name ni $order} { lappend order $name } }
+}
+set missing [lmap bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $order} continue
+  $bterm getName
+}]
+if {[llength $missing]} { error "floorplan: pins outside PIN_ORDER: $missing" }
+set layer [[$db getTech] findLayer $env(PIN_LAYER)]
+set pitch [expr {[$layer getPitchX] / double($units)}]
+set offset [expr {[$layer getOffsetX] / double($units)}]
+set span [expr {$right - $left - 2 * $env(PIN_CORNER_SPACE)}]
+set step [expr {$span / [llength $order]}]
+set x [expr {$left + $env(PIN_CORNER_SPACE) + $step / 2}]
+foreach name $order {
+  set track [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
+  place_pin -pin_name $name -layer $env(PIN_LAYER) -location [list $track 0] -pin_size $env(PIN_SIZE) -force_to_die_boundary
+  set x [expr {$x + $step}]
+}
+puts [format "floorplan: %d pins on %s along the south edge, %.3f um apart" [llength $order] $env(PIN_LAYER) $step]
