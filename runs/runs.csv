@@ -1,0 +1,16 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+tile-00,tile-scratch,7_final,129.0,0.0,15.7,0,0,3721
+tile-01,tile,6_1_groute,19.4,0.0,10.6,2,,
+tile-02,tile,6_1_groute,-2.6,-16.5,11.7,0,,4916
+tile-03,tile,6_1_groute,83.0,0.0,12.1,1,,4911
+tile-04,tile,7_final,174.3,0.0,12.3,0,0,4924
+tile-05,tile,6_1_groute,127.9,0.0,13.8,1,,
+tile-06,tile,7_final,168.7,0.0,12.6,0,0,4913
+cluster-00,cluster-scratch,7_final,116.1,0.0,13.7,0,0,1980
+cluster-01,cluster,7_final,155.5,0.0,14.9,3,0,3316
+tile-07,tile,7_final,148.1,0.0,11.1,0,0,4914
+tile-07-eco,tile,7_eco,148.1,0.0,14.7,0,0,4919
+tile-08,tile,7_final,130.5,0.0,10.8,0,0,4907
+cluster-02,cluster,8_eco,120.8,0.0,10.4,1,0,3346
+cluster-03,cluster,8_eco,39.8,0.0,13.6,2,0,3350
+cluster-04,cluster,8_eco,37.8,0.0,13.3,2,0,3351
