@@ -503,11 +503,13 @@ an unknown value.
 Design-cycle barrier
 --------------------
 
-Each tile drives ``cycle_parity``, which flips when the tile executes step
-255. The barrier keeps one parity for the cluster and drives ``cycle_go`` low
-to each tile whose parity differs from it. It flips the cluster parity when
-every tile enabled in ``BARRIER_MASK`` has flipped. A tile executes step 0
-only while ``cycle_go`` is high. So a tile can start design cycle ``d + 2``
+Each tile drives ``cycle_parity``, the parity of the design cycle that it
+started last. It is 0 after a core reset and takes the new parity when the
+tile executes step 0. The barrier keeps one parity for the cluster and drives
+``cycle_go`` low to each tile whose parity differs from it. It flips the
+cluster parity when every tile enabled in ``BARRIER_MASK`` has flipped. A tile
+executes step 0 only while ``cycle_go`` is high, so the check of step 0 always
+sees the barrier as the previous design cycle left it. So a tile can start design cycle ``d + 2``
 only when every enabled tile has started ``d + 1``. Tiles that keep in step
 never wait at the barrier. A tile left out of ``BARRIER_MASK`` always sees
 ``cycle_go`` high and holds no other tile back.
@@ -678,8 +680,10 @@ Writing ``RUN`` to 1 starts a stopped tile at step 0 of its next design
 cycle. Writing it to 0 stops the tile after it executes step 255; until then
 the running bit stays 1. Writing ``CLEAR`` to 1 while the tile is stopped
 writes zeros into every word of every instruction memory, which takes 256
-``clk_core`` cycles; the bit reads 1 until it is done. A zero instruction
-reads address 0 four times, takes the table's bit 0 (0), and sends nothing.
+``clk_core`` cycles; the bit reads 1 until it is done. A processor field
+that is all zero sends nothing, although its ``dest`` is 0. It reads address 0
+four times and writes the table's bit 0 (0) as its result, so a cleared memory
+is a harmless program.
 
 A write of ``INSTR_ADDR`` while the tile is stopped and not clearing writes
 ``INSTR_DATA0`` to ``INSTR_DATA3`` into the word, or, with bit 16 set, reads
