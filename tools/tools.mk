@@ -18,3 +18,5 @@ POPPY := poppy
 EQCHECK := eqcheck
 
 export SYNTH_THREADS SYNTH_EFFORT PNR_EFFORT FLOW_HOOKS
+
+include tools/equiv.mk
