@@ -36,71 +36,81 @@ endef
 .PHONY: synth-tile floorplan-tile place-tile cts-tile groute-tile route-tile eco-tile tile tile-gds tile-views \
   tile-clocks tile-ir check-tile check-tile-fault ci-flow tile-run clean-tile FORCE
 
-# Settings of each stage, rewritten only when they change, so a stage reruns from the first one touched
-TILE_VARS := $(TILE_BUILD)/settings
-define stage_settings
-$(TILE_VARS)/$(1): FORCE
+# Stamps: each stage's settings and a hash of each of its input files, rewritten only when they change. A
+# stage depends on its stamp and on the results before it, never on the dates of its sources, so a fresh
+# checkout over a kept build folder reruns only the stages whose inputs differ in content.
+TILE_STAMPS := $(TILE_BUILD)/stamps
+define stage_stamp
+$(TILE_STAMPS)/$(1): FORCE
 	@mkdir -p $$(@D)
-	@printf '%s\n' $$(foreach var,$(2),'$$(var)=$$($$(var))') | cmp -s - $$@ || \
-	  printf '%s\n' $$(foreach var,$(2),'$$(var)=$$($$(var))') > $$@
+	@{ printf '%s\n' $$(foreach var,$(2),'$$(var)=$$($$(var))'); sha256sum $(3); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "tile: inputs of $(1) changed"; fi
 endef
-$(eval $(call stage_settings,synth,$(DESIGN_VARS) $(SYNTH_VARS) TILE_MODULES SYNTH_EFFORT))
-$(eval $(call stage_settings,floorplan,$(FLOORPLAN_VARS) $(SCAN_VARS)))
-$(eval $(call stage_settings,pdn,$(PDN_VARS)))
-$(eval $(call stage_settings,place,$(PLACE_VARS) $(SCAN_VARS)))
-$(eval $(call stage_settings,cts,$(CTS_VARS)))
-$(eval $(call stage_settings,route,$(ROUTE_VARS)))
-$(eval $(call stage_settings,finish,$(FINISH_VARS)))
+STAGE_COMMON := $(FLOW_LIB)/setup.tcl flow/tile/setup.tcl $(FLOW_HOOKS) $(SDC_FILE) $(SIGNOFF_DIR)/sdc.tcl
+$(eval $(call stage_stamp,synth,$(DESIGN_VARS) $(SYNTH_VARS) TILE_MODULES SYNTH_EFFORT SYNTH_THREADS,\
+  $(RTL_FILES) tools/synth.tcl $(SDC_FILE) $(SIGNOFF_DIR)/sdc.tcl))
+$(eval $(call stage_stamp,floorplan,$(FLOORPLAN_VARS) $(SCAN_VARS),\
+  $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/scan.tcl flow/tile/floorplan.tcl $(STAGE_COMMON)))
+$(eval $(call stage_stamp,pdn,$(PDN_VARS),$(FLOW_LIB)/pdn.tcl))
+$(eval $(call stage_stamp,place,$(PLACE_VARS) $(SCAN_VARS),$(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan.tcl))
+$(eval $(call stage_stamp,detail_place,PORT_BUFFER SLEW_MARGIN CAP_MARGIN,$(FLOW_LIB)/detail_place.tcl))
+$(eval $(call stage_stamp,cts,$(CTS_VARS),$(FLOW_LIB)/cts.tcl flow/tile/clock.tcl))
+$(eval $(call stage_stamp,route,$(ROUTE_VARS),$(FLOW_LIB)/route.tcl))
+$(eval $(call stage_stamp,detail_route,ROUTE_ITERATIONS ROUTE_WITH_OVERFLOW,$(FLOW_LIB)/detail_route.tcl))
+$(eval $(call stage_stamp,finish,$(FINISH_VARS),$(FLOW_LIB)/finish.tcl))
+$(eval $(call stage_stamp,eco,$(ECO_VARS),$(FLOW_LIB)/eco.tcl flow/tile/eco.tcl))
+$(eval $(call stage_stamp,gds,KLAYOUT_TECH GDS_ALLOW_EMPTY,$(FLOW_LIB)/stream.py))
+$(eval $(call stage_stamp,views,VIEW_CORNERS,$(FLOW_LIB)/views.tcl))
+$(eval $(call stage_stamp,clocks,CLOCK_MODES CLOCK_FREE_PORTS_shift CLOCK_SLEW_CORNER,\
+  $(FLOW_LIB)/clocks.tcl $(foreach mode,$(CLOCK_MODES),$(subst %,$(mode),$(MODE_SDC)))))
+$(eval $(call stage_stamp,ir,$(IR_VARS) IR_CORNER,$(FLOW_LIB)/ir.tcl))
 FORCE:
 
 # Synthesis
 synth-tile: $(TILE_SYNTH)/$(DESIGN).v
-$(TILE_SYNTH)/$(DESIGN).v: $(RTL_FILES) tools/synth.tcl $(SDC_FILE) $(TILE_VARS)/synth
+$(TILE_SYNTH)/$(DESIGN).v: $(TILE_STAMPS)/synth
 	@mkdir -p $(TILE_SYNTH)
 	@echo "tile: synthesis"
 	@SYNTH_DIR=$(TILE_SYNTH) SYNTH_SDC=$(SDC_FILE) $(call synth_tool,$(TILE_SYNTH)) > $(TILE_SYNTH)/synth.log 2>&1
 
 # Layout stages
-STAGE_COMMON := $(FLOW_LIB)/setup.tcl flow/tile/setup.tcl $(FLOW_HOOKS) $(SDC_FILE)
-
 floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
-$(TILE_RESULTS)/2_floorplan.odb: $(TILE_SYNTH)/$(DESIGN).v $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/scan.tcl \
-    flow/tile/floorplan.tcl $(STAGE_COMMON) $(TILE_VARS)/floorplan
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_SYNTH)/$(DESIGN).v $(TILE_STAMPS)/floorplan
 	$(call tile_stage,2_floorplan,floorplan)
 
-$(TILE_RESULTS)/3_pdn.odb: $(TILE_RESULTS)/2_floorplan.odb $(FLOW_LIB)/pdn.tcl $(TILE_VARS)/pdn
+$(TILE_RESULTS)/3_pdn.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_STAMPS)/pdn
 	$(call tile_stage,3_pdn,pdn)
 
 place-tile: $(TILE_RESULTS)/4_1_gplace.odb
-$(TILE_RESULTS)/4_1_gplace.odb: $(TILE_RESULTS)/3_pdn.odb $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan.tcl $(TILE_VARS)/place
+$(TILE_RESULTS)/4_1_gplace.odb: $(TILE_RESULTS)/3_pdn.odb $(TILE_STAMPS)/place
 	$(call tile_stage,4_1_gplace,place)
 
-$(TILE_RESULTS)/4_2_place.odb: $(TILE_RESULTS)/4_1_gplace.odb $(FLOW_LIB)/detail_place.tcl
+$(TILE_RESULTS)/4_2_place.odb: $(TILE_RESULTS)/4_1_gplace.odb $(TILE_STAMPS)/detail_place
 	$(call tile_stage,4_2_place,detail_place)
 
 cts-tile: $(TILE_RESULTS)/5_cts.odb
-$(TILE_RESULTS)/5_cts.odb: $(TILE_RESULTS)/4_2_place.odb $(FLOW_LIB)/cts.tcl flow/tile/clock.tcl $(TILE_VARS)/cts
+$(TILE_RESULTS)/5_cts.odb: $(TILE_RESULTS)/4_2_place.odb $(TILE_STAMPS)/cts
 	$(call tile_stage,5_cts,cts)
 
 groute-tile: $(TILE_RESULTS)/6_1_groute.odb
-$(TILE_RESULTS)/6_1_groute.odb: $(TILE_RESULTS)/5_cts.odb $(FLOW_LIB)/route.tcl $(TILE_VARS)/route
+$(TILE_RESULTS)/6_1_groute.odb: $(TILE_RESULTS)/5_cts.odb $(TILE_STAMPS)/route
 	$(call tile_stage,6_1_groute,route)
 
 route-tile: $(TILE_RESULTS)/6_2_route.odb
-$(TILE_RESULTS)/6_2_route.odb: $(TILE_RESULTS)/6_1_groute.odb $(FLOW_LIB)/detail_route.tcl
+$(TILE_RESULTS)/6_2_route.odb: $(TILE_RESULTS)/6_1_groute.odb $(TILE_STAMPS)/detail_route
 	$(call tile_stage,6_2_route,detail_route)
 
-$(TILE_RESULTS)/7_final.odb: $(TILE_RESULTS)/6_2_route.odb $(FLOW_LIB)/finish.tcl $(TILE_VARS)/finish
+$(TILE_RESULTS)/7_final.odb: $(TILE_RESULTS)/6_2_route.odb $(TILE_STAMPS)/finish
 	$(call tile_stage,7_final,finish)
 
 # ECO round on the final layout; FINAL_STAGE=7_eco hands off its result
 eco-tile: $(TILE_RESULTS)/7_eco.odb
-$(TILE_RESULTS)/7_eco.odb: $(TILE_RESULTS)/7_final.odb $(FLOW_LIB)/eco.tcl flow/tile/eco.tcl
+$(TILE_RESULTS)/7_eco.odb: $(TILE_RESULTS)/7_final.odb $(TILE_STAMPS)/eco
 	$(call tile_stage,7_eco,eco,,flow/tile)
 
 # GDS: cells merged into the routed DEF
 tile-gds: $(TILE_RESULTS)/$(DESIGN).gds
-$(TILE_RESULTS)/$(DESIGN).gds: $(TILE_RESULTS)/$(FINAL_STAGE).odb $(FLOW_LIB)/stream.py
+$(TILE_RESULTS)/$(DESIGN).gds: $(TILE_RESULTS)/$(FINAL_STAGE).odb $(TILE_STAMPS)/gds
 	@echo "tile: gds"
 	@$(KLAYOUT) -zz -r $(FLOW_LIB)/stream.py -rd design=$(DESIGN) -rd layout_def=$(TILE_RESULTS)/$(FINAL_STAGE).def \
 	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd gds="$(SC_GDS)" \
@@ -109,24 +119,25 @@ $(TILE_RESULTS)/$(DESIGN).gds: $(TILE_RESULTS)/$(FINAL_STAGE).odb $(FLOW_LIB)/st
 # Views: abstract and one timing model per corner, each in a session of its own
 TILE_VIEWS := $(TILE_RESULTS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(TILE_RESULTS)/$(DESIGN)_$(corner).lib)
 tile-views: $(TILE_VIEWS)
-$(TILE_RESULTS)/$(DESIGN)_%.lib: $(TILE_RESULTS)/$(FINAL_STAGE).odb $(FLOW_LIB)/views.tcl
+$(TILE_RESULTS)/$(DESIGN)_%.lib: $(TILE_RESULTS)/$(FINAL_STAGE).odb $(TILE_STAMPS)/views
 	$(call tile_stage,8_views_$*,views,CORNERS=$* VIEW_CORNER=$* VIEW_ABSTRACT=0)
-$(TILE_RESULTS)/$(DESIGN).lef: $(TILE_RESULTS)/$(FINAL_STAGE).odb $(FLOW_LIB)/views.tcl
+$(TILE_RESULTS)/$(DESIGN).lef: $(TILE_RESULTS)/$(FINAL_STAGE).odb $(TILE_STAMPS)/views
 	$(call tile_stage,8_abstract,views,CORNERS=slow VIEW_CORNER=slow VIEW_ABSTRACT=1)
 
 # Clock insertion and skew in each mode, a session each
 TILE_CLOCK_REPORTS := $(foreach mode,$(CLOCK_MODES),$(TILE_REPORTS)/8_clocks_$(mode).rpt) \
   $(TILE_REPORTS)/8_clocks_slew.rpt
 tile-clocks: $(TILE_CLOCK_REPORTS)
-$(TILE_REPORTS)/8_clocks_%.rpt: $(TILE_RESULTS)/$(FINAL_STAGE).odb $(FLOW_LIB)/clocks.tcl $(MODE_SDC)
-	$(call tile_stage,8_clocks_$*,clocks,CLOCK_MODE=$* CLOCK_MODE_SDC=$(subst %,$*,$(MODE_SDC)))
-$(TILE_REPORTS)/8_clocks_slew.rpt: $(TILE_RESULTS)/$(FINAL_STAGE).odb $(FLOW_LIB)/clocks.tcl $(SDC_FILE)
+$(TILE_REPORTS)/8_clocks_%.rpt: $(TILE_RESULTS)/$(FINAL_STAGE).odb $(TILE_STAMPS)/clocks
+	$(call tile_stage,8_clocks_$*,clocks,CLOCK_MODE=$* CLOCK_MODE_SDC=$(subst %,$*,$(MODE_SDC)) \
+	  CLOCK_FREE_PORTS="$(CLOCK_FREE_PORTS_$*)")
+$(TILE_REPORTS)/8_clocks_slew.rpt: $(TILE_RESULTS)/$(FINAL_STAGE).odb $(TILE_STAMPS)/clocks
 	$(call tile_stage,8_clocks_slew,clocks,CLOCK_MODE=slew CLOCK_MODE_SDC=$(SDC_FILE) CORNERS=$(CLOCK_SLEW_CORNER))
 
 # Static supply drop at the typical corner
 IR_STAGE ?= $(FINAL_STAGE)
 tile-ir: $(TILE_REPORTS)/8_ir.rpt
-$(TILE_REPORTS)/8_ir.rpt: $(TILE_RESULTS)/$(IR_STAGE).odb $(FLOW_LIB)/ir.tcl
+$(TILE_REPORTS)/8_ir.rpt: $(TILE_RESULTS)/$(IR_STAGE).odb $(TILE_STAMPS)/ir
 	$(call tile_stage,8_ir,ir,CORNERS=$(IR_CORNER) IR_STAGE=$(IR_STAGE))
 	grep '^ir:' $(TILE_LOGS)/8_ir.log | tee $@
 
@@ -164,3 +175,4 @@ clean-tile:
 
 # ---- Cluster flow: targets of the cluster level live in their own include ----
 -include flow/cluster/cluster.mk
+include ci.mk

@@ -7,15 +7,12 @@ set_clock_uncertainty -setup 35.3 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # Net clock
-# Defined on the bypass mux output, not on the divider register, because the tree builder stops on a clock
-# created at a register output. The mux's test input is held off by test_mode below. A tile whose RTL has
-# no divider of its own gets no clk_net.
-set net_clock_pin [get_pins -quiet u_clock_div/u_mux/u_gate/Y]
-if {[llength $net_clock_pin]} {
-  create_generated_clock -name clk_net -source [get_ports clk_core] -master_clock clk_core -divide_by 2 $net_clock_pin
-  set_clock_uncertainty -setup 70.6 [get_clocks clk_net]
-  set_clock_uncertainty -hold 8 [get_clocks clk_net]
-}
+# The divider's clock gate passes one high phase of clk_core in every two cycles, so clk_net rises with every
+# other clk_core edge. It is defined on the gate's output, where the tree builder starts the divided tree.
+create_generated_clock -name clk_net -source [get_ports clk_core] -master_clock clk_core -edges {1 2 5} \
+  [get_pins u_clock_div/u_gate/u_icg/GCLK]
+set_clock_uncertainty -setup 70.6 [get_clocks clk_net]
+set_clock_uncertainty -hold 8 [get_clocks clk_net]
 
 # Ring clock
 create_clock -name clk_ring -period 10000 [get_ports clk_ring]
@@ -23,7 +20,7 @@ set_clock_uncertainty -setup 300 [get_clocks clk_ring]
 set_clock_uncertainty -hold 8 [get_clocks clk_ring]
 
 # Mode
-# Functional mode: the dividers run and the scan muxes pass functional data.
+# Functional mode: the divider's clock gate follows its enable, and the scan muxes pass functional data.
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode: scan shift is off, so scan_in reaches no register here.
 set_case_analysis 0 [get_ports scan_en]

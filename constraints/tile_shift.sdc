@@ -2,7 +2,7 @@
 source /opt/signoff/sdc.tcl
 
 # Core clock
-# The divider is bypassed, so clk_core also clocks the clk_net registers through the delay-matched mux input.
+# The divider's clock gate passes every clk_core edge here, so the clk_net registers are clk_core registers.
 create_clock -name clk_core -period 5000 [get_ports clk_core]
 set_clock_uncertainty -setup 150 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
@@ -13,7 +13,8 @@ set_clock_uncertainty -setup 150 [get_clocks clk_ring]
 set_clock_uncertainty -hold 8 [get_clocks clk_ring]
 
 # Mode
-# Shift mode: the divider is bypassed and the clock mux passes clk_core.
+# Shift mode: test_mode holds the divider's clock gate open. The timer passes no edge through a gate whose
+# test enable is held at 1, so the gated registers stay untimed in the flow's own reports of this mode.
 set_case_analysis 1 [get_ports test_mode]
 # Shift mode: every scan flop loads its scan input.
 set_case_analysis 1 [get_ports scan_en]

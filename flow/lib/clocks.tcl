@@ -4,6 +4,14 @@ load_design $env(FINAL_STAGE)
 set mode $env(CLOCK_MODE)
 set ::clock_tree_built 1
 read_sdc $env(CLOCK_MODE_SDC)
+
+# Free the ports named for this mode: the timer passes no edge through a clock gate whose test enable is
+# held at 1, so the gate's registers would drop out of the figures.
+if {[info exists env(CLOCK_FREE_PORTS)]} {
+  foreach port $env(CLOCK_FREE_PORTS) { unset_case_analysis [get_ports $port] }
+}
+
+# Wires of the final layout
 source $env(PLATFORM_DIR)/setRC.tcl
 foreach corner $env(CORNERS) { read_spef -corner $corner $results/$env(FINAL_STAGE).spef }
 set_propagated_clock [all_clocks]

@@ -9,7 +9,8 @@ set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) \
   -clock $env(MIN_CLOCK_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
 foreach {layers share} $env(ROUTING_ADJUSTMENTS) { set_global_routing_layer_adjustment $layers $share }
 
-# Routes, then repair on their parasitics
+# Routes, then repair on their parasitics; the router writes a congestion report only where it finds some
+file delete -force $reports/6_1_congestion.rpt
 global_route -verbose -allow_congestion -congestion_report_file $reports/6_1_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 6_1_groute_before

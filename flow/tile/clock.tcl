@@ -1,7 +1,7 @@
 # Tile clock trees
 
-# Split the core clock at the root: the divider and the bypass delay stay on the port net, every other sink
-# goes behind one root buffer. The divided tree then starts ahead of the core tree's first buffer.
+# Split the core clock at the root: the divider's clock gate stays on the port net, every other sink goes
+# behind one root buffer. The divided tree then starts ahead of the core tree's first buffer.
 set root_pins {}
 set tree_pins {}
 foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk_core]]] {
@@ -11,30 +11,39 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk_core]]] {
   foreach pattern $env(CLOCK_ROOT_PINS) { if {[string match $pattern $name]} { set at_root 1 } }
   if {$at_root} { lappend root_pins $name } else { lappend tree_pins $pin }
 }
-set trees {}
-if {[llength $root_pins]} {
-  if {[llength $root_pins] != [llength $env(CLOCK_ROOT_PINS)]} {
-    error "clock: root pins found: $root_pins, expected one for each of $env(CLOCK_ROOT_PINS)"
-  }
-  puts "clock: at the root: $root_pins"
-  set block [ord::get_db_block]
-  set units [$block getDefUnits]
-  set box [[$block findBTerm clk_core] getBBox]
-  set root_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
-  set root_y [expr {[[$block getCoreArea] yMin] / double($units) + 1.0}]
-  insert_buffer -buffer_cell $env(CLOCK_ROOT_BUFFER) -load_pins $tree_pins -location [list $root_x $root_y] \
-    -buffer_name clk_core_root -net_name clk_core_tree
-  set root_buffer [get_cells clk_core_root*]
-  lappend trees [get_full_name [get_nets -of_objects [get_pins -of_objects $root_buffer -filter "direction == output"]]]
-} else {
-  puts "clock: no divider in the netlist, the core tree starts at the port"
-  lappend trees [get_full_name [get_nets -of_objects [get_ports clk_core]]]
+if {[llength $root_pins] != [llength $env(CLOCK_ROOT_PINS)]} {
+  error "clock: root pins found: $root_pins, expected one for each of $env(CLOCK_ROOT_PINS)"
 }
+puts "clock: at the root: $root_pins"
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+set box [[$block findBTerm clk_core] getBBox]
+set root_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+set root_y [expr {[[$block getCoreArea] yMin] / double($units) + 1.0}]
+insert_buffer -buffer_cell $env(CLOCK_ROOT_BUFFER) -load_pins $tree_pins -location [list $root_x $root_y] \
+  -buffer_name clk_core_root -net_name clk_core_tree
+set root_buffer [get_cells clk_core_root*]
+set trees [list [get_full_name [get_nets -of_objects [get_pins -of_objects $root_buffer -filter "direction == output"]]]]
 
-# Trees below the root buffer, the clock mux and the ring clock port
-set mux [get_pins -quiet $env(CLOCK_MUX_PIN)]
-if {[llength $mux]} { lappend trees [get_full_name [get_nets -of_objects $mux]] }
+# Trees below the root buffer, the clock gate and the ring clock port
+lappend trees [get_full_name [get_nets -of_objects [get_pins $env(CLOCK_GATE_PIN)]]]
 lappend trees [get_full_name [get_nets -of_objects [get_ports clk_ring]]]
 clock_tree_synthesis -clk_nets $trees \
   -buf_list $env(CTS_BUFFERS) -root_buf $env(CTS_ROOT_BUFFER) \
   -max_skew $env(CTS_MAX_SKEW) -max_slew $env(CTS_MAX_SLEW) -sink_clustering_size $env(CTS_CLUSTER_SIZE)
+
+# Delay the divided tree to the core tree's mean arrival at the slow corner. The tree builder balances each
+# tree alone, so the few registers behind the gate would run about 110 ps ahead of the core tree.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+set target [mean_clock_arrival clk_core slow]
+set delays 0
+while {[set gap [expr {$target - [mean_clock_arrival clk_net slow]}]] > $env(CLOCK_BALANCE_TOLERANCE)} {
+  if {[incr delays] > $env(CLOCK_DELAY_MAX)} { error "clock: clk_net still [format %.1f $gap] ps early" }
+  set net [get_nets -of_objects [get_pins $env(CLOCK_GATE_PIN)]]
+  set_dont_touch [insert_buffer -buffer_cell $env(CLOCK_DELAY_CELL) -net $net -buffer_name clk_net_delay \
+    -net_name clk_net_delay]
+  estimate_parasitics -placement
+}
+puts [format "clock: %d delay cells behind the gate, clk_net %.1f ps from clk_core's mean %.1f ps" \
+  $delays [expr {-$gap}] $target]

@@ -28,7 +28,7 @@ DESIGN_VARS := DESIGN PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS MACRO_LIBS CORNER
 
 # Synthesis
 TILE_MODULES := lec_tile sequencer instr_mem sram_256x128 window processor net_port mem_port tile_regs ring_node \
-  sync_2ff clock_div clock_delay clock_mux
+  sync_2ff clock_gate clock_div
 SYNTH_LIB_FILES := $(SLOW_LIB_FILES) $(MACRO_LIBS)
 SYNTH_LEF_FILES := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
 SYNTH_DONT_USE := $(DONT_USE_CELLS)
@@ -55,7 +55,7 @@ FLOORPLAN_VARS := PLACE_SITE MAKE_TRACKS CORE_UTILIZATION CORE_ASPECT CORE_MARGI
 
 # Scan, swapped in the floorplan and stitched in placement
 SCAN_FLOP_MAP := DFFHQNx SDFHx
-SCAN_EXCLUDE := u_clock_div/clear_q* u_clock_div/divider_q*
+SCAN_EXCLUDE := u_clock_div/clear_q* u_clock_div/count_q*
 SCAN_CHAINS := clk_core 0 clk_ring 1
 SCAN_NOT_LAST := */stage1_q*
 SCAN_ENABLE := scan_en
@@ -84,9 +84,12 @@ PLACE_VARS := PLACE_DENSITY PLACE_SEED PLACE_PADDING PORT_BUFFER SLEW_MARGIN CAP
 
 # Clock tree
 CLOCK_WIRE_LAYER := M5
-CLOCK_ROOT_PINS := u_clock_div/divider_q*/CLK u_clock_div/u_delay/*u_buf*/A
+CLOCK_ROOT_PINS := u_clock_div/u_gate/u_icg/CLK
 CLOCK_ROOT_BUFFER := BUFx12f_ASAP7_75t_R
-CLOCK_MUX_PIN := u_clock_div/u_mux/u_gate/Y
+CLOCK_GATE_PIN := u_clock_div/u_gate/u_icg/GCLK
+CLOCK_DELAY_CELL := BUFx2_ASAP7_75t_R
+CLOCK_DELAY_MAX := 12
+CLOCK_BALANCE_TOLERANCE := 8
 CTS_BUFFERS := BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_R
 CTS_MAX_SKEW := 30
@@ -100,10 +103,13 @@ CLOCK_SLEW_MAX := 60
 CLOCK_SLEW_CORNER := typical
 CLOCK_FAMILY := clk_core clk_net
 CLOCK_MODES := func shift
+# The timer passes no edge through a clock gate that its test enable holds open, so shift is measured with
+# test_mode free.
+CLOCK_FREE_PORTS_shift := test_mode
 MODE_SDC := constraints/tile_%.sdc
-CTS_VARS := CLOCK_WIRE_LAYER CLOCK_ROOT_PINS CLOCK_ROOT_BUFFER CLOCK_MUX_PIN CTS_BUFFERS CTS_ROOT_BUFFER \
-  CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE SETUP_MARGIN HOLD_MARGIN CLOCK_INSERTION_MAX CLOCK_SKEW_MAX \
-  CLOCK_SLEW_MAX CLOCK_FAMILY
+CTS_VARS := CLOCK_WIRE_LAYER CLOCK_ROOT_PINS CLOCK_ROOT_BUFFER CLOCK_GATE_PIN CLOCK_DELAY_CELL CLOCK_DELAY_MAX \
+  CLOCK_BALANCE_TOLERANCE CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE SETUP_MARGIN \
+  HOLD_MARGIN CLOCK_INSERTION_MAX CLOCK_SKEW_MAX CLOCK_SLEW_MAX CLOCK_FAMILY
 
 # Routing
 MIN_ROUTING_LAYER := M2
