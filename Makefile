@@ -176,3 +176,5 @@ clean-tile:
 # ---- Cluster flow: targets of the cluster level live in their own include ----
 -include flow/cluster/cluster.mk
 include ci.mk
+
+include tests/scan_shift/scan_shift.mk
