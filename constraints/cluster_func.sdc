@@ -7,24 +7,21 @@ set_clock_uncertainty -setup 35.3 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # Net clock
-# Defined on the crossbar divider's clock mux output, not on the divider register, which the tree builder does not
-# take as a clock source. Flat timing with the tiles read as netlists adds their own dividers through
-# tile_net_clock_pins.
-set net_clock_pins [get_pins u_clock_reset/u_net_div/u_mux/u_gate/Y]
-if {[info exists ::tile_net_clock_pins]} { set net_clock_pins [concat $net_clock_pins $::tile_net_clock_pins] }
-create_generated_clock -name clk_net -source [get_ports clk_core] -master_clock clk_core -divide_by 2 $net_clock_pins
+# Defined on the output of the crossbar divider's clock gate, which passes one clk_core pulse in two.
+create_generated_clock -name clk_net -source [get_ports clk_core] -master_clock clk_core -edges {1 2 5} \
+  [get_pins u_clock_reset/u_net_div/u_gate/u_icg/GCLK]
 set_clock_uncertainty -setup 70.6 [get_clocks clk_net]
 set_clock_uncertainty -hold 8 [get_clocks clk_net]
 
 # Link clock
-# Defined on the link divider's clock mux output for the same reason.
-create_generated_clock -name clk_link -source [get_ports clk_core] -master_clock clk_core -divide_by 4 \
-  [get_pins u_clock_reset/u_link_div/u_mux/u_gate/Y]
+# Defined on the output of the link divider's clock gate, which passes one clk_core pulse in four.
+create_generated_clock -name clk_link -source [get_ports clk_core] -master_clock clk_core -edges {1 2 9} \
+  [get_pins u_clock_reset/u_link_div/u_gate/u_icg/GCLK]
 set_clock_uncertainty -setup 141.2 [get_clocks clk_link]
 set_clock_uncertainty -hold 8 [get_clocks clk_link]
 
 # Forwarded link clock
-create_generated_clock -name clk_link_out -source [get_pins u_clock_reset/u_link_div/u_mux/u_gate/Y] \
+create_generated_clock -name clk_link_out -source [get_pins u_clock_reset/u_link_div/u_gate/u_icg/GCLK] \
   -master_clock clk_link -divide_by 1 [get_ports clk_link_out]
 set_clock_uncertainty -setup 141.2 [get_clocks clk_link_out]
 set_clock_uncertainty -hold 8 [get_clocks clk_link_out]
@@ -35,7 +32,7 @@ set_clock_uncertainty -setup 300 [get_clocks clk_ring]
 set_clock_uncertainty -hold 8 [get_clocks clk_ring]
 
 # Mode
-# Functional mode: every divider runs and each clock mux passes it.
+# Functional mode: every divider's clock gate follows its count.
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode: scan shift is off, so every scan flop loads its functional input.
 set_case_analysis 0 [get_ports scan_en]
@@ -77,7 +74,7 @@ set_output_delay {*}$ring_outside -max 4000 [get_ports ring_out]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out]
 
 # Scan ports
-# Scan shift is off, but the chain ends still reach the ports through the tiles' output flops, so each takes the
+# Scan shift is off, but each chain's first and last flops still reach the scan ports, so each port takes the
 # budget of the port group that shares its clock.
 set_input_delay {*}$west_outside -max 765 [get_ports {scan_in[0]}]
 set_input_delay {*}$west_outside -min 0 [get_ports {scan_in[0]}]

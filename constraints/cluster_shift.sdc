@@ -2,15 +2,14 @@
 source /opt/signoff/sdc.tcl
 
 # Core clock
-# Every divider is bypassed, so clk_core also clocks the clk_net and clk_link registers through the delay-matched
-# mux inputs.
+# Every divider's clock gate passes each clk_core pulse, so clk_core also clocks the clk_net and clk_link registers.
 create_clock -name clk_core -period 5000 [get_ports clk_core]
 set_clock_uncertainty -setup 150 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # Forwarded link clock
-# The bypassed link divider passes clk_core on to clk_link_out, which stays a clock at its pin.
-create_generated_clock -name clk_link_out -source [get_pins u_clock_reset/u_link_div/u_mux/u_gate/Y] \
+# The link divider's clock gate passes clk_core on to clk_link_out, which stays a clock at its pin.
+create_generated_clock -name clk_link_out -source [get_pins u_clock_reset/u_link_div/u_gate/u_icg/GCLK] \
   -master_clock clk_core -divide_by 1 [get_ports clk_link_out]
 set_clock_uncertainty -setup 150 [get_clocks clk_link_out]
 set_clock_uncertainty -hold 8 [get_clocks clk_link_out]
@@ -21,7 +20,7 @@ set_clock_uncertainty -setup 150 [get_clocks clk_ring]
 set_clock_uncertainty -hold 8 [get_clocks clk_ring]
 
 # Mode
-# Shift mode: every clock mux passes clk_core in place of its divider.
+# Shift mode: every divider's clock gate is held open.
 set_case_analysis 1 [get_ports test_mode]
 # Shift mode: every scan flop loads its scan input.
 set_case_analysis 1 [get_ports scan_en]

@@ -14,3 +14,5 @@ tile-08,tile,7_final,130.5,0.0,10.8,0,0,4907
 cluster-02,cluster,8_eco,120.8,0.0,10.4,1,0,3346
 cluster-03,cluster,8_eco,39.8,0.0,13.6,2,0,3350
 cluster-04,cluster,8_eco,37.8,0.0,13.3,2,0,3351
+cluster-05,cluster,8_eco,32.4,0.0,10.3,2,0,3342
+tile-09,tile,7_final,174.8,0.0,10.6,0,0,4919

@@ -23,12 +23,8 @@ set tiles [lsort [lmap cell [get_cells -filter "ref_name == lec_tile" *] { get_f
 if {[llength $tiles] != 8} { error "flat: expected 8 tile copies, found [llength $tiles]" }
 puts "flat: linked lec_cluster with [llength $tiles] tile netlists, [llength [get_cells -hierarchical *]] instances"
 
-# Constraints of the mode; in func the tiles' own dividers join clk_net, where the tile has one
+# Constraints of the mode
 set ::clock_tree_built 1
-if {$mode eq "func"} {
-  set ::tile_net_clock_pins [get_pins -quiet [lmap tile $tiles { string cat $tile/$env(FLAT_TILE_MUX_PIN) }]]
-  puts "flat: [llength $::tile_net_clock_pins] tile dividers join clk_net"
-}
 read_sdc [need $env(FLAT_SDC)]
 set_propagated_clock [all_clocks]
 # The tiles' instruction memories have a typical view only and take 10% either way, as in the tile's constraints.

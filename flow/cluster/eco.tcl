@@ -1,13 +1,12 @@
 # Cluster ECO stage: hold in scan shift
-# The layout stages time the functional constraints alone, where every divider runs. In shift every register of
-# the core family hangs on clk_core, the divided ones through the bypass delays, so the mean arrival that the port
-# budgets count from moves, and the scan paths meet registers of other trees. Hold is repaired here once more, on
-# the routed design and its extracted wires, at both corners with the shift constraints.
+# The layout stages time the functional constraints alone. In shift every register of the core family is timed
+# on clk_core, so the mean arrival that the port budgets count from moves, and the east ports count from clk_core
+# in place of the forwarded clock. Hold is repaired here once more, on the routed design and its extracted wires,
+# at both corners with the shift constraints.
 source $env(FLOW_LIB)/setup.tcl
 source $env(FLOW_LIB)/eco.tcl
 
 # Shift constraints as sign-off reads them, scan_en held; the flat timing checks functional mode afterwards
-
 set env(SDC_FILE) $env(SDC_SHIFT_FILE)
 set ::hold_scan_enable 1
 eco_open 7_final

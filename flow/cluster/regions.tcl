@@ -42,14 +42,16 @@ proc registers_at {terms depth} {
   lsort -unique $found
 }
 
-# An inclusive region: its members stay in the box, and other cells may join them there
-proc guide_region {name box insts} {
+# An inclusive region of one or more boxes: its members stay in them, and other cells may join them there
+proc guide_region {name boxes insts} {
   set block [ord::get_db_block]
   set units [$block getDefUnits]
-  lassign [lmap value $box { expr {round($value * $units)} }] x0 y0 x1 y1
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  foreach box $boxes {
+    lassign [lmap value $box { expr {round($value * $units)} }] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst $insts {
@@ -57,7 +59,8 @@ proc guide_region {name box insts} {
     $group addInst $inst
     incr count
   }
-  puts [format "floorplan: region %s (%.1f %.1f %.1f %.1f) holds %d cells" $name {*}$box $count]
+  set text [join [lmap box $boxes { format "(%.1f %.1f %.1f %.1f)" {*}$box }]]
+  puts "floorplan: region $name $text holds $count cells"
 }
 
 set block [ord::get_db_block]
@@ -89,21 +92,37 @@ for {set tile 0} {$tile < 8} {incr tile} {
   set x1 [expr {[$box xMax] / double($units)}]
   set strip [expr {$tile < 4 ? [list $x0 [expr {$band_top - $depth}] $x1 $band_top] \
     : [list $x0 $band_bottom $x1 [expr {$band_bottom + $depth}]]}]
-  guide_region tile_$tile $strip [registers_at $pins 2]
+  guide_region tile_$tile [list $strip] [registers_at $pins 2]
 }
 
-# West port registers next to their pins, east port registers at the east end
+# West port registers next to their pins, around the clock input's own box; east port registers at the east end
 set west_low [expr {$middle_y - $env(CLUSTER_WEST_SPAN) / 2}]
 set west_high [expr {$middle_y + $env(CLUSTER_WEST_SPAN) / 2}]
+set clock_box $env(CLUSTER_CLOCK_BOX)
+set clock_low [expr {$middle_y - $clock_box / 2}]
+set clock_high [expr {$middle_y + $clock_box / 2}]
 set west [lmap port [get_ports west_*] { $block findBTerm [get_full_name $port] }]
-guide_region west [list 0 $west_low $depth $west_high] [registers_at $west 2]
+guide_region west [list [list 0 $west_low $depth $clock_low] [list 0 $clock_high $depth $west_high]] \
+  [registers_at $west 2]
 set east [lmap port [get_ports east_*] { $block findBTerm [get_full_name $port] }]
-guide_region east [list [expr {$die_width - $depth}] $band_bottom $die_width $band_top] [registers_at $east 2]
+guide_region east [list [list [expr {$die_width - $depth}] $band_bottom $die_width $band_top]] [registers_at $east 2]
 
-# Dividers, clock muxes and bypass delays beside the clock input: every cell of each divider whose mux
-# carries a generated clock
-set prefixes [lmap pin [get_pins $env(CLOCK_MUX_PINS)] {
-  regsub {u_mux/u_gate/Y$} [string map {\\ ""} [get_full_name $pin]] ""
+# The rest of each gearbox at its end of the band, beside the port registers, since regions must not overlap
+proc cells_under {prefix} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    if {[string first $prefix [string map {\\ ""} [$inst getName]]] != 0} continue
+    set inst
+  }
+}
+set gearbox [expr {$depth + $env(CLUSTER_GEARBOX_DEPTH)}]
+guide_region west_gearbox [list [list $depth $band_bottom $gearbox $band_top]] [cells_under u_west_gearbox/]
+guide_region east_gearbox [list [list [expr {$die_width - $gearbox}] $band_bottom [expr {$die_width - $depth}] $band_top]] \
+  [cells_under u_east_gearbox/]
+
+# Dividers beside the clock input: every cell of each divider whose clock gate carries a generated clock, and
+# the gates that synthesis put in front of the clock gate
+set prefixes [lmap pin [get_pins $env(CLOCK_GATE_PINS)] {
+  regsub {u_gate/u_icg/GCLK$} [string map {\\ ""} [get_full_name $pin]] ""
 }]
 set clock_cells {}
 foreach inst [$block getInsts] {
@@ -112,5 +131,17 @@ foreach inst [$block getInsts] {
     if {[string first $prefix $name] == 0} { lappend clock_cells $inst }
   }
 }
-set box $env(CLUSTER_CLOCK_BOX)
-guide_region clock [list 0 [expr {$middle_y - $box / 2}] $box [expr {$middle_y + $box / 2}]] $clock_cells
+foreach pin [get_pins $env(CLOCK_GATE_PINS)] {
+  set gate [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      set inst [$driver getInst]
+      if {[$driver isOutputSignal] && ![dict exists $::registers [string map {\\ ""} [$inst getName]]]} {
+        lappend clock_cells $inst
+      }
+    }
+  }
+}
+set clock_cells [lsort -unique $clock_cells]
+guide_region clock [list [list 0 $clock_low $depth $clock_high]] $clock_cells

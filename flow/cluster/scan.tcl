@@ -23,6 +23,14 @@ proc scan_stitch {} {
   dict for {index insts} $chains {
     set order [scan_order $insts $mid $band]
 
+    # Start at the flop nearest the scan input pin, so that the port's path stays short
+    set box [[$block findBTerm $::env(SCAN_IN)\[$index\]] getBBox]
+    set nearest [lindex [lsort -integer -index 0 [lmap inst $order {
+      lassign [$inst getLocation] x y
+      list [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}] $inst
+    }]] 0 1]
+    set order [concat [list $nearest] [lsearch -all -inline -not -exact $order $nearest]]
+
     # Keep a synchronizer's first stage off the end of the top's part
     set last [expr {[llength $order] - 1}]
     for {set i $last} {$i >= 0 && [scan_not_last [lindex $order $i]]} {incr i -1} {}

@@ -25,13 +25,14 @@ CLUSTER_EDGE := 2.7
 CLUSTER_CHANNEL := 5.4
 CLUSTER_SRAM_GAP := 20
 CLUSTER_PORT_DEPTH := 16
+CLUSTER_GEARBOX_DEPTH := 32
 CLUSTER_WEST_SPAN := 80
 CLUSTER_CLOCK_BOX := 12
 CLUSTER_ROW_MIN_WIDTH := 14
 CLUSTER_ROW_MIN_HEIGHT := 10
 
 # Scan
-CLUSTER_SCAN_EXCLUDE := u_clock_reset/*clear* u_clock_reset/*divider_q*
+CLUSTER_SCAN_EXCLUDE := u_clock_reset/*clear* u_clock_reset/*_div/count_q*
 CLUSTER_SCAN_HEAD := u_tile_0/scan_in
 
 # Power grid: M5 and M6 as in the tile, M7 over the whole die
@@ -54,8 +55,8 @@ CLUSTER_PLACE_PADDING := 1
 CLUSTER_CTS_MAX_SKEW := 40
 CLUSTER_CTS_BUFFERS := BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CLUSTER_CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
-CLUSTER_CLOCK_ROOT_PINS := u_clock_reset/*divider_q*/CLK u_clock_reset/*u_delay/u_buf_0/A
-CLUSTER_CLOCK_MUX_PINS := u_clock_reset/*u_mux/u_gate/Y
+CLUSTER_CLOCK_ROOT_PINS := u_clock_reset/*_div/count_q*/CLK u_clock_reset/*_div/u_gate/u_icg/CLK
+CLUSTER_CLOCK_GATE_PINS := u_clock_reset/*_div/u_gate/u_icg/GCLK
 CLUSTER_CLOCK_DELAY_CELL := BUFx4f_ASAP7_75t_L
 CLUSTER_CLOCK_DELAY_STEP := 10
 CLUSTER_CLOCK_DELAY_MAX := 24
@@ -71,4 +72,4 @@ CLUSTER_ROUTE_WITH_OVERFLOW := 1
 CLUSTER_INSERTION_PS := 710
 CLUSTER_SKEW_PS := 100
 CLUSTER_SLVT_PCT := 28
-CLUSTER_ROOT_REGISTERS := *divider_q*
+CLUSTER_ROOT_REGISTERS := u_clock_reset/*_div/count_q*
