@@ -67,7 +67,7 @@ Modes
 
 ``test_mode`` and ``scan_en`` change only while the clocks are stopped. While
 ``test_mode`` is 1 the divider clear is held, so the dividers restart in phase
-on the first ``clk_core`` edge after ``test_mode`` falls.
+and all rise first on the third ``clk_core`` edge after ``test_mode`` falls.
 
 Cluster ports
 -------------
@@ -545,7 +545,9 @@ Resets
 
 Each reset input is asserted asynchronously and synchronized at the cluster
 top. It must be held low for at least four cycles of its clock, with that
-clock running.
+clock running. At power-up, ``rst_core_n`` must stay low until ``rst_ring_n``
+has been low for four ``clk_ring`` edges, because until then the ring logic of
+a tile may hold a request from its power-up state.
 
 .. list-table::
    :header-rows: 1
