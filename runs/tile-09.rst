@@ -69,16 +69,21 @@ route had no overflow, and the detailed route ended with no marker.
      - 48.0%, 51.3%
      - 47.8%, 51.3%
 
-Sign-off (``--only logic,timing,layout,decks,project``) passes every check of the layout but ``power`` and
-``ir``, which need the cluster workload, and ``goals`` and ``record``. The workload did not build at first
-because the cluster bench holds ``fakeram_256x64``, which now has its ``[[macro]]`` entry. It then ran and
-failed at the cluster level, before any tile stepped:
+Sign-off (``--only logic,timing,layout,decks,project``) passes the 20 checks that do not need the workload,
+and fails ``power``, ``ir`` and ``goals``, which do. The first run could not build the cluster bench, which
+holds ``fakeram_256x64``, so that macro now has a ``[[macro]]`` entry with its model. The
+second run (with ``--record``, which wrote the tile's rows of ``runs/signoff.csv``) built the bench, and the
+workload then failed on the final netlist:
 
 ::
 
-   ERROR cycle 251: the west or east port never came out of reset
-   FIGURE design_cycle_clocks -1
+   ERROR cycle 66252: net of tile 0 step 0 came 264 cycles after the one of the cycle previous (cycle 4)
+   FIGURE design_cycle_clocks 264
 
-So the supply drop at the workload's power and the design-cycle goal are unchecked by sign-off, and
-``runs/signoff.csv`` has no row for the tile yet. The hold slack is 10 ps at the fast corner, which leaves
-4 to 6 ps once the tile is timed flat in the cluster.
+An RTL build of the same bench, made by hand from sign-off's build command with the tile's RTL in place of
+its netlist, prints the same lines at the same cycles, so the 264 cycles come from the RTL or the bench and
+not from the layout.
+
+The supply drop at the workload's power and the design-cycle goal stay unchecked until the workload passes.
+The hold slack is 10 ps at the fast corner, which leaves 4 to 6 ps once the tile is timed flat in the
+cluster.
