@@ -1,14 +1,16 @@
 Design review
 =============
 
-*Yampah-LEC plan* was reviewed before any design work by reviewers who had no
-part in writing it. Concrete cases were worked through the plan step by step
+*Yampah-LEC plan* was reviewed before any design work, from the requirements
+and the plan alone. Concrete cases were worked through the plan step by step
 (area and pin counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards), its
 budgets were recomputed, and only faults that could be shown with a failing
 case were reported. Every finding's fix is in the plan, and no requirement was
 eased. One fault was found twice, in different cases, and is recorded once as
-R4. The table gives each finding with the test or run that covers it.
+R4. The table gives each finding with the testbench run or the project's own
+check that covers it. Testbench runs are named as the bench names them
+(``+test=NAME``), and own checks by their make target.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +30,7 @@ R4. The table gives each finding with the test or run that covers it.
      - ``div_clear`` is a pulse of a few ``clk_core`` cycles at the start of
        each core reset, held only while ``test_mode`` is 1. The core reset
        outlasts it by at least 8 ``clk_core`` cycles.
-     - four-state reset simulation (``tests/reset_x``), ``reset_core``
+     - ``make reset-x``, ``reset_core``
    * - R2
      - With one word buffered and three credits held by the PCS,
        ``rst_link_n`` alone drops words that the PCS may still send. On
@@ -49,7 +51,7 @@ R4. The table gives each finding with the test or run that covers it.
      - The registered stall has a second term, set when the step's sends or
        memory requests do not fit the free entries of their queue. It is
        computed one stage early from registered occupancy.
-     - ``credit_east``, ``credit_west``, ``slow_tile``
+     - ``credits``, ``slow_stop``
    * - R4
      - Tile 7 loses 12 cycles per design cycle in the memory arbiter while
        tile 0 never waits, until tile 0's next value of a net overwrites one
@@ -61,17 +63,16 @@ R4. The table gives each finding with the test or run that covers it.
        within one design cycle, and a write over a set token raises a sticky
        overrun error. The integration rules keep neighbor clusters within one
        design cycle.
-     - ``slow_tile``
+     - ``slow_stop``
    * - R5
      - The divider and divider-clear flops are on the scan chains, and a
        flush leaves two tiles' dividers at opposite values. Their ``clk_net``
        stay one ``clk_core`` cycle apart until the next core reset.
      - high
-     - The ``div_clear`` registers and the ten divider flops stay off the
+     - The ``div_clear`` registers and the divider counters stay off the
        chains, so they keep loading the clear during shift and all ten
        restart together.
-     - divider-phase simulation (``tests/divider_phase``), scan shift
-       simulation
+     - ``make divider-phase``, ``make scan-shift``
    * - R6
      - The crossbar lowers ``net_tx_ready`` just before a net edge while the
        tile's boundary register still shows it high. The tile moves past flit
@@ -117,7 +118,7 @@ R4. The table gives each finding with the test or run that covers it.
      - The window and read ports take an inverted T made of the south band
        and the strip, with the operand fields at the junction. The plan gives
        an area table per region at 48%.
-     - congestion map and per-region utilization of the placed tile
+     - ``make check-tile``
    * - R11
      - Instruction register clock-to-output (97 ps), 40 to 80 um of wire
        (65 ps) and an 8-to-256 decode (240 ps) ahead of the read mux give
@@ -127,7 +128,7 @@ R4. The table gives each finding with the test or run that covers it.
        the instruction register, where about 800 ps of slack is left. The
        operand fields stand beside the read ports, and LVT and SLVT are
        allowed on the path.
-     - slow-corner timing report of the placed and routed tile
+     - ``make cluster-flat-timing``, tile timing of run tile-09
    * - R12
      - From a south pin up the channel to the band's center is 235 um, and on
        to a corner tile's clock pin another 210 um. That costs 300 to 337 ps
@@ -137,8 +138,7 @@ R4. The table gives each finding with the test or run that covers it.
      - ``clk_core`` and ``clk_ring`` enter at the west end of the band, about
        357 um from the farthest tile clock pin, with LVT clock buffers
        allowed. The cluster tree's share is 300 ps.
-     - insertion delay from the target measurement script, cluster timing
-       report
+     - ``make cluster-clock-checks``
    * - R13
      - In ``shift`` the bypass mux drops the divider's clock-to-output (82 to
        96 ps at SS). Registers balanced in ``func`` then sit about 90 ps ahead
@@ -146,7 +146,10 @@ R4. The table gives each finding with the test or run that covers it.
      - medium
      - The ``clk_core`` input of each bypass mux passes a delay matched to
        the divider's clock-to-output, and skew is measured in both modes.
-     - skew in ``func`` and ``shift`` from the target measurement script
+       Since R15 no bypass mux remains, so the matched delay is not needed.
+       The clock gate serves both modes, and the divided trees have the same
+       insertion in ``func`` and ``shift``.
+     - ``make cluster-clock-checks``
    * - R14
      - Tiles 0, 3, 4 and 7 are about 111 um across and 99 um up or down from
        the middle of the band, so their pins are 210 um from the crossbar,
@@ -154,4 +157,64 @@ R4. The table gives each finding with the test or run that covers it.
      - low
      - The crossbar's input and output registers for each tile port stand
        next to that tile's pins, and the figure is corrected.
-     - placement and timing reports of the cluster, flat timing script
+     - ``make cluster-flat-timing``
+
+Later changes
+-------------
+
+These findings came up during the design and changed the architecture. Each
+was reviewed in the same way, with a failing case, and its fix is in the plan
+or in *Yampah-LEC interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R15
+     - A divided clock driven by a flop rises one delta after ``clk_core`` in
+       zero-delay simulation, at RTL and at gate level. The ``clk_net``
+       registers then read ``clk_core`` registers that were already updated
+       on the same edge. Simulation shows one net cycle less latency and more
+       skid margin than the silicon has.
+     - high
+     - Every divider is a clock gate (``ICGx2``) whose enable comes from a
+       counter on ``clk_core``, with its test enable on ``test_mode``. The
+       gate's output rises in the same delta as ``clk_core``. In ``shift`` the
+       same gate is held open, so no bypass mux or matched delay remains.
+     - ``make divider-phase``, ``make scan-shift``, ``latency``,
+       ``backpressure``
+   * - R16
+     - The plan keeps the processor count that brings the tile nearest
+       22,000 cells after synthesis. Trial synthesis at SS with the 1176 ps
+       clock gives 13,558 cells for four processors and 17,244 cells for six.
+       Six is nearer, but a tile then holds three SRAMs, the cluster 28 SRAM
+       macros against the 20 that the requirements fix, and synthesis
+       estimates a setup slack of -90 ps.
+     - medium
+     - ``PROCESSORS`` stays 4, and the floorplan follows the measured tile.
+       The plan records the trial figures and the reason.
+     - synthesis and layout of the tile (run tile-09), ``make check-tile``
+   * - R17
+     - With ``cycle_parity`` changing at step 255, a tile that waits long at
+       step 0 can see its one-bit parity match the barrier's again, so
+       ``cycle_go`` is high for the wrong reason. A tile could then start
+       design cycle d+2 while another is still in d.
+     - high
+     - ``cycle_parity`` takes the new parity when the tile executes step 0.
+       The check of step 0 therefore always sees the barrier as the previous
+       design cycle left it.
+     - ``slow_stop``, ``token_waits``
+   * - R18
+     - The four-state reset simulation showed that a tile's ring logic can
+       issue a register access from its power-up state if the core reset ends
+       before the ring reset has acted.
+     - high
+     - At power-up, ``rst_core_n`` stays low until ``rst_ring_n`` has been low
+       for four ``clk_ring`` edges, as the Resets section of *Yampah-LEC
+       interface* requires.
+     - ``make reset-x``

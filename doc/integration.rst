@@ -1,9 +1,9 @@
 Integrating Yampah-LEC
 ======================
 
-Yampah-LEC is delivered as a hardened cluster of about 294 x 470 um, routed on
+Yampah-LEC is delivered as a hardened cluster of about 271 x 434 um, routed on
 M1 to M7, with its supply pins on M7 straps. Inside it, eight copies of a
-hardened tile (about 66 x 132 um, M1 to M6) stand in two rows beside a central
+hardened tile (about 62 x 123 um, M1 to M6) stand in two rows beside a central
 band that holds the crossbar, the emulated memories, the port gearboxes and the
 ring master. A die carries 16 clusters. You connect each cluster to the chip
 clock, to its west neighbor across the chip's network spine, to a link PCS on
@@ -16,43 +16,56 @@ in *Yampah-LEC plan*.
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views into ``build/handoff/`` from the routed
-databases of both levels.
+``make handoff`` brings the tile, the cluster and the flat timing up to date
+and then collects the views in ``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
+   * - File
      - Content
-   * - Tile layout
-     - ``lec_tile.gds``
+   * - ``tile/lec_tile.gds``
      - the routed tile
-   * - Tile abstract
-     - ``lec_tile.lef``
-     - outline, pins and obstructions on M1 to M6
-   * - Tile timing
-     - ``lec_tile_slow.lib``, ``lec_tile_fast.lib``
-     - timing model at SS (0.63 V, 100 C) and at FF, one file per corner
-   * - Cluster layout
-     - ``lec_cluster.gds``
-     - the routed cluster with the eight tiles merged in
-   * - Netlists
-     - ``lec_tile.v``, ``lec_cluster.v``
-     - routed netlists with the scan chains stitched
-   * - Parasitics
-     - ``lec_tile.spef``, ``lec_cluster.spef``
-     - extracted from the routed layouts
-   * - Constraints
-     - ``lec_tile_func.sdc``, ``lec_tile_shift.sdc``,
-       ``lec_cluster_func.sdc``, ``lec_cluster_shift.sdc``
-     - one file per level and mode
+   * - ``tile/lec_tile.lef``
+     - abstract: outline, pins and obstructions on M1 to M6
+   * - ``tile/lec_tile_slow.lib``, ``tile/lec_tile_typical.lib``,
+       ``tile/lec_tile_fast.lib``
+     - timing model at SS (0.63 V, 100 C), at the typical corner and at FF
+   * - ``tile/lec_tile.v``, ``tile/lec_tile.def``, ``tile/lec_tile.spef``
+     - final netlist with the scan chains stitched, layout and parasitics
+   * - ``cluster/lec_cluster.gds``
+     - the routed cluster with the tile's layout merged in
+   * - ``cluster/lec_cluster.v``, ``cluster/lec_cluster.def``,
+       ``cluster/lec_cluster.spef``
+     - final netlist, layout and parasitics of the cluster, after the hold
+       repair for ``shift``
+   * - ``constraints/tile_func.sdc``, ``constraints/tile_shift.sdc``,
+       ``constraints/cluster_func.sdc``, ``constraints/cluster_shift.sdc``
+     - constraints, one file per level and mode
+   * - ``clock_pairs.txt``
+     - worst setup and hold slack of the flat cluster for every pair of
+       launch and capture clocks, in ``func`` and ``shift`` at SS and FF
+       (``-`` where no path exists)
+   * - ``interface.rst``
+     - *Yampah-LEC interface*, with the ports, the ring frame and the
+       register map
 
-To time the cluster flat, read both netlists and ``lec_cluster.spef``, and
+The constraint files source the SDC procedures of the sign-off installation
+(``/opt/signoff/sdc.tcl``), which you need to read them.
+
+The cluster has no abstract (LEF) and no timing model (Liberty) of its own
+yet. Until it has, place it from ``lec_cluster.def`` and ``lec_cluster.gds``,
+and time it flat. To do so, read both netlists and ``lec_cluster.spef``, and
 read ``lec_tile.spef`` once for each tile instance with ``-path u_tile_0`` to
-``-path u_tile_7``. The tile's timing model relates every arc to
-``clk_core`` or ``clk_ring``, because every tile port has a register of one of
-these clocks at the tile boundary.
+``-path u_tile_7``. The tile's timing model relates every arc to ``clk_core``
+or ``clk_ring``, because every tile port has a register of one of these clocks
+at the tile boundary.
+
+Note that the latest cluster layout (run cluster-05) was built around an
+earlier tile abstract of 62.37 x 122.58 um, while the tile of run tile-09 is
+62.42 x 122.85 um. That tile is older than the cluster layout, so make takes
+the cluster as up to date. Run ``make clean-cluster`` before ``make handoff``,
+so that the cluster is laid out again around the tile that is handed off.
 
 Clocks
 ------
@@ -75,16 +88,35 @@ Clocks
        its frequency
    * - ``clk_link_out`` (output)
      - 212.5 MHz
-     - not constrained
-     - ``clk_core`` divided by 4 in the cluster, forwarded to the link PCS
+     - 200 MHz, every ``clk_core`` pulse
+     - one ``clk_core`` pulse in four, forwarded to the link PCS
 
 You provide only ``clk_core`` and ``clk_ring``. The cluster divides
 ``clk_core`` by 2 for its network and by 4 for the link itself, and keeps all
-ten dividers in phase after every core reset and every scan shift.
+ten dividers in phase after every core reset and every scan shift. Each
+divider is a clock gate that passes the high phase of one ``clk_core`` cycle,
+so ``clk_link_out`` is high for 12.5% of its period in ``func``. Use only its
+rising edge.
 
 Insertion delay inside the cluster is at most 710 ps from the ``clk_core`` pin
-to any register. The measured insertion to the registers of each port is to be
-filled from the sign-off run.
+to any register. The flat checks of the cluster measure, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - ``func`` and ``shift``
+   * - ``clk_core`` pin to the latest tile clock pin
+     - 198.5 ps
+   * - ``clk_core`` pin to the latest register, tile registers included
+     - 403.9 ps
+   * - ``clk_core`` pin to the registers, middle of early and late arrival
+     - 311.0 to 373.3 ps
+   * - ``clk_ring`` pin to the registers, middle of early and late arrival
+     - 289.4 to 329.0 ps
+
+Inside the tile, ``clk_core`` reaches its registers 217.2 ps after the tile's
+clock pin at SS and 119.4 ps after it at FF (run tile-09).
 
 Resets
 ------
@@ -92,6 +124,11 @@ Resets
 Each of ``rst_core_n``, ``rst_link_n`` and ``rst_ring_n`` can be used alone.
 Assert it asynchronously and hold it low for at least four cycles of its own
 clock, with that clock running. The cluster synchronizes each reset itself.
+
+At power-up, hold ``rst_core_n`` low until ``rst_ring_n`` has been low for four
+``clk_ring`` edges, with ``clk_ring`` running. The ring logic of a tile starts
+in an unknown state, and until the ring reset has acted it can pass a register
+access into the tile, such as a write of ``CONTROL`` that starts it.
 
 A core reset is a link reset of the west port and of the east port, and
 ``rst_link_n`` alone is a link reset of the east port. The partner of a credit
@@ -144,7 +181,26 @@ Each chain runs through the top's own registers of its domain and through
 every tile in floorplan order, ``u_tile_0`` to ``u_tile_3`` along the north
 row and then ``u_tile_7`` to ``u_tile_4`` along the south row. The divider and
 divider-clear registers are not on any chain. The order of cells is in the
-routed netlist, and the chain lengths are to be filled from the sign-off run.
+routed netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops per tile (tile-09)
+     - Flops of the top (cluster-05)
+     - Flops in all
+   * - 0
+     - 1,903
+     - 4,384
+     - 19,608
+   * - 1
+     - 70
+     - 73
+     - 633
+
+A full load of chain 0 takes 19,608 ``clk_core`` cycles, about 98 us at
+200 MHz.
 
 West port
 ---------
@@ -179,8 +235,8 @@ The board controller drives ``ring_in`` and samples ``ring_out`` on the rising
 edge of ``clk_ring``. Both have 4.0 ns outside the cluster, counted from the
 mean clock arrival at the ring registers, so the cluster keeps
 10000 - 4000 - 300 = 5700 ps. On the board, add the cluster's insertion delay
-from the ``clk_ring`` pin to those registers, which is to be filled from the
-sign-off run.
+from the ``clk_ring`` pin to those registers, between 289.4 and 329.0 ps at SS
+(table in Clocks).
 
 Frames are 56 bits long and may follow each other directly. A frame leaves
 ``ring_out`` at most 40 ``clk_ring`` cycles after it entered, with the read
@@ -214,16 +270,32 @@ Power and IR drop
    * - tile, typical corner
      - 30 mW, plan estimate
    * - cluster, typical corner
-     - 260 mW, plan estimate (about 1.9 W/mm2)
+     - 260 mW, plan estimate (about 2.2 W/mm2 over 271 x 434 um)
    * - 16 clusters, typical corner
      - about 4.2 W, plan estimate
    * - cluster, from the workload run's activity
-     - to be filled from the sign-off run
+     - not measured, because the workload run does not pass yet
 
 The static IR-drop limit of 3% per rail is spent inside the cluster. The tile
 takes 1.2% from its M6 supply pins, and the cluster top takes 1.8% from its M7
 supply pins, because the two drops add. The drop of the chip grid down to the
 cluster's M7 straps is not part of this share, and you must plan for it in the
-chip's own budget. The cluster's analysis feeds its M7 straps at points that
-model the chip grid, and the measured drop at each level is to be filled from
-the sign-off run.
+chip's own budget. The cluster's analysis feeds its M7 straps every 21.6 um,
+at points that model the chip grid. The drop at the workload's power is not
+checked yet. The figures so far rest on assumed power and are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Activity
+     - Drop VDD, VSS
+     - Limit
+   * - tile (run tile-09)
+     - vectorless
+     - 0.64%, 0.56%
+     - 1.2%
+   * - cluster top (run cluster-05)
+     - 30 mW per tile, 2.5 mW per SRAM
+     - 0.78%, 1.38%
+     - 1.8%

@@ -34,6 +34,10 @@ Clocks
      - 100 MHz
      - port, board controller, asynchronous to the others
 
+Each divider passes one high phase of ``clk_core`` in every two (``clk_net``)
+or four (``clk_link``) cycles, so ``clk_net`` is high for 25% of its period and
+``clk_link`` and ``clk_link_out`` for 12.5%, about 590 ps.
+
 ``clk_core``, ``clk_net`` and ``clk_link`` form one synchronous family. Every
 rising edge of ``clk_link`` falls on a rising edge of ``clk_net``, and every
 rising edge of ``clk_net`` falls on a rising edge of ``clk_core``. The ten
@@ -62,8 +66,9 @@ Modes
    * - ``shift``
      - 1
      - 1
-     - ``clk_core`` and ``clk_ring`` at 200 MHz; every divider is bypassed, so
-       the ``clk_net`` and ``clk_link`` registers are clocked by ``clk_core``
+     - ``clk_core`` and ``clk_ring`` at 200 MHz; the clock gate of every
+       divider is held open, so the ``clk_net`` and ``clk_link`` registers are
+       clocked by ``clk_core``
 
 ``test_mode`` and ``scan_en`` change only while the clocks are stopped. While
 ``test_mode`` is 1 the divider clear is held, so the dividers restart in phase

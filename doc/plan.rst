@@ -46,11 +46,38 @@ Levels and units
      - M1 to M7
 
 The number of processors in a tile is the parameter ``PROCESSORS`` of
-``lec_tile``. It may be 2, 4 or 6, and 4 is planned. A tile has
+``lec_tile``. It may be 2, 4 or 6, and the cluster uses 4. A tile has
 ``PROCESSORS/2`` instruction SRAMs and ``4*PROCESSORS`` window read ports.
-After the first synthesis you keep the value that brings the tile nearest
-22,000 cells, and the floorplan follows it. Every figure below is for four
-processors.
+Every figure below is for four processors.
+
+The rule was to keep, after the first synthesis, the value that brings the
+tile nearest 22,000 cells. Four and six processors were synthesized at SS
+with the 1176 ps clock and the same script:
+
+.. list-table:: Trial synthesis of the tile
+   :header-rows: 1
+
+   * - ``PROCESSORS``
+     - Cells
+     - Area with SRAMs (um2)
+     - SRAMs per tile
+     - Setup slack, estimated (ps)
+   * - 4
+     - 13,558
+     - 4,542
+     - 2
+     - -25
+   * - 6
+     - 17,244
+     - 6,400
+     - 3
+     - -90
+
+The slack is the synthesis estimate of the layout, with the SRAMs on their
+typical-only view. Six processors come nearer 22,000 cells, but the cluster
+would then hold 28 SRAM macros against the 20 that the requirements fix, and
+the tile misses timing at synthesis by 90 ps. ``PROCESSORS`` therefore stays
+4 (R16 in *Design review*), and the floorplan follows the measured tile.
 
 .. list-table:: Tile units
    :header-rows: 1
@@ -75,7 +102,7 @@ processors.
      - serial ring node on ``clk_ring`` and its handshake into the tile
        registers
    * - ``u_clock_div``
-     - divide by 2 with divider clear and bypass mux
+     - divide by 2, a counter and a clock gate, with its clear register
 
 .. list-table:: Cluster units
    :header-rows: 1
@@ -105,8 +132,8 @@ processors.
      - compares the tiles' ``cycle_parity`` and drives each tile's
        ``cycle_go``
    * - ``u_clock_reset``
-     - crossbar and link dividers, bypass muxes, reset synchronizers and the
-       divider clear
+     - crossbar and link dividers (a counter and a clock gate each), reset
+       synchronizers and the divider clear
 
 Clocks, modes and resets
 ------------------------
@@ -127,17 +154,19 @@ Clocks, modes and resets
    * - ``clk_net``
      - 2353
      - 70.6
-     - divide by 2, one divider in each tile and one at the crossbar
-     - tile flit logic, crossbar, emulated memories
+     - clock gate passing every second ``clk_core`` pulse, one in each tile
+       and one at the crossbar
+     - read pointer of each tile's packer, crossbar, emulated memories,
+       net side of both gearboxes
    * - ``clk_link``
      - 4706
      - 141.2
-     - divide by 4 at the cluster top
+     - clock gate passing every fourth ``clk_core`` pulse, at the cluster top
      - east gearbox, link side
    * - ``clk_link_out``
      - 4706
      - 141.2
-     - generated clock on the output port of that name
+     - the ``clk_link`` gate's output, forwarded on the port of that name
      - the link PCS, outside the cluster
    * - ``clk_ring``
      - 10000
@@ -146,7 +175,9 @@ Clocks, modes and resets
      - ring master and the ring node of each tile
 
 Setup uncertainty is 3% of each clock's period, and hold uncertainty is 8 ps
-for every clock.
+for every clock. Each pulse of a divided clock is the high phase of one
+``clk_core`` cycle, so ``clk_net`` has a duty of 25%, and ``clk_link`` and
+``clk_link_out`` have 12.5%.
 
 ``clk_core``, ``clk_net`` and ``clk_link`` are one synchronous family, and
 every path among them is timed in both directions with the default relation of
@@ -163,35 +194,56 @@ Dividers
 ~~~~~~~~
 
 The ten dividers (one in each tile, one at the crossbar and the link divider)
-must toggle on the same ``clk_core`` edge. Each has a synchronous clear,
-``div_clear``. The cluster top drives it from one register as a pulse of a few
-``clk_core`` cycles at the start of every core reset, and holds it while
-``test_mode`` is 1. On its way to every divider, in a tile or at the top, the
-clear passes exactly one more ``clk_core`` register, so all ten leave the clear
-in the same cycle. The divide-by-4 counter counts in Gray code, so its rising
-edges fall on those of a divide-by-2 cleared in the same cycle. Logic that
-needs the net phase inside ``clk_core`` takes it from a register cleared by the
-same registered ``div_clear``, so the phase is exactly in step with
-``clk_net``.
+must pass their pulses on the same ``clk_core`` edges. Each is a counter on
+``clk_core`` that drives the enable of a clock gate (``ICGx2``), and the gate's
+output is the divided clock. The gate passes one pulse of ``clk_core`` in two,
+or in four, so the generated clocks are defined on the gate outputs with edges
+1, 2 and 5 of ``clk_core`` for ``clk_net`` and 1, 2 and 9 for ``clk_link``.
 
-Each divider output feeds one input of a clock mux behind a wrapper. The other
-input is ``clk_core`` through a delay matched to the divider's clock-to-output,
-so the divided trees stay balanced when the mux selects ``clk_core``. The
-generated clock is defined on the mux output, not on the divider register.
-Each divider is clocked from its level's clock root, ahead of the first tree
-buffer, so the divided tree starts early enough to be balanced against the
-``clk_core`` tree.
+Each counter has a synchronous clear, ``div_clear``. The cluster top drives it
+from one register as a pulse of a few ``clk_core`` cycles at the start of
+every core reset, and holds it while ``test_mode`` is 1. On its way to every
+counter, in a tile or at the top, the clear passes exactly one more
+``clk_core`` register, the divider's own, so all ten leave the clear in the
+same cycle. The divide-by-2 and divide-by-4 counters then reach zero together,
+and every ``clk_link`` edge falls on a ``clk_net`` edge. Logic that needs the
+net phase inside ``clk_core`` takes it from a register cleared by
+``div_clear`` one cycle ahead of the divider's clear register, so the phase is
+exactly in step with ``clk_net``.
+
+A divider is a clock gate and not a flop because of zero-delay simulation. At
+RTL and at gate level a flop's output rises one delta after ``clk_core``, so
+``clk_net`` registers would read ``clk_core`` registers already updated on the
+same edge. Simulation would then show one net cycle less latency and more skid
+margin than the silicon has. The gate's output rises in the same delta as
+``clk_core`` (R15).
+
+The counters and gates hang on their level's clock root, ahead of the first
+tree buffer. The tree builder balances each tree alone, so delay cells are
+added to hold the earlier trees back. In the tile they stand between the gate
+and its tree until the mean arrival of ``clk_net`` is within 8 ps of that of
+``clk_core`` at SS (five ``BUFx2`` in tile-09). At the cluster every tree of
+the core family, the core tree included, is held back to the latest of them.
 
 Modes
 ~~~~~
 
 The functional mode is ``func``, with every clock running as in the table. In
-the scan shift mode ``shift``, ``test_mode`` is 1, every divider is bypassed,
-and ``clk_core`` and ``clk_ring`` run at 5 ns. ``clk_net`` and ``clk_link`` are
-not defined in ``shift``, because their registers are clocked by ``clk_core``
-through the bypass. ``test_mode`` and ``scan_en`` change only while the clocks
+the scan shift mode ``shift``, ``test_mode`` is 1 and holds every clock gate
+open through its test enable, and ``clk_core`` and ``clk_ring`` run at 5 ns.
+The ``clk_net`` and ``clk_link`` registers then receive every ``clk_core``
+pulse through the same gates and trees as in ``func``. No bypass mux is
+needed, and the divided trees keep their insertion in both modes. ``clk_net``
+and ``clk_link`` are not defined in ``shift``, and ``clk_link_out`` follows
+the open link gate. ``test_mode`` and ``scan_en`` change only while the clocks
 are stopped, so they are constant in each mode and the constraints set them by
 case analysis.
+
+Note that the timer passes no edge through a gate whose test enable is held at
+1 by case analysis. In the tile's own timing of ``shift`` the four ``clk_net``
+registers are therefore untimed, and the tile's clock reports for ``shift``
+are taken with ``test_mode`` left free (tile-09). The flat checks of the
+cluster clock every register in both modes.
 
 Resets
 ~~~~~~
@@ -214,6 +266,11 @@ port's domain is a link reset, after which the port grants its full buffer
 depth and holds no credit. The partner must reset its side of the link in the
 same window. Cut nets lost in a link reset set a sticky error bit that the ring
 reads.
+
+At power-up the ring reset must act before the core reset ends. A tile's ring
+logic starts in an unknown state and could otherwise pass a register access
+into the tile (R18). *Yampah-LEC interface* gives the rule in its Resets
+section.
 
 Tile pipeline and stall
 -----------------------
@@ -261,9 +318,12 @@ path, and the tile is floorplanned around it.
 
 Tiles may drift apart by token waits, but by less than one design cycle.
 ``u_cycle_barrier`` returns ``cycle_go`` only to tiles that are not ahead, so a
-tile starts design cycle d+2 only when every tile has started d+1. Tiles in
-step never wait at the barrier, because the check settles more than 200 cycles
-before the next wrap.
+tile starts design cycle d+2 only when every tile has started d+1. A tile's
+``cycle_parity`` takes the new parity when the tile executes step 0, not at
+step 255. The check of step 0 then always sees the barrier as the previous
+design cycle left it, and a tile that waits long at step 0 cannot see
+``cycle_go`` high for the wrong reason (R17). Tiles in step never wait at the
+barrier, because it settles a few cycles after they pass step 0.
 
 Every tile port is launched or captured by a ``clk_core`` or ``clk_ring``
 register at the tile boundary. The flit-rate ports use ``clk_core`` registers
@@ -390,27 +450,91 @@ wire over 40 to 80 um and 240 ps of 8-to-256 decode ahead of the read mux. The
 SRAM read path has about 800 ps of slack, which is why the decode moves there.
 At most 28% of the cells may be SLVT.
 
+The SRAMs have a typical-only timing view, which the constraints derate by
+10% each way in place of the 5% OCV. Every slack on a path into or out of an
+SRAM is therefore an estimate. The cluster's own layout is timed against the
+tile's abstract timing model, so its slack is an estimate too. The flat
+timing (``make cluster-flat-timing``) takes the eight tiles from their
+netlists and parasitics.
+
+.. list-table:: Measured slack
+   :header-rows: 1
+
+   * - Level
+     - Setup (ps)
+     - Hold (ps)
+     - Source
+   * - tile, sign-off, worst mode and corner
+     - +181.0
+     - +10.2
+     - tile-09
+   * - cluster layout, ``func``, on the tile's abstract timing model
+     - +32.4
+     - +10.3
+     - cluster-05
+   * - flat cluster, worst of both modes and corners
+     - +56.7
+     - +10.3
+     - flat checks
+
 Clock insertion and skew
 ------------------------
 
 Insertion delay from the cluster's ``clk_core`` pin to any register is at most
 710 ps at SS. It is shared out as 300 ps in the cluster tree to a tile's clock
-pin and 340 ps inside the tile, divider and bypass mux included, with 70 ps
-kept as margin. The cluster tree covers about 357 um from the west clock entry
-to the farthest tile clock pin, and LVT clock buffers are allowed on it.
+pin and 340 ps inside the tile, divider gate included, with 70 ps kept as
+margin. The cluster tree covers about 357 um from the west clock entry to the
+farthest tile clock pin, and LVT clock buffers are allowed on it.
 
 Skew is at most 100 ps within each clock across the whole cluster, tile
 registers included. The same limit holds between ``clk_core`` registers and
-``clk_net`` or ``clk_link`` registers at each crossing, in both modes. In
-``shift`` the bypass mux drops the divider's clock-to-output (82 to 96 ps at
-SS), and the matched delay on the mux's ``clk_core`` input restores it.
-Insertion, skew, utilization and the SLVT share are measured on the flat
-cluster by the project's target measurement script.
+``clk_net`` or ``clk_link`` registers at each crossing, in both modes. The
+gates are held open in ``shift``, so the divided trees have the same
+insertion in both modes and no matched delay is needed (R13, R15).
+
+.. list-table:: Measured clock figures, SS
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+     - Source
+   * - ``clk_core`` pin to the latest tile clock pin
+     - 300 ps
+     - 198.5 ps
+     - flat checks
+   * - ``clk_core`` insertion inside the tile, ``func``
+     - 340 ps
+     - 217.2 ps
+     - tile-09
+   * - ``clk_core`` pin to the latest register, ``func`` and ``shift``
+     - 710 ps
+     - 403.9 ps
+     - flat checks
+   * - skew within ``clk_core``, ``func`` and ``shift``
+     - 100 ps
+     - 62.3 ps
+     - flat checks
+   * - skew within ``clk_net``, ``clk_link`` and ``clk_ring``, ``func``
+     - 100 ps
+     - 18.2, 9.7 and 39.6 ps
+     - flat checks
+   * - worst skew at a crossing, ``func`` and ``shift``
+     - 100 ps
+     - 38.8 ps
+     - flat checks
+   * - SLVT share
+     - 28%
+     - 0.6% of 141,661 cells
+     - flat checks
+
+The flat checks (``make cluster-clock-checks``) time the layout of cluster-05
+with the netlists and parasitics of tile-09.
 
 Size
 ----
 
-.. list-table::
+.. list-table:: Size, plan
    :header-rows: 1
 
    * - Item
@@ -437,6 +561,40 @@ Size
 The top's area is the plan's estimate at the tile's average cell size. Both
 levels are synthesized at full size from the first run.
 
+.. list-table:: Size, measured
+   :header-rows: 1
+
+   * - Item
+     - Tile (tile-09)
+     - Top, own logic
+     - Cluster
+   * - cells after synthesis, SRAMs included
+     - 13,506
+     - 15,213 (cluster-05)
+     -
+   * - cells in the layout
+     - 15,047
+     - about 21,300 (flat checks)
+     - 141,661 (flat checks)
+   * - scan flops
+     - 1,973
+     - 4,457 (cluster-05)
+     - 20,241
+   * - standard-cell area in the layout (um2)
+     - 2,080
+     - 3,342 (flat checks)
+     - 19,983 (flat checks)
+   * - SRAM macros
+     - 2 of 256x128
+     - 4 of 256x64
+     - 20
+
+The top's cells in the layout are the flat count less eight tiles. The
+cluster has 141,661 cells against the planned 191,000 because the tile is
+smaller than estimated (15,047 cells in its layout against 22,000). The top's
+own logic came out larger than estimated, which makes up only part of the
+difference.
+
 Power and IR drop
 -----------------
 
@@ -444,14 +602,44 @@ Each ``fakeram_256x128`` is taken at 4 mW and each ``fakeram_256x64`` at
 2.5 mW. At the typical corner the plan estimates a tile at 30 mW (8 mW of it
 in the SRAMs) and the cluster at 260 mW. That leaves about 20 mW for the top,
 10 mW of it in its SRAMs. The workload run gives the activity from
-which the power is measured later.
+which the power is measured later. Every power figure here rests on the
+assumed SRAM power and is an estimate.
 
 Static IR drop is limited to 3% per rail. The drop inside a tile adds to the
 drop in the cluster grid that feeds it, so the limit is shared out between the
 levels. The tile may drop 1.2%, measured from its M6 supply pins, and the
-cluster top 1.8%, measured from its M7 supply pins. The top's share is larger because its grid carries the current of all eight
-tiles over longer straps. The cluster's analysis feeds its M7 straps at points
-that model the chip grid above, never at every point of every strap.
+cluster top 1.8%, measured from its M7 supply pins. The top's share is
+larger because its grid carries the current of all eight tiles over longer
+straps. The cluster's analysis feeds its M7 straps at points that model the
+chip grid above (every 21.6 um along each strap), never at every point of
+every strap.
+
+The workload run does not pass yet. It reports a design cycle of 264
+``clk_core`` cycles, at RTL and on the final netlists (tile-09, cluster-05), so
+no power has been measured from its activity and the drop at that power is
+unchecked. The drops measured so far are these:
+
+.. list-table:: Static drop, typical corner
+   :header-rows: 1
+
+   * - Level
+     - Activity
+     - VDD
+     - VSS
+     - Limit
+     - Source
+   * - tile
+     - vectorless
+     - 0.64%
+     - 0.56%
+     - 1.2%
+     - tile-09
+   * - cluster top
+     - 30 mW per tile, 2.5 mW per SRAM
+     - 0.78%
+     - 1.38%
+     - 1.8%
+     - cluster-05
 
 Floorplan
 ---------
@@ -480,6 +668,12 @@ blocks is 64.6 x 129.2 um, and the plan rounds it up to about 66 x 132 um. That
 core has 8,712 um2, of which 3,344 um2 are SRAM blocks and 5,368 um2 are free,
 so the estimate sits at 45%. After the first synthesis the core is resized to
 48% of the measured area, keeping the 2:1 ratio and the SRAM positions.
+
+The built tile (tile-09) has 1,938 um2 of cells at the floorplan, scan flops
+included, in a core of 60.26 x 120.69 um. That leaves 4,053 um2 beside the
+SRAM blocks, so the tile starts at 47.8% and ends at 51.3% after the clock
+tree and repair. The strip between the SRAM halos is 22.8 um wide rather than
+28 um. The tile's outline, and so its abstract, is 62.42 x 122.85 um.
 
 The window, its read ports and the processors fill the T, with the instruction
 register's operand fields at the junction, next to the SRAM read-data pins. The
@@ -604,6 +798,16 @@ middle of the band, so about 210 um from the switch. This is why each port's
 crossbar registers stand next to its tile. The cluster grid ends on M7, whose
 straps cross the tiles' M6 supply pins.
 
+The flow derives the outline from the tile's abstract, with the tile columns
+stepped on a common multiple of the site width and the M5 track pitch.
+cluster-05 was laid out around an abstract of 62.37 x 122.58 um and has a die
+of 271.03 x 433.62 um, channels of 5.5 um and a band 183.1 um tall. The
+outline is smaller than planned because the tile is. The band holds 3,342 um2
+of cells in 52,547 um2 of free area (6.4%), and the flat cluster is at 24.5%
+(flat checks). The abstract of tile-09 is 62.42 x 122.85 um, and the cluster
+has not yet been laid out on it. The same rule then gives a die of
+271.08 x 433.62 um with 5.4 um channels.
+
 Test
 ----
 
@@ -614,7 +818,7 @@ clock, so no lockup latch is needed. Flops are swapped to scan flops after the
 floorplan and stitched by location after a first global placement. No chain
 ends on the first stage of a synchronizer.
 
-The ``div_clear`` registers and the ten divider flops stay off the chains.
+The ``div_clear`` registers and the divider counters stay off the chains.
 During shift they keep loading the clear, so all ten dividers restart together
 when ``test_mode`` falls. Otherwise a flush could leave two dividers one
 ``clk_core`` cycle apart until the next core reset.
@@ -624,13 +828,29 @@ order, ``u_tile_0`` to ``u_tile_3`` along the north row and then ``u_tile_7``
 to ``u_tile_4`` back along the south row. The cluster therefore has two scan
 inputs and two scan outputs. Shift runs at 200 MHz.
 
+.. list-table:: Chain lengths
+   :header-rows: 1
+
+   * - Chain
+     - Tile (tile-09)
+     - Top, ahead of ``u_tile_0`` (cluster-05)
+     - Cluster
+   * - 0, ``clk_core``
+     - 1,903
+     - 4,384
+     - 19,608
+   * - 1, ``clk_ring``
+     - 70
+     - 73
+     - 633
+
 Verification
 ------------
 
 The specification and a SystemVerilog reference model come first. The
-self-checking cluster testbench is written from the specification by someone
-other than the RTL's author, and it tests the tile where it stands in the
-cluster.
+self-checking cluster testbench is written from the specification,
+independently of the RTL, and it tests the tile where it stands in the
+cluster. You select a run with ``+test=NAME``.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -647,32 +867,52 @@ cluster.
    * - ``reset_core``, ``reset_link``, ``reset_ring``
      - each reset alone in mid-traffic, with an access in the first cycle
        after it ends
-   * - ``mem_collide``
-     - memory requests that meet on one address
-   * - ``credit_west``, ``credit_east``
-     - credit exhaustion on the west and east ports
+   * - ``memory``
+     - memory requests that meet on one bit and on one word
+   * - ``credits``
+     - credits withheld on the west and east ports, and inputs sent as fast
+       as the credits allow
    * - ``backpressure``
      - two tiles streaming to one
    * - ``token_waits``
-     - a token wait at each position of a step pair and at step 255
-   * - ``slow_tile``
+     - a token wait at each position of a step pair, at step 255 and at
+       step 0
+   * - ``slow_stop``
      - one tile slowed by memory contention and one stopped over the ring
        while the others run
-   * - ``ring_access``
-     - ring access to every register
+   * - ``ring``
+     - ring access to every register, with ``clk_ring`` at its own period
 
-The project's own scripts add the rest:
+The ``workload`` run fails at present. It prints
+``FIGURE design_cycle_clocks 264`` at RTL and on the final netlists (tile-09,
+cluster-05).
 
-* the divider-phase simulation (``tests/divider_phase``), after reset and
-  after scan shift,
-* the four-state reset simulation (``tests/reset_x``), in which no control
-  output is unknown after reset,
-* the scan shift simulation through every chain,
-* the flat timing script across the hierarchy, with a slack table per clock
-  pair at each level,
-* the target measurement script for insertion, skew, utilization and the SLVT
-  share.
+The project's own checks add the rest:
 
-The placed tile is also checked for congestion and per-region utilization,
-and both levels are timed at the slow and fast corners. Each finding of the
-design review names the run that covers it in *Design review*.
+.. list-table:: Own checks
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``make scan-shift``
+     - scan shift simulation through every chain of the routed tile and
+       cluster
+   * - ``make divider-phase``
+     - all ten dividers first pass a pulse on the same ``clk_core`` edge
+       after reset and after scan shift, at RTL and on the routed netlists
+   * - ``make reset-x``
+     - four-state reset simulation of the cluster, in which no control output
+       is unknown after its deadline
+   * - ``make check-tile``
+     - the placed tile against its floorplan and scan targets
+   * - ``make cluster-flat-timing``
+     - flat timing across the hierarchy in both modes and at both corners,
+       with a slack table per clock pair
+   * - ``make cluster-clock-checks``
+     - insertion, skew, SLVT share and utilization of the flat cluster
+
+``make scan-shift-fault``, ``make divider-phase-fault``,
+``make reset-x-fault`` and ``make check-tile-fault`` run the first four on a
+damaged copy, which each must fail. Both levels are also timed at the slow and
+fast corners by sign-off. Each finding of the design review names the run or
+check that covers it in *Design review*.

@@ -58,9 +58,12 @@ cluster-tile-views:
 	@mkdir -p $(TILE_VIEW_DIR)
 	@for file in $(CLUSTER_TILE_VIEWS) $(addprefix $(FINAL_STAGE).,$(CLUSTER_TILE_STAGE)); do \
 	  [ -e $(TILE_RESULTS)/$$file ] || { echo "cluster: the tile has no $$file yet"; exit 1; }; done
-	@for file in $(CLUSTER_TILE_VIEWS); do cp -p $(TILE_RESULTS)/$$file $(TILE_VIEW_DIR)/; done
+	@# Copy only what changed, so the cluster stages rerun exactly when a view's content changes
+	@for file in $(CLUSTER_TILE_VIEWS); do \
+	  cmp -s $(TILE_RESULTS)/$$file $(TILE_VIEW_DIR)/$$file || cp $(TILE_RESULTS)/$$file $(TILE_VIEW_DIR)/; done
 	@for kind in $(CLUSTER_TILE_STAGE); do \
-	  cp -p $(TILE_RESULTS)/$(FINAL_STAGE).$$kind $(TILE_VIEW_DIR)/lec_tile.$$kind; done
+	  cmp -s $(TILE_RESULTS)/$(FINAL_STAGE).$$kind $(TILE_VIEW_DIR)/lec_tile.$$kind \
+	    || cp $(TILE_RESULTS)/$(FINAL_STAGE).$$kind $(TILE_VIEW_DIR)/lec_tile.$$kind; done
 	@cd $(TILE_VIEW_DIR) && ls -l --time-style=+%FT%T $(CLUSTER_TILE_VIEWS) $(addprefix lec_tile.,$(CLUSTER_TILE_STAGE)) \
 	  | awk '{print $$6, $$7}' > views.txt && echo "stage $(FINAL_STAGE)" >> views.txt
 	@echo "cluster: tile views taken from $(TILE_RESULTS)"; cat $(TILE_VIEW_DIR)/views.txt
