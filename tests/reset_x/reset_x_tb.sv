@@ -150,12 +150,17 @@ module reset_x_tb;
     int checked;
     void'($value$plusargs("idle=%d", idle));
 
-    // Hold each reset low for its minimum from the start, then idle
+    // Hold each reset low for its minimum from the start, in the power-up order, then idle
     // The link reset counts clk_core cycles, because clk_link is unknown until the core reset clears the
     // dividers.
     fork
       begin
-        repeat (RESET_CYCLES) @(negedge clk_core);
+        // Release the core reset only after the ring reset has seen four clk_ring edges
+        fork
+          repeat (RESET_CYCLES) @(negedge clk_core);
+          repeat (4) @(posedge clk_ring);
+        join
+        @(negedge clk_core);
         rst_core_n = 1'b1;
         core_rise = core_edge;
       end
