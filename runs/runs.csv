@@ -17,3 +17,4 @@ cluster-04,cluster,8_eco,37.8,0.0,13.3,2,0,3351
 cluster-05,cluster,8_eco,32.4,0.0,10.3,2,0,3342
 tile-09,tile,7_final,174.8,0.0,10.6,0,0,4919
 cluster-06,cluster,8_eco,77.4,0.0,11.5,0,0,3440
+cluster-07,cluster,8_eco,137.6,0.0,10.0,0,0,3329

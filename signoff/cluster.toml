@@ -55,6 +55,42 @@ uncertainty_ns = [0.008, 0.15]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile_0/scan_in*"]
 stage = "layout"
 reason = "the top's own scan flops are swapped and stitched into the tile chains after the floorplan"
+
+# Resets, each synchronized once in its own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_clock_reset.u_core_sync.stage1_q"]
+reason = "the core reset input is asynchronous and enters only the two-flop synchronizer u_core_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_link_n"]
+to = ["u_clock_reset.u_link_sync.stage1_q"]
+reason = "the link reset input is asynchronous and enters only the two-flop synchronizer u_link_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_clock_reset.u_ring_sync.stage1_q"]
+reason = "the ring reset input is asynchronous and enters only the two-flop synchronizer u_ring_sync"
+
+# Ring master access to the cluster registers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.core_rst_n_q", "u_ring_master.u_ring_node.request_q", "u_ring_master.u_ring_node.request_seen_q"]
+reason = "the core-up state, the ring request and its acknowledge each cross through a two-flop synchronizer (sync_2ff)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.u_ring_node.data_q", "u_ring_master.u_ring_node.index_q", "u_ring_master.u_ring_node.write_q"]
+reason = "write data, register index and direction are held from the request until the acknowledge returns, and the core side uses them only with reg_valid, which follows the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.u_ring_node.rdata_q", "u_ring_master.u_ring_node.ok_q"]
+to = ["u_ring_master.u_ring_node.data_q", "u_ring_master.u_ring_node.response_ok_q"]
+reason = "read data and status are loaded once at the request and held while it stays high, and the ring side takes them only after the acknowledge synchronizer"

@@ -1,7 +1,8 @@
 # Cluster scan stitching
 
-# Each of the top's chains runs from its scan input port through the top's own flops into the first tile,
-# which threads it on through the other tiles to the scan output port.
+# Each of the top's chains runs from its scan input port through the eight tiles, as the RTL threads it, and
+# then through the top's own flops to the scan output port. Every tile pin keeps the RTL's connection, so the
+# tiles' scan inputs are the same in the netlist as in the RTL.
 proc scan_stitch {} {
   set block [ord::get_db_block]
   set units [$block getDefUnits]
@@ -18,20 +19,23 @@ proc scan_stitch {} {
     dict lappend chains [dict get $::env(SCAN_CHAINS) $root] $inst
   }
 
-  lassign [split $::env(SCAN_HEAD) /] head_name head_pin
-  set head [$block findInst $head_name]
+  lassign [split $::env(SCAN_TAIL) /] tail_name tail_pin
+  set tail [$block findInst $tail_name]
   dict for {index insts} $chains {
     set order [scan_order $insts $mid $band]
 
-    # Start at the flop nearest the scan input pin, so that the port's path stays short
-    set box [[$block findBTerm $::env(SCAN_IN)\[$index\]] getBBox]
+    # Start at the flop nearest the last tile's scan output
+    set exit [$tail findITerm $tail_pin\[$index\]]
+    set pin_box [$exit getBBox]
+    set exit_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set exit_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set nearest [lindex [lsort -integer -index 0 [lmap inst $order {
       lassign [$inst getLocation] x y
-      list [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}] $inst
+      list [expr {abs($x - $exit_x) + abs($y - $exit_y)}] $inst
     }]] 0 1]
     set order [concat [list $nearest] [lsearch -all -inline -not -exact $order $nearest]]
 
-    # Keep a synchronizer's first stage off the end of the top's part
+    # Keep a synchronizer's first stage off the end of the chain
     set last [expr {[llength $order] - 1}]
     for {set i $last} {$i >= 0 && [scan_not_last [lindex $order $i]]} {incr i -1} {}
     if {$i < 0} { error "scan: chain $index has only flops that may not end it" }
@@ -39,10 +43,11 @@ proc scan_stitch {} {
       set order [concat [lreplace $order $i $i] [list [lindex $order $i]]]
     }
 
-    # Scan input port to the first flop, each output to the next flop, the last into the first tile
-    set entry [$head findITerm $head_pin\[$index\]]
-    set previous [$entry getNet]
-    $entry disconnect
+    # Last tile's output to the first flop, each output to the next flop, the last to the scan output port
+    set port_net [$exit getNet]
+    $exit disconnect
+    set previous [odb::dbNet_create $block ${tail_name}_scan_out_$index]
+    $exit connect $previous
     foreach inst $order {
       set si [$inst findITerm SI]
       if {[$si getNet] ne "NULL"} { $si disconnect }
@@ -53,7 +58,16 @@ proc scan_stitch {} {
         [$inst findITerm QN] connect $previous
       }
     }
-    $entry connect $previous
-    puts "scan: chain $index has [llength $order] top flops ahead of $head_name, last [scan_plain_name [[lindex $order end] getName]]"
+    # Move what the tile's output reached (the port or its buffer) to the last flop's output
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $previous
+    }
+    foreach bterm [$port_net getBTerms] {
+      $bterm disconnect
+      $bterm connect $previous
+    }
+    odb::dbNet_destroy $port_net
+    puts "scan: chain $index has [llength $order] top flops behind $tail_name, last [scan_plain_name [[lindex $order end] getName]]"
   }
 }

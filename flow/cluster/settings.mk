@@ -33,7 +33,7 @@ CLUSTER_ROW_MIN_HEIGHT := 10
 
 # Scan
 CLUSTER_SCAN_EXCLUDE := u_clock_reset/*clear* u_clock_reset/*_div/count_q*
-CLUSTER_SCAN_HEAD := u_tile_0/scan_in
+CLUSTER_SCAN_TAIL := u_tile_7/scan_out
 
 # Power grid: M5 and M6 as in the tile, M7 over the whole die
 CLUSTER_PDN_PIN_LAYER := M7
