@@ -55,7 +55,7 @@ uncertainty_ns = [0.008, 0.15]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile_0/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan flops are swapped and stitched into the tile chains after the floorplan"
 

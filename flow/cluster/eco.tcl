@@ -14,6 +14,22 @@ report_stage 8_eco_before
 
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 
+# Buffer every input port again that timing repair left driving logic directly
+# Setup repair removes buffers, and it took the one on rst_link_n in cluster-07.
+foreach port [get_ports -filter "direction == input"] {
+  set net [get_nets -of_objects $port]
+  if {$net eq ""} continue
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set bare {}
+  foreach pin $loads {
+    if {![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend bare $pin }
+  }
+  if {[llength $bare] == 0 || [llength $loads] != [llength $bare]} continue
+  set name [get_full_name $port]
+  insert_buffer -buffer_cell $env(PORT_BUFFER) -net [get_full_name $net] -buffer_name eco_port -net_name eco_port
+  puts "8_eco: buffered input port $name"
+}
+
 # Placement is settled, so the guide regions go: the hold buffers crowd the small clock region near the pin,
 # and the final layout carries no region that a later legality check holds cells to
 set block [ord::get_db_block]
