@@ -6,9 +6,9 @@ CI_REPORTS := build/signoff
 CI_THREADS ?= 4
 CI_PARTS := ci-signoff-cluster ci-signoff-tile ci-flow ci-equiv ci-early-tile ci-early-cluster
 
-# Checks of function. Mutants join once the bench passes, coverage from RTL freeze on
-# (CI_FUNCTION=lock,design,bench,mutants,coverage). The tile's bench is the cluster's, so it runs once.
-CI_FUNCTION ?= lock,design,bench
+# Checks of function: the bench passes and the RTL is frozen, so mutants and coverage run too.
+# The tile's bench is the cluster's, so it runs once.
+CI_FUNCTION ?= lock,design,bench,coverage,mutants
 CI_TILE_FUNCTION ?= lock,design
 
 .PHONY: ci ci-signoff ci-signoff-cluster ci-signoff-tile ci-equiv ci-early ci-early-tile ci-early-cluster
