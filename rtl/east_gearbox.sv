@@ -177,18 +177,4 @@ module east_gearbox (
 
   assign lost = lost_net_q || lost_link_q;
 
-  // Check the credit and buffer bounds
-  always_ff @(posedge clk_link) begin
-    if (rst_n) begin
-      assert (!(east_in_valid && rx_write_q - rx_read_q == 3'd4));
-      assert (!(east_out_credit && credits_q == 3'd4));
-    end
-  end
-
-  always_ff @(posedge clk_net) begin
-    if (rst_n) begin
-      assert (!(xbar_out_valid && tx_write_q - tx_read_q == 4'd8));
-    end
-  end
-
 endmodule

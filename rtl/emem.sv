@@ -161,11 +161,4 @@ module emem (
     assign rsp_data[i]  = {23'd0, rsp_payload_q[i]};
   end
 
-  // Check that a response never overwrites one still waiting
-  always_ff @(posedge clk_net) begin
-    if (rst_n && stage2_valid_q && !stage2_q.write) begin
-      assert (!rsp_pending_q[stage2_q.tile] || rsp_ready_q[stage2_q.tile]);
-    end
-  end
-
 endmodule

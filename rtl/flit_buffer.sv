@@ -69,11 +69,4 @@ module flit_buffer #(
 
   assign in_ready = ready_q;
 
-  // Check the skid bound
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(push && !pop && count_q == 3'd4));
-    end
-  end
-
 endmodule

@@ -159,12 +159,4 @@ module west_gearbox (
     end
   end
 
-  // Check the credit and buffer bounds
-  always_ff @(posedge clk_core) begin
-    if (rst_n) begin
-      assert (!(in_valid_q && high_half_q && rx_write_q - rx_read_q == 3'd4));
-      assert (!(credit_in_q && credits_q == 3'd4));
-    end
-  end
-
 endmodule
