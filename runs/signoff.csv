@@ -1,4 +1,6 @@
 name,figure,value
+tile,bench_cut_net_clocks,12
+tile,bench_design_cycle_clocks,256
 tile,cell_area_um2,2080.23
 tile,core_area_um2,7273.26
 tile,die_area_um2,7668.79

@@ -94,3 +94,8 @@ scheme = "qualified"
 from = ["u_ring_master.u_ring_node.rdata_q", "u_ring_master.u_ring_node.ok_q"]
 to = ["u_ring_master.u_ring_node.data_q", "u_ring_master.u_ring_node.response_ok_q"]
 reason = "read data and status are loaded once at the request and held while it stays high, and the ring side takes them only after the acknowledge synchronizer"
+
+# Power from the workload with clk_ring at its signed-off period, over the design cycles after loading
+[power]
+workload = "test=workload +ring_ns=10"
+from_ns = "workload_start_ns"

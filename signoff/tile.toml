@@ -130,3 +130,8 @@ reason = "read data and status are loaded once at the request and held while it 
 scheme = "static"
 from = ["tile_id"]
 reason = "tile_id is tied off at the cluster and never changes while the ring runs"
+
+# Power from the workload with clk_ring at its signed-off period, over the design cycles after loading
+[power]
+workload = "test=workload +ring_ns=10"
+from_ns = "workload_start_ns"
