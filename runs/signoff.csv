@@ -1,6 +1,23 @@
 name,figure,value
+cluster,bench_cut_net_clocks,12
+cluster,bench_design_cycle_clocks,256
+cluster,bench_workload_start_ns,47661
+cluster,cell_area_um2,3329.15
+cluster,core_area_um2,48306.5
+cluster,die_area_um2,117546
+cluster,excepted_endpoints,248
+cluster,exceptions,18
+cluster,hold_slack_ns,0.01393
+cluster,max_delays_ns,6.1765
+cluster,period_ns,1.1765
+cluster,power_mw,143.834
+cluster,setup_slack_ns,0.083823
+cluster,synth_cells,15168
+cluster,timed_endpoints,19304
+cluster,wire_length_um,304121
 tile,bench_cut_net_clocks,12
 tile,bench_design_cycle_clocks,256
+tile,bench_workload_start_ns,47661
 tile,cell_area_um2,2080.23
 tile,core_area_um2,7273.26
 tile,die_area_um2,7668.79
@@ -9,6 +26,7 @@ tile,exceptions,12
 tile,hold_slack_ns,0.010157
 tile,max_delays_ns,6.1765
 tile,period_ns,1.1765
+tile,power_mw,15.6191
 tile,setup_slack_ns,0.181013
 tile,synth_cells,13504
 tile,timed_endpoints,8576
