@@ -19,3 +19,5 @@ tile-09,tile,7_final,174.8,0.0,10.6,0,0,4919
 cluster-06,cluster,8_eco,77.4,0.0,11.5,0,0,3440
 cluster-07,cluster,8_eco,137.6,0.0,10.0,0,0,3329
 cluster-08,cluster,8_eco,83.8,0.0,13.9,0,0,3329
+signoff-01-tile,tile,signoff,181.0,0.0,10.2,0,0,4919
+signoff-01-cluster,cluster,signoff,83.8,0.0,13.9,0,0,3329
