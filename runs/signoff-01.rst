@@ -38,10 +38,11 @@ bounds are left to the bench.
      - pass, pass, pass (22 items)
      - pass, pass, pass (22 items)
    * - Mutants caught, all / control
-     - 18 of 30 / passed
-     - 20 of 30 / passed
+     - 18 of 30 / 17 of 20
+     - 20 of 30 / 14 of 20
 
-The control-logic mutants pass at both levels; the general ones miss the bar. The survivors lie in the
+The control-logic mutants meet their bar of 70% at both levels (85% and 70%); the mutants drawn over all
+modules miss theirs. The survivors lie in the
 window's receive writes and token clears, the send and memory queue counts, a crossbar arbiter grant bit,
 an emulated-memory address bit, the east gearbox's empty-flit skip and the ring node's gap decode. They are
 listed in ``signoff/pending`` and are the next work. Not run in this round: the ``--release`` bars.
