@@ -61,11 +61,9 @@ read ``lec_tile.spef`` once for each tile instance with ``-path u_tile_0`` to
 or ``clk_ring``, because every tile port has a register of one of these clocks
 at the tile boundary.
 
-Note that the latest cluster layout (run cluster-05) was built around an
-earlier tile abstract of 62.37 x 122.58 um, while the tile of run tile-09 is
-62.42 x 122.85 um. That tile is older than the cluster layout, so make takes
-the cluster as up to date. Run ``make clean-cluster`` before ``make handoff``,
-so that the cluster is laid out again around the tile that is handed off.
+The cluster copies the tile's views only when their content changes, so
+``make handoff`` lays the cluster out again whenever the tile it hands off
+has changed.
 
 Clocks
 ------
@@ -177,9 +175,9 @@ them.
      - every register on ``clk_ring``
      - 1.5 ns in and out against ``clk_ring``
 
-Each chain runs through the top's own registers of its domain and through
-every tile in floorplan order, ``u_tile_0`` to ``u_tile_3`` along the north
-row and then ``u_tile_7`` to ``u_tile_4`` along the south row. The divider and
+Each chain runs from its scan input through every tile in index order,
+``u_tile_0`` to ``u_tile_7``, and then through the top's own registers of its
+domain to its scan output. The divider and
 divider-clear registers are not on any chain. The order of cells is in the
 routed netlist.
 
@@ -188,7 +186,7 @@ routed netlist.
 
    * - Chain
      - Flops per tile (tile-09)
-     - Flops of the top (cluster-05)
+     - Flops of the top (cluster-08)
      - Flops in all
    * - 0
      - 1,903
@@ -295,7 +293,7 @@ checked yet. The figures so far rest on assumed power and are estimates:
      - vectorless
      - 0.64%, 0.56%
      - 1.2%
-   * - cluster top (run cluster-05)
+   * - cluster top (run cluster-05, vectorless)
      - 30 mW per tile, 2.5 mW per SRAM
      - 0.78%, 1.38%
      - 1.8%

@@ -468,14 +468,14 @@ netlists and parasitics.
      - +181.0
      - +10.2
      - tile-09
-   * - cluster layout, ``func``, on the tile's abstract timing model
-     - +32.4
-     - +10.3
-     - cluster-05
+   * - cluster, sign-off, on the tile's abstract timing model
+     - +83.8
+     - +13.9
+     - signoff-01
    * - flat cluster, worst of both modes and corners
-     - +56.7
-     - +10.3
-     - flat checks
+     - +43.3
+     - +10.6
+     - flat checks, cluster-08
 
 Clock insertion and skew
 ------------------------
@@ -501,34 +501,34 @@ insertion in both modes and no matched delay is needed (R13, R15).
      - Source
    * - ``clk_core`` pin to the latest tile clock pin
      - 300 ps
-     - 198.5 ps
-     - flat checks
+     - 184.9 ps
+     - flat checks, cluster-08
    * - ``clk_core`` insertion inside the tile, ``func``
      - 340 ps
      - 217.2 ps
      - tile-09
    * - ``clk_core`` pin to the latest register, ``func`` and ``shift``
      - 710 ps
-     - 403.9 ps
-     - flat checks
+     - 395.0 ps
+     - flat checks, cluster-08
    * - skew within ``clk_core``, ``func`` and ``shift``
      - 100 ps
-     - 62.3 ps
-     - flat checks
+     - 51.1 ps
+     - flat checks, cluster-08
    * - skew within ``clk_net``, ``clk_link`` and ``clk_ring``, ``func``
      - 100 ps
-     - 18.2, 9.7 and 39.6 ps
-     - flat checks
+     - 19.1, 9.0 and 15.3 ps
+     - flat checks, cluster-08
    * - worst skew at a crossing, ``func`` and ``shift``
      - 100 ps
-     - 38.8 ps
-     - flat checks
+     - 40.7 ps
+     - flat checks, cluster-08
    * - SLVT share
      - 28%
-     - 0.6% of 141,661 cells
-     - flat checks
+     - 0.5% of 141,543 cells
+     - flat checks, cluster-08
 
-The flat checks (``make cluster-clock-checks``) time the layout of cluster-05
+The flat checks (``make cluster-clock-checks``) time the layout of cluster-08
 with the netlists and parasitics of tile-09.
 
 Size
@@ -570,19 +570,19 @@ levels are synthesized at full size from the first run.
      - Cluster
    * - cells after synthesis, SRAMs included
      - 13,506
-     - 15,213 (cluster-05)
+     - 15,168 (signoff-01)
      -
    * - cells in the layout
      - 15,047
      - about 21,300 (flat checks)
-     - 141,661 (flat checks)
+     - 141,543 (flat checks, cluster-08)
    * - scan flops
      - 1,973
-     - 4,457 (cluster-05)
+     - 4,457 (cluster-08)
      - 20,241
    * - standard-cell area in the layout (um2)
      - 2,080
-     - 3,342 (flat checks)
+     - 3,329 (flat checks, cluster-08)
      - 19,983 (flat checks)
    * - SRAM macros
      - 2 of 256x128
@@ -614,10 +614,11 @@ straps. The cluster's analysis feeds its M7 straps at points that model the
 chip grid above (every 21.6 um along each strap), never at every point of
 every strap.
 
-The workload run does not pass yet. It reports a design cycle of 264
-``clk_core`` cycles, at RTL and on the final netlists (tile-09, cluster-05), so
-no power has been measured from its activity and the drop at that power is
-unchecked. The drops measured so far are these:
+Sign-off measures power from the workload run with ``clk_ring`` at 10 ns,
+over the design cycles after loading, and the static drop at that power
+(signoff-01): 15.6 mW and 0.34% for the tile, 143.8 mW and 0.51% for the
+cluster. These rest on the SRAMs' typical-only views and are estimates. The
+flow's own vectorless estimates, made before, are these:
 
 .. list-table:: Static drop, typical corner
    :header-rows: 1
@@ -800,13 +801,11 @@ straps cross the tiles' M6 supply pins.
 
 The flow derives the outline from the tile's abstract, with the tile columns
 stepped on a common multiple of the site width and the M5 track pitch.
-cluster-05 was laid out around an abstract of 62.37 x 122.58 um and has a die
-of 271.03 x 433.62 um, channels of 5.5 um and a band 183.1 um tall. The
-outline is smaller than planned because the tile is. The band holds 3,342 um2
-of cells in 52,547 um2 of free area (6.4%), and the flat cluster is at 24.5%
-(flat checks). The abstract of tile-09 is 62.42 x 122.85 um, and the cluster
-has not yet been laid out on it. The same rule then gives a die of
-271.08 x 433.62 um with 5.4 um channels.
+cluster-08 is laid out around the abstract of tile-09, 62.42 x 122.85 um, and
+has a die of 271.08 x 433.62 um, channels of 5.4 um and a band 182.5 um tall.
+The outline is smaller than planned because the tile is. The band holds
+3,329 um2 of cells (6.4% of its free area), and the flat cluster is at 24.5%
+(flat checks on cluster-08).
 
 Test
 ----
@@ -823,9 +822,10 @@ During shift they keep loading the clear, so all ten dividers restart together
 when ``test_mode`` falls. Otherwise a flush could leave two dividers one
 ``clk_core`` cycle apart until the next core reset.
 
-The cluster threads each tile chain through all eight tiles in floorplan
-order, ``u_tile_0`` to ``u_tile_3`` along the north row and then ``u_tile_7``
-to ``u_tile_4`` back along the south row. The cluster therefore has two scan
+The cluster threads each tile chain through all eight tiles in index order,
+``u_tile_0`` to ``u_tile_7``, as the RTL connects them, and the top's own
+flops follow ``u_tile_7`` to the scan output, so every tile pin keeps its RTL
+connection (cluster-07). The cluster therefore has two scan
 inputs and two scan outputs. Shift runs at 200 MHz.
 
 .. list-table:: Chain lengths
@@ -833,7 +833,7 @@ inputs and two scan outputs. Shift runs at 200 MHz.
 
    * - Chain
      - Tile (tile-09)
-     - Top, ahead of ``u_tile_0`` (cluster-05)
+     - Top, behind ``u_tile_7`` (cluster-08)
      - Cluster
    * - 0, ``clk_core``
      - 1,903
@@ -883,9 +883,11 @@ cluster. You select a run with ``+test=NAME``.
    * - ``ring``
      - ring access to every register, with ``clk_ring`` at its own period
 
-The ``workload`` run fails at present. It prints
-``FIGURE design_cycle_clocks 264`` at RTL and on the final netlists (tile-09,
-cluster-05).
+Every run passes at RTL and, in sign-off's gate-level simulation, on the
+synthesized and final netlists from random starts (signoff-01). The workload
+prints ``FIGURE design_cycle_clocks 256`` and the latency run
+``FIGURE cut_net_clocks 12``. The mutant bar is not met yet (18 of 30 in the
+tile's modules, 20 of 30 in the cluster, against 26).
 
 The project's own checks add the rest:
 
