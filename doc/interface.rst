@@ -384,7 +384,9 @@ it takes effect: no window write, no send, no memory request, no token clear.
 
 A step also waits while its sends do not fit the free entries of the send
 queue (8 nets), or its memory requests do not fit the free entries of the
-memory request queue (4 requests). A stalled step never loses a send.
+memory request queue (4 requests). The free entries are counted after the
+entries of the step that executes in the same cycle, so two steps in a row can
+never overfill a queue. A stalled step never loses a send.
 
 Sends
 -----
@@ -421,6 +423,16 @@ A net sent with ``dest`` 0 to 9 goes to receive slot ``{sel, tile_id}`` (slot
 design cycle. A tile may send to itself. The nets of one step enter the send
 queue in processor order, and the queue keeps their order.
 
+Steps 242 to 255 are the late steps of a design cycle. A cut net needs 14
+``clk_core`` cycles to reach its user, so a net sent by a late step can only be
+used in the next design cycle. A net sent by a late step therefore carries the
+parity of the next design cycle and fills the copy that the next design cycle
+reads, and so does the response to a memory read issued by a late step. A late
+step that sends a net (``dest`` 0 to 9) also waits while ``cycle_go`` is low,
+that is, until every tile and neighbor enabled in ``BARRIER_MASK`` has started
+the sender's design cycle. Without that wait a tile one design cycle ahead could
+fill a copy that a slower tile still reads.
+
 Memory requests from one step enter the memory request queue in processor
 order. A request uses the memory request register as it was before the step,
 so bits written by the same step take effect from the next step on.
@@ -436,7 +448,8 @@ Net flit, 32 bits:
    * - Bits
      - Field
    * - 31:28
-     - destination port: 0 to 7 tile, 8 west, 9 east, 15 empty
+     - destination port: 0 to 7 tile, 8 west, 9 east, 14 cycle marker, 15
+       empty
    * - 27
      - design-cycle parity
    * - 26:18
@@ -449,7 +462,13 @@ Net flit, 32 bits:
 Net 0 is valid in every flit that is not empty. The tile sends one flit per
 net cycle at most. It forms the flit from the net at the head of the send
 queue and up to two more nets that follow it directly in the queue and have
-the same destination and parity. A flit from a tile never has destination 15.
+the same destination and parity. A flit from a tile never has destination 14
+or 15.
+
+A cycle marker (destination 14) travels only on the west and east links. Bit 27
+holds the parity of the design cycle that every tile of the sending cluster
+enabled in its ``BARRIER_MASK`` has started, and bits 26:0 are 0. A marker
+takes a credit like any flit, but it never enters the crossbar.
 
 Memory request, 32 bits, formed from the memory request register ``M``:
 
@@ -469,11 +488,21 @@ Memory request, 32 bits, formed from the memory request register ``M``:
    * - 19:14
      - bit within the 64-bit word (``M[19:14]``)
    * - 13
-     - design-cycle parity of the issuing step
+     - parity for the read response: the issuing step's design cycle, or the
+       next design cycle for a late step
    * - 12:6
      - receive slot for the read response (``M[12:6]``)
-   * - 5:0
+   * - 5
+     - 0, or 1 in a cycle marker
+   * - 4:0
      - 0
+
+When a tile executes step 0 of a design cycle other than its first after a
+core reset, it queues a cycle marker into its memory requests, behind every
+request of the previous design cycle and ahead of those of step 0. A marker
+has bit 5 set, bit 13 holding the parity of the design cycle that starts, and
+every other bit 0. It has no response. While the previous marker has not yet
+left the tile, step 0 of a new design cycle waits.
 
 Memory response, 32 bits: bit 0 is the value read, bits 7:1 the receive slot,
 bit 8 the parity, and bits 31:9 are 0. A response writes its receive slot and
@@ -505,6 +534,17 @@ write and another tile's access to the same word in one design cycle. The
 memories are not cleared by reset, and a read of a bit never written returns
 an unknown value.
 
+The memories perform design cycles in order, however far the tiles have
+drifted apart: every request of design cycle ``d`` from every tile enabled in
+``BARRIER_MASK`` is performed before any request of design cycle ``d + 1``. The
+arbiter keeps a cycle parity for the memories and the parity of the last cycle
+marker taken from each tile. A marker at the head of a tile's buffer is taken at
+once, outside the round-robin, and the tile's later requests then wait until
+every enabled tile has passed its marker of the same design cycle. The
+memories' parity then flips, and every tile is served again. A tile left out of
+``BARRIER_MASK`` is never held and holds no other tile back. Change
+``BARRIER_MASK`` only while every tile is stopped.
+
 Design-cycle barrier
 --------------------
 
@@ -512,12 +552,27 @@ Each tile drives ``cycle_parity``, the parity of the design cycle that it
 started last. It is 0 after a core reset and takes the new parity when the
 tile executes step 0. The barrier keeps one parity for the cluster and drives
 ``cycle_go`` low to each tile whose parity differs from it. It flips the
-cluster parity when every tile enabled in ``BARRIER_MASK`` has flipped. A tile
-executes step 0 only while ``cycle_go`` is high, so the check of step 0 always
-sees the barrier as the previous design cycle left it. So a tile can start design cycle ``d + 2``
-only when every enabled tile has started ``d + 1``. Tiles that keep in step
-never wait at the barrier. A tile left out of ``BARRIER_MASK`` always sees
-``cycle_go`` high and holds no other tile back.
+cluster parity when every tile and neighbor enabled in ``BARRIER_MASK`` has
+flipped. A tile executes step 0 only while ``cycle_go`` is high, so the check
+of step 0 always sees the barrier as the previous design cycle left it. So a
+tile can start design cycle ``d + 2`` only when every enabled tile and
+neighbor has started ``d + 1``. Tiles that keep in step never wait at the
+barrier. A tile left out of ``BARRIER_MASK`` always sees ``cycle_go`` high and
+holds no other tile back.
+
+The neighbors take part through cycle markers on the west and east links. The
+barrier also keeps a local parity, which flips when every tile enabled in bits
+7:0 of ``BARRIER_MASK`` has flipped, whatever the neighbors do. Each link port
+sends a marker with the new local parity when it changes, in a free slot of the
+link: the west port when no flit waits, the east port as the second flit of a
+word or alone. A marker received from the west or east sets the parity of that
+neighbor, which takes part in the cluster parity when bit 8 (west) or bit 9
+(east) of ``BARRIER_MASK`` is set. So with both bits set, a tile of one cluster
+can start design cycle ``d + 2`` only when every enabled tile of its neighbors
+has started ``d + 1``, and a tile stopped over the ring holds its neighbors
+back as it holds its own cluster. A neighbor's parity is 0 after a reset of
+its link, and a port whose local parity is 1 after a link reset sends a marker
+again.
 
 West port
 ---------
@@ -533,7 +588,8 @@ count, starts a flit only when it holds one, and spends it on the flit's first
 half.
 
 A flit received from the west is delivered to tile ``slot[2:0]`` of its net 0,
-whatever its destination field says. A flit sent west keeps destination 8.
+whatever its destination field says, unless it is a cycle marker. A flit sent
+west keeps destination 8.
 
 East port
 ---------
@@ -543,7 +599,7 @@ flit 0 in bits 31:0. A word's second flit is empty (destination 15) when only
 one flit was ready, and a received empty flit is dropped. Credits count words,
 the buffer holds four words, and credit pulses are one ``clk_link`` cycle
 long. A flit received from the east is delivered to tile ``slot[2:0]`` of its
-net 0.
+net 0, unless it is a cycle marker.
 
 Resets
 ------
@@ -573,20 +629,28 @@ a tile may hold a request from its power-up state.
      - everything else
 
 A core reset stops every tile (``RUN`` is 0 after it) and loses every net in
-flight. After ``rst_core_n`` rises, the core reset ends within 32 ``clk_core``
-cycles. In the first cycle after it ends, the west port raises
-``west_in_credit`` and keeps it high for four cycles, granting its full
-buffer, and every other core port accepts transfers from that cycle on.
+flight. The dividers are cleared for four ``clk_core`` cycles after the
+synchronized ``rst_core_n`` rises, not when it falls, so a power-up with
+``rst_core_n`` low from the start clears them too, whatever state their
+registers powered up in. After ``rst_core_n`` rises, the core reset ends within
+32 ``clk_core`` cycles, at least 8 cycles after the clear. Every core port but
+the west port accepts transfers from the first cycle after it ends.
 
 A reset of a credit port's domain is a link reset. While in reset the port
 discards every arriving word or half, returns no credit and sends nothing. On
-release it grants its full buffer depth and holds no credit, and the west
-half-flit pairing restarts with a low half. Your partner must reset its side
-of the link in the same window. A core reset is a link reset of the west port
-and of the east port. A link reset (``rst_link_n`` alone) is a link reset of
-the east port only. The east port then ends its reset within 6 ``clk_link``
-cycles after ``rst_link_n`` rises, and grants four credits in its first four
-``clk_link`` cycles out of reset. Flits that the crossbar holds for the east
+release it holds no credit, and the west half-flit pairing restarts with a low
+half. It then waits before it grants its full buffer depth, so that a partner
+whose reset ends a little later does not lose the credits: the west port raises
+``west_in_credit`` for four cycles from the 33rd ``clk_core`` cycle after its
+reset ends, and the east port raises ``east_in_credit`` for four cycles from
+the 9th ``clk_link`` cycle after its reset ends. Your partner must reset its
+side of the link in the same window, so that the two ends' resets end within
+16 ``clk_core`` cycles of each other on the west link and within 4
+``clk_link`` cycles on the east link, and must wait as long before it grants
+its own credits. A core reset is a link reset of the west port and of the east
+port. A link reset (``rst_link_n`` alone) is a link reset of the east port
+only. The east port then ends its reset within 6 ``clk_link`` cycles after
+``rst_link_n`` rises. Flits that the crossbar holds for the east
 stay in the crossbar during the link reset, and tiles whose sends back up
 behind them wait. If a word arrives while the east port is in a link reset,
 or the link side held a flit when the link reset began, the cluster's
@@ -714,8 +778,10 @@ Cluster registers
    * - 0
      - ``BARRIER_MASK``
      - RW
-     - ``0xFF``
-     - bit ``i``: tile ``i`` takes part in the barrier
+     - ``0x0FF``
+     - bit ``i``: tile ``i`` takes part in the barrier and in the memories'
+       cycle order; bit 8: the west neighbor takes part in the barrier; bit 9:
+       the east neighbor takes part
    * - 1
      - ``ERRORS``
      - RW1C
@@ -746,4 +812,8 @@ wrong values, an ``OVERRUN`` error or a tile that waits for ever.
   written.
 * A write and any other tile's access to the same memory word are not placed
   in one design cycle.
-* Neighbor clusters keep within one design cycle of each other.
+* A net used in the same design cycle is sent by step 241 at the latest. A
+  net used in the next design cycle is sent by a late step (242 to 255), and
+  counts against that cycle's one net per receive slot.
+* Neighbor clusters keep within one design cycle of each other. Setting bits 8
+  and 9 of ``BARRIER_MASK`` on both ends of a link makes the barrier keep it.
