@@ -58,7 +58,10 @@ module lec_cluster (
 
   logic [TILES-1:0]       cycle_parity;
   logic [TILES-1:0]       cycle_go;
-  logic [7:0]             barrier_mask;
+  logic [9:0]             barrier_mask;
+  logic                   local_parity;
+  logic                   west_parity;
+  logic                   east_parity;
   logic                   east_lost;
 
   logic [TILES:0]         ring_chain;
@@ -334,6 +337,7 @@ module lec_cluster (
   emem u_emem (
     .clk_net   (clk_net),
     .rst_n     (core_rst_n),
+    .mask      (barrier_mask[7:0]),
     .req_valid (mem_req_valid),
     .req_data  (mem_req_data),
     .req_ready (mem_req_ready),
@@ -357,7 +361,9 @@ module lec_cluster (
     .xbar_in_ready   (net_in_ready[WEST]),
     .xbar_out_valid  (net_out_valid[WEST]),
     .xbar_out_data   (net_out_data[WEST]),
-    .xbar_out_ready  (net_out_ready[WEST])
+    .xbar_out_ready  (net_out_ready[WEST]),
+    .local_parity    (local_parity),
+    .west_parity     (west_parity)
   );
 
   east_gearbox u_east_gearbox (
@@ -376,6 +382,8 @@ module lec_cluster (
     .xbar_out_valid  (net_out_valid[EAST]),
     .xbar_out_data   (net_out_data[EAST]),
     .xbar_out_ready  (net_out_ready[EAST]),
+    .local_parity    (local_parity),
+    .east_parity     (east_parity),
     .lost            (east_lost)
   );
 
@@ -396,8 +404,11 @@ module lec_cluster (
     .clk_core     (clk_core),
     .rst_n        (core_rst_n),
     .cycle_parity (cycle_parity),
+    .west_parity  (west_parity),
+    .east_parity  (east_parity),
     .mask         (barrier_mask),
-    .cycle_go     (cycle_go)
+    .cycle_go     (cycle_go),
+    .local_parity (local_parity)
   );
 
 endmodule

@@ -53,6 +53,9 @@ module lec_tile #(
   logic                        ir_load;
   logic                        exec;
   logic                        parity;
+  logic                        send_parity;
+  logic                        cycle_start;
+  logic                        marker_pending;
   logic [GROUPS-1:0]           write_group;
   logic                        running;
   logic [7:0]                  last_step;
@@ -138,31 +141,34 @@ module lec_tile #(
   sequencer #(
     .PROCESSORS (PROCESSORS)
   ) u_sequencer (
-    .clk           (clk_core),
-    .rst_n         (core_reset_n_q),
-    .run_bit       (run_bit),
-    .start_allowed (start_allowed),
-    .cycle_go      (cycle_go_q),
-    .fetch_addr    (fetch_addr),
-    .ir_load       (ir_load),
-    .issue_await   (issue_await),
-    .issue_slot    (issue_slot),
-    .issue_send    (issue_send),
-    .issue_request (issue_request),
-    .ir_await      (ir_await),
-    .ir_slot       (ir_slot),
-    .ir_send       (ir_send),
-    .ir_request    (ir_request),
-    .tokens        (tokens),
-    .send_used     (send_used),
-    .request_used  (request_used),
-    .exec          (exec),
-    .parity        (parity),
-    .write_group   (write_group),
-    .running       (running),
-    .last_step     (last_step),
-    .cycles_done   (cycles_done),
-    .cycle_parity  (cycle_parity)
+    .clk            (clk_core),
+    .rst_n          (core_reset_n_q),
+    .run_bit        (run_bit),
+    .start_allowed  (start_allowed),
+    .cycle_go       (cycle_go_q),
+    .marker_pending (marker_pending),
+    .fetch_addr     (fetch_addr),
+    .ir_load        (ir_load),
+    .issue_await    (issue_await),
+    .issue_slot     (issue_slot),
+    .issue_send     (issue_send),
+    .issue_request  (issue_request),
+    .ir_await       (ir_await),
+    .ir_slot        (ir_slot),
+    .ir_send        (ir_send),
+    .ir_request     (ir_request),
+    .tokens         (tokens),
+    .send_used      (send_used),
+    .request_used   (request_used),
+    .exec           (exec),
+    .parity         (parity),
+    .send_parity    (send_parity),
+    .cycle_start    (cycle_start),
+    .write_group    (write_group),
+    .running        (running),
+    .last_step      (last_step),
+    .cycles_done    (cycles_done),
+    .cycle_parity   (cycle_parity)
   );
 
   instr_mem #(
@@ -232,7 +238,7 @@ module lec_tile #(
     .net_edge       (net_edge_q),
     .tile_id        (tile_id),
     .exec           (exec),
-    .parity         (parity),
+    .parity         (send_parity),
     .send           (ir_send),
     .dest           (ir_dest),
     .sel            (ir_sel),
@@ -253,27 +259,30 @@ module lec_tile #(
   mem_port #(
     .PROCESSORS (PROCESSORS)
   ) u_mem_port (
-    .clk_core       (clk_core),
-    .rst_n          (core_reset_n_q),
-    .net_edge       (net_edge_q),
-    .exec           (exec),
-    .parity         (parity),
-    .memory_low     (ir_memory_low),
-    .memory_high    (ir_memory_high),
-    .sel            (ir_sel),
-    .request        (ir_request),
-    .result         (result),
-    .request_used   (request_used),
-    .receive_valid  (receive_valid[3]),
-    .receive_parity (receive_parity[3]),
-    .receive_slot   (receive_slot[3]),
-    .receive_value  (receive_value[3]),
-    .mem_req_data   (mem_req_data),
-    .mem_req_valid  (mem_req_valid),
-    .mem_req_ready  (mem_req_ready),
-    .mem_rsp_data   (mem_rsp_data),
-    .mem_rsp_valid  (mem_rsp_valid),
-    .mem_rsp_ready  (mem_rsp_ready)
+    .clk_core        (clk_core),
+    .rst_n           (core_reset_n_q),
+    .net_edge        (net_edge_q),
+    .exec            (exec),
+    .parity          (parity),
+    .response_parity (send_parity),
+    .cycle_start     (cycle_start),
+    .marker_pending  (marker_pending),
+    .memory_low      (ir_memory_low),
+    .memory_high     (ir_memory_high),
+    .sel             (ir_sel),
+    .request         (ir_request),
+    .result          (result),
+    .request_used    (request_used),
+    .receive_valid   (receive_valid[3]),
+    .receive_parity  (receive_parity[3]),
+    .receive_slot    (receive_slot[3]),
+    .receive_value   (receive_value[3]),
+    .mem_req_data    (mem_req_data),
+    .mem_req_valid   (mem_req_valid),
+    .mem_req_ready   (mem_req_ready),
+    .mem_rsp_data    (mem_rsp_data),
+    .mem_rsp_valid   (mem_rsp_valid),
+    .mem_rsp_ready   (mem_rsp_ready)
   );
 
   tile_regs #(

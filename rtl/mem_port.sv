@@ -10,6 +10,9 @@ module mem_port #(
   // Memory fields of the executing step
   input  logic                       exec,
   input  logic                       parity,
+  input  logic                       response_parity,
+  input  logic                       cycle_start,
+  output logic                       marker_pending,
   input  logic [PROCESSORS-1:0]      memory_low,
   input  logic [PROCESSORS-1:0]      memory_high,
   input  logic [PROCESSORS-1:0][3:0] sel,
@@ -54,6 +57,10 @@ module mem_port #(
   logic                 req_ready_q;
   logic                 req_valid_q;
   request_t             req_data_q;
+  logic                 req_marker_q;
+  logic                 marker_pending_q;
+  logic [2:0]           marker_position_q;
+  logic                 marker_parity_q;
   logic                 rsp_valid_q;
   logic [8:0]           rsp_data_q;
   logic                 rsp_ready_q;
@@ -64,6 +71,8 @@ module mem_port #(
   logic [2:0]           used;
   request_t             snapshot;
   logic                 drain;
+  logic                 marker_turn;
+  logic                 marker_send;
 
   // Write request register bits, the last processor winning
   for (genvar b = 0; b < 32; b++) begin : g_bit
@@ -99,7 +108,7 @@ module mem_port #(
   // Only the count depends on the late results, so the pointer moves one
   // cycle after the entries are written.
   assign base     = write_ptr_q[1:0] + pending_q[1:0];
-  assign snapshot = '{high: request_q[31:14], parity: parity, slot: request_q[12:6]};
+  assign snapshot = '{high: request_q[31:14], parity: response_parity, slot: request_q[12:6]};
 
   for (genvar k = 0; k < 4; k++) begin : g_entry
     logic [1:0] offset;
@@ -126,8 +135,29 @@ module mem_port #(
   assign used         = write_ptr_q - read_ptr_q;
   assign request_used = {1'b0, used} + {1'b0, pending_q};
 
-  // Drain one request per net cycle
-  assign drain = req_ready_q && used != 3'd0;
+  // Mark the start of a design cycle
+  // The marker stands where step 0's requests begin, so it follows every
+  // request of the previous design cycle.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      marker_pending_q <= 1'b0;
+    end else if (cycle_start) begin
+      marker_pending_q <= 1'b1;
+    end else if (net_edge && marker_send) begin
+      marker_pending_q <= 1'b0;
+    end
+    if (cycle_start) begin
+      marker_position_q <= write_ptr_q + pending_q;
+      marker_parity_q   <= parity;
+    end
+  end
+
+  assign marker_turn    = marker_pending_q && read_ptr_q == marker_position_q;
+  assign marker_pending = marker_pending_q;
+
+  // Drain one request or the marker per net cycle
+  assign drain       = req_ready_q && used != 3'd0 && !marker_turn;
+  assign marker_send = req_ready_q && marker_turn;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -141,9 +171,13 @@ module mem_port #(
   always_ff @(posedge clk_core) begin
     if (net_edge) begin
       req_ready_q <= rst_n && mem_req_ready;
-      req_valid_q <= rst_n && drain;
+      req_valid_q <= rst_n && (drain || marker_send);
       if (drain) begin
-        req_data_q <= queue_q[read_ptr_q[1:0]];
+        req_data_q   <= queue_q[read_ptr_q[1:0]];
+        req_marker_q <= 1'b0;
+      end else if (marker_send) begin
+        req_data_q   <= '{high: '0, parity: marker_parity_q, slot: '0};
+        req_marker_q <= 1'b1;
       end
       rsp_valid_q <= rst_n && mem_rsp_valid;
       rsp_data_q  <= mem_rsp_data[8:0];
@@ -151,7 +185,7 @@ module mem_port #(
     end
   end
 
-  assign mem_req_data  = {req_data_q.high, req_data_q.parity, req_data_q.slot, 6'd0};
+  assign mem_req_data  = {req_data_q.high, req_data_q.parity, req_data_q.slot, req_marker_q, 5'd0};
   assign mem_req_valid = req_valid_q;
   assign mem_rsp_ready = rsp_ready_q;
 

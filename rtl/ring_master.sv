@@ -10,7 +10,7 @@ module ring_master (
 
   input  logic       clk_core,
   input  logic       core_rst_n,
-  output logic [7:0] barrier_mask,
+  output logic [9:0] barrier_mask,
   input  logic       east_lost
 );
 
@@ -24,12 +24,12 @@ module ring_master (
   logic        reg_valid;
   logic        reg_write;
   logic [5:0]  reg_index;
-  // Only the low byte of a write is defined for the cluster registers
+  // Only bits 9:0 of a write are defined for the cluster registers
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] reg_wdata;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] reg_rdata;
-  logic [7:0]  mask_q;
+  logic [9:0]  mask_q;
   logic        east_lost_q;
 
   // Register the ring at both pins
@@ -65,11 +65,11 @@ module ring_master (
   // Write and clear
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
-      mask_q      <= 8'hFF;
+      mask_q      <= 10'h0FF;
       east_lost_q <= 1'b0;
     end else begin
       if (reg_valid && reg_write && reg_index == BARRIER_MASK) begin
-        mask_q <= reg_wdata[7:0];
+        mask_q <= reg_wdata[9:0];
       end
       if (east_lost) begin
         east_lost_q <= 1'b1;
@@ -82,7 +82,7 @@ module ring_master (
   // Read
   always_comb begin
     case (reg_index)
-      BARRIER_MASK: reg_rdata = {24'd0, mask_q};
+      BARRIER_MASK: reg_rdata = {22'd0, mask_q};
       ERRORS:       reg_rdata = {31'd0, east_lost_q};
       INFO:         reg_rdata = INFO_VALUE;
       default:      reg_rdata = 32'd0;

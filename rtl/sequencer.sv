@@ -12,6 +12,7 @@ module sequencer #(
   input  logic                       run_bit,
   input  logic                       start_allowed,
   input  logic                       cycle_go,
+  input  logic                       marker_pending,
 
   // Fetch
   output logic [7:0]                 fetch_addr,
@@ -37,6 +38,8 @@ module sequencer #(
   // Evaluate control
   output logic                       exec,
   output logic                       parity,
+  output logic                       send_parity,
+  output logic                       cycle_start,
   output logic [GROUPS-1:0]          write_group,
 
   // Status
@@ -46,6 +49,9 @@ module sequencer #(
   output logic                       cycle_parity
 );
 
+  // Nets sent from the late steps are used in the next design cycle
+  localparam logic [7:0] LATE_STEP = 8'd242;
+
   logic        running_q;
   logic        fetch_valid_q;
   logic        ir_valid_q;
@@ -54,6 +60,7 @@ module sequencer #(
   logic [7:0]  issue_step_q;
   logic [7:0]  ir_step_q;
   logic        ir_last_q;
+  logic        ir_late_q;
   logic        parity_q;
   logic        cycle_parity_q;
   logic [7:0]  last_step_q;
@@ -71,6 +78,7 @@ module sequencer #(
   logic [PROCESSORS-1:0]      candidate_send;
   logic [PROCESSORS-1:0]      candidate_request;
   logic [7:0]                 candidate_step;
+  logic                       candidate_late;
   logic                       candidate_parity;
   logic [PROCESSORS-1:0]      token_missing;
   logic [3:0]                 candidate_sends;
@@ -95,6 +103,7 @@ module sequencer #(
   assign candidate_request = hold ? ir_request : issue_request;
   assign candidate_step    = hold ? ir_step_q  : issue_step_q;
   assign candidate_parity  = parity_q ^ wrap;
+  assign candidate_late    = candidate_step >= LATE_STEP;
 
   // Check awaited tokens, less those the executing step clears
   always_comb begin
@@ -128,7 +137,10 @@ module sequencer #(
                       + {1'b0, candidate_sends} > 5'd8;
   assign request_full = {1'b0, request_used} + {1'b0, executing_requests}
                       + {1'b0, candidate_requests} > 5'd4;
-  assign barrier_wait = candidate_step == 8'd0 && !cycle_go;
+  // Hold step 0 at the barrier and behind an unsent cycle marker, and hold a
+  // late step's sends until every tile has started this design cycle
+  assign barrier_wait = (candidate_step == 8'd0 && (!cycle_go || marker_pending))
+                     || (candidate_late && |candidate_send && !cycle_go);
 
   // Decide run state and stall
   always_comb begin
@@ -176,6 +188,7 @@ module sequencer #(
     if (!hold) begin
       ir_step_q <= issue_step_q;
       ir_last_q <= issue_step_q == 8'd255;
+      ir_late_q <= issue_step_q >= LATE_STEP;
     end
   end
 
@@ -201,6 +214,8 @@ module sequencer #(
   assign fetch_addr   = addr_q;
   assign ir_load      = !hold;
   assign parity       = parity_q;
+  assign send_parity  = parity_q ^ ir_late_q;
+  assign cycle_start  = exec && parity_q != cycle_parity_q;
   assign write_group  = write_group_q;
   assign running      = running_q;
   assign last_step    = last_step_q;
