@@ -21,3 +21,4 @@ cluster-07,cluster,8_eco,137.6,0.0,10.0,0,0,3329
 cluster-08,cluster,8_eco,83.8,0.0,13.9,0,0,3329
 signoff-01-tile,tile,signoff,181.0,0.0,10.2,0,0,4919
 signoff-01-cluster,cluster,signoff,83.8,0.0,13.9,0,0,3329
+tile-10,tile,7_final,143.2,0.0,10.0,0,0,4930
