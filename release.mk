@@ -6,7 +6,7 @@ SIGNOFF := signoff
 .PHONY: handoff signoff signoff-tile signoff-cluster own-checks
 
 # Collect the hand-off views of both levels
-handoff: tile cluster-tile-views cluster cluster-flat-timing
+handoff: tile tile-slack-table cluster-tile-views cluster cluster-flat-timing
 	@echo "handoff: collecting views in $(HANDOFF)"
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/tile $(HANDOFF)/cluster $(HANDOFF)/constraints
@@ -17,6 +17,7 @@ handoff: tile cluster-tile-views cluster cluster-flat-timing
 	@for view in v def spef; do cp $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).$$view $(HANDOFF)/cluster/$(CLUSTER_DESIGN).$$view; done
 	@cp constraints/*.sdc $(HANDOFF)/constraints/
 	@cp $(CLUSTER_FLAT)/slack_table.txt $(HANDOFF)/clock_pairs.txt
+	@cp $(TILE_PAIRS)/slack_table.txt $(HANDOFF)/tile/clock_pairs.txt
 	@cp doc/interface.rst $(HANDOFF)/
 	@find $(HANDOFF) -type f | sort
 
@@ -31,5 +32,5 @@ signoff-cluster: signoff-tile cluster-tile-views cluster
 	@echo "signoff: cluster"
 	@$(SIGNOFF) run signoff/cluster.toml
 
-own-checks: check-tile scan-shift divider-phase reset-x cluster-flat-timing cluster-clock-checks
+own-checks: check-tile tile-slack-table scan-shift divider-phase reset-x cluster-flat-timing cluster-clock-checks
 	@echo "own checks: PASS"

@@ -15,13 +15,19 @@ proc need {path} {
 puts "flat: $mode mode, $corner corner"
 foreach lib $env(FLAT_LIBS) { read_liberty [need $lib] }
 
-# Netlists: the cluster and the tile that all eight copies share
-read_verilog [need $env(FLAT_CLUSTER_NETLIST)]
+# Netlists: the cluster and the tile that all eight copies share, or the tile alone for its own table
 read_verilog [need $env(FLAT_TILE_NETLIST)]
-link_design lec_cluster
-set tiles [lsort [lmap cell [get_cells -filter "ref_name == lec_tile" *] { get_full_name $cell }]]
-if {[llength $tiles] != 8} { error "flat: expected 8 tile copies, found [llength $tiles]" }
-puts "flat: linked lec_cluster with [llength $tiles] tile netlists, [llength [get_cells -hierarchical *]] instances"
+if {[info exists env(FLAT_CLUSTER_NETLIST)]} {
+  read_verilog [need $env(FLAT_CLUSTER_NETLIST)]
+  link_design lec_cluster
+  set tiles [lsort [lmap cell [get_cells -filter "ref_name == lec_tile" *] { get_full_name $cell }]]
+  if {[llength $tiles] != 8} { error "flat: expected 8 tile copies, found [llength $tiles]" }
+  puts "flat: linked lec_cluster with [llength $tiles] tile netlists, [llength [get_cells -hierarchical *]] instances"
+} else {
+  link_design lec_tile
+  set tiles {}
+  puts "flat: linked lec_tile alone, [llength [get_cells -hierarchical *]] instances"
+}
 
 # Constraints of the mode
 set ::clock_tree_built 1
@@ -32,6 +38,11 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
 # Parasitics of the top's own nets and of each tile copy
-read_spef [need $env(FLAT_CLUSTER_SPEF)]
-foreach tile $tiles { read_spef -path $tile [need $env(FLAT_TILE_SPEF)] }
-puts "flat: parasitics read for the top and [llength $tiles] tiles"
+if {[llength $tiles]} {
+  read_spef [need $env(FLAT_CLUSTER_SPEF)]
+  foreach tile $tiles { read_spef -path $tile [need $env(FLAT_TILE_SPEF)] }
+  puts "flat: parasitics read for the top and [llength $tiles] tiles"
+} else {
+  read_spef [need $env(FLAT_TILE_SPEF)]
+  puts "flat: parasitics read for the tile"
+}
