@@ -131,25 +131,36 @@ access into the tile, such as a write of ``CONTROL`` that starts it.
 A core reset is a link reset of the west port and of the east port, and
 ``rst_link_n`` alone is a link reset of the east port. The partner of a credit
 link must reset its side of the link in the same window. A port leaves reset
-holding no credit, so a side that leaves reset later than its partner loses
-the credits that the partner granted meanwhile, and the link stalls.
+holding no credit and grants its own four credits only after a wait, so that a
+partner leaving reset a little later still receives them. The two ends must
+leave reset within half of that wait of each other.
 
 * West. Drive ``rst_core_n`` of the two neighboring clusters from one register
   on ``clk_core``, and time its release to the first synchronizer stage of
-  both clusters. Both clusters then leave the core reset in the same cycle and
-  grant each other four credits.
+  both clusters. Both clusters then leave the core reset within a cycle of
+  each other, well inside the 16 ``clk_core`` cycles allowed. Each west port
+  grants its four credits 33 ``clk_core`` cycles after its first cycle out of
+  reset.
 * East. Reset the link PCS together with ``rst_link_n`` and with
-  ``rst_core_n``, and release it no later than the cluster's reset. The PCS
-  must grant its first credit only after the east port has left reset. The
-  east port does so at most 6 ``clk_link`` cycles after ``rst_link_n`` rises,
-  and at most 32 ``clk_core`` cycles after ``rst_core_n`` rises. It then
-  grants four credits in its first four ``clk_link`` cycles.
+  ``rst_core_n``. The east port leaves reset at most 6 ``clk_link`` cycles
+  after ``rst_link_n`` rises, and at most 32 ``clk_core`` cycles after
+  ``rst_core_n`` rises, and grants four credits 9 ``clk_link`` cycles after its
+  first cycle out of reset. The PCS must end its own reset within 4
+  ``clk_link`` cycles of the east port and wait at least as long before it
+  grants its credits.
 
-Neighboring clusters must stay within one design cycle of each other, because
-no barrier spans clusters. Release their core resets together as above, and
-start their tiles with frames that leave the board controller on the same
-``clk_ring`` edge. After that, the cut nets that the program awaits across
-the west and east ports hold the clusters together, as the compiler rules in
+Neighboring clusters must stay within one design cycle of each other. Release
+their core resets together as above, and start their tiles with frames that
+leave the board controller on the same ``clk_ring`` edge. Then set bit 8 of
+``BARRIER_MASK`` in both clusters of a west pair, and bit 9 in both ends of an
+east link whose far end is a cluster of the same design, so that the barrier
+holds the clusters together. Each cluster then sends a cycle marker over the
+link whenever all its enabled tiles have started a new design cycle, and a
+tile that is stopped over the ring holds back its neighbors as it holds back
+the tiles of its own cluster. Leave the bit clear for a link without a cluster
+behind it, or the tiles will wait at the start of their third design cycle for
+ever. With the bit clear, the cut nets that the program awaits across the link
+are all that keeps the clusters together, as the compiler rules in
 *Yampah-LEC interface* require.
 
 Test

@@ -201,8 +201,12 @@ or in four, so the generated clocks are defined on the gate outputs with edges
 1, 2 and 5 of ``clk_core`` for ``clk_net`` and 1, 2 and 9 for ``clk_link``.
 
 Each counter has a synchronous clear, ``div_clear``. The cluster top drives it
-from one register as a pulse of a few ``clk_core`` cycles at the start of
-every core reset, and holds it while ``test_mode`` is 1. On its way to every
+from one register as a pulse of four ``clk_core`` cycles when the synchronized
+``rst_core_n`` rises, and holds it while ``test_mode`` is 1. The pulse starts
+on the rising input, not the falling one, because at power-up the pin is
+usually low from the start and the pulse generator's registers power up at
+random. While the input is low its counter and the core reset are held, so the
+pulse always follows the rise (R22). On its way to every
 counter, in a tile or at the top, the clear passes exactly one more
 ``clk_core`` register, the divider's own, so all ten leave the clear in the
 same cycle. The divide-by-2 and divide-by-4 counters then reach zero together,
@@ -264,7 +268,12 @@ No port accepts a transfer while the logic behind it is in reset. Its ready is
 low, and a ring access to logic in reset is answered busy. A reset of a credit
 port's domain is a link reset, after which the port grants its full buffer
 depth and holds no credit. The partner must reset its side of the link in the
-same window. Cut nets lost in a link reset set a sticky error bit that the ring
+same window. Each cluster synchronizes its own reset pins, so the two ends
+leave reset a few cycles apart, and credits granted before the partner's reset
+ends would be lost. A port therefore grants its initial credits 32 ``clk_core``
+cycles (west) or 8 ``clk_link`` cycles (east) after its own reset ends, and the
+integration notes bound the difference between the two ends to half of that
+(R21). Cut nets lost in a link reset set a sticky error bit that the ring
 reads.
 
 At power-up the ring reset must act before the core reset ends. A tile's ring
@@ -300,7 +309,10 @@ token is awaited.
 The stall is set when an awaited token is missing, or when the step's sends or
 memory requests do not fit the free entries of the send queue or the memory
 request queue. Both terms come from registered state, and the queue term is
-computed one stage early from registered occupancy. During a stall the
+computed one stage early from registered occupancy less the entries that the
+step in Evaluate pushes at the end of the same cycle (R24). Step 0 also waits
+for ``cycle_go`` and for the previous cycle marker to leave the memory port, and
+a late step that sends a net waits for ``cycle_go``. During a stall the
 sequencer presents the last sampled SRAM address again with ``ce_in`` high,
 because the SRAM model reads X when ``ce_in`` is low. The instruction register
 holds, the stall is recomputed each cycle from the held instruction, and the
@@ -325,6 +337,22 @@ design cycle left it, and a tile that waits long at step 0 cannot see
 ``cycle_go`` high for the wrong reason (R17). Tiles in step never wait at the
 barrier, because it settles a few cycles after they pass step 0.
 
+The barrier also covers the neighboring clusters (R19). It keeps a local
+parity over the enabled tiles alone, and the west and east gearboxes send it to
+the neighbors as a cycle marker, a flit with destination 14 that never enters
+a crossbar. A received marker gives the neighbor's local parity, and with bit 8
+or 9 of ``BARRIER_MASK`` set the neighbor takes part in the cluster parity like
+a tile. The local parity excludes the neighbors, or two clusters would wait for
+each other. A marker is sent only in a free slot of the link, so it never
+delays a cut net, and a link that stays busy for a whole design cycle only
+delays the neighbor's barrier until its traffic stops.
+
+A cut net needs up to 14 cycles, so one sent by steps 242 to 255 (the late
+steps) is used in the next design cycle. Such a net, and the response to a
+memory read from a late step, carry the next cycle's parity, and a late step
+that sends waits until ``cycle_go`` shows that every tile has started the
+sender's design cycle, so that the copy it fills is no longer read (R23).
+
 Every tile port is launched or captured by a ``clk_core`` or ``clk_ring``
 register at the tile boundary. The flit-rate ports use ``clk_core`` registers
 enabled on the net phase. This keeps the tile's timing view correct, because
@@ -348,7 +376,12 @@ hold the network back for long, because a received flit only writes a receive
 slot.
 
 The emulated memories take one request per net cycle through the eight-way
-arbiter. The west gearbox pairs 16-bit halves on ``clk_core`` into flits, and
+arbiter. They serve design cycles in order (R20). Each tile queues a cycle
+marker into its memory requests at step 0, behind every request of the
+previous cycle. The arbiter takes a marker at once and then holds that tile's
+requests until every enabled tile has passed its marker of the same cycle, so
+a tile one design cycle ahead cannot write a word that a slower tile has still
+to read. The west gearbox pairs 16-bit halves on ``clk_core`` into flits, and
 the east gearbox packs two flits into each 64-bit word on ``clk_link``.
 ``u_ring_master`` is node 8 of the ring and holds the cluster registers.
 
