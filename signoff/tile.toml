@@ -80,9 +80,8 @@ reason = "scan chains are swapped and stitched after the floorplan"
 # Ports that the interface fixes
 [[allow]]
 what = "constant_output"
-names = ["mem_req_data[0]", "mem_req_data[1]", "mem_req_data[2]", "mem_req_data[3]", "mem_req_data[4]",
-  "mem_req_data[5]"]
-reason = "bits 5:0 of a memory request are 0 by the interface"
+names = ["mem_req_data[0]", "mem_req_data[1]", "mem_req_data[2]", "mem_req_data[3]", "mem_req_data[4]"]
+reason = "bits 4:0 of a memory request are 0 by the interface"
 
 [[allow]]
 what = "constant_output"
