@@ -218,3 +218,88 @@ or in *Yampah-LEC interface*.
        for four ``clk_ring`` edges, as the Resets section of *Yampah-LEC
        interface* requires.
      - ``make reset-x``
+
+Second review
+-------------
+
+A second review of the plan worked six more cases through it. Each was then
+shown on the design by a directed test. Four of them failed on the plan as
+written and were fixed in the plan, the specification and the RTL (R19, R20,
+R21, R23). Two describe faults that the plan's wording allowed but the RTL
+had already avoided (R22, R24); they are kept with the test that shows it.
+Each test below was also run on a broken setting (named in the table) and
+failed there, except R24's, which no setting of the bench can force.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R19
+     - A west neighbor sends one net per design cycle to tile 0, and nothing
+       flows back. Tile 0 is stopped over the ring at step 100 of cycle d,
+       but the barrier compares only the local tiles, so the neighbor runs on.
+       Its flit of d+2 fills the copy that tile 0 still reads in d, after
+       the token was consumed, so no overrun is raised.
+     - high
+     - The barrier keeps a local parity, which each link port sends to the
+       neighbor as a cycle marker (destination 14). With bit 8 or 9 of
+       ``BARRIER_MASK`` set, the neighbor's marker takes part in the cluster
+       parity like a tile.
+     - ``neighbor`` and ``neighbor_east`` in ``slow_stop``; fail with the
+       neighbor bits clear
+   * - R20
+     - Tile B stalls at step 20 of cycle d for a late token, while tile A
+       finishes d and writes word X at step 5 of d+1. B then reads X at step
+       30 of d and gets d+1's value. The memories have no copies and no order
+       by design cycle.
+     - high
+     - Each tile queues a cycle marker into its memory requests at step 0.
+       The arbiter holds a tile's requests behind its marker until every
+       enabled tile has passed the marker of the same design cycle.
+     - ``late_order`` in ``token_waits``; fails with tile 5 out of
+       ``BARRIER_MASK``
+   * - R21
+     - Each cluster synchronizes its own reset pin. This one leaves reset at
+       cycle 0 and grants its four credits at once, the neighbor leaves reset
+       at cycle 20 holding no credit, and the credits are lost. The link
+       carries nothing until the next reset.
+     - high
+     - A port grants its initial credits 32 ``clk_core`` (west) or 8
+       ``clk_link`` (east) cycles after its reset ends, and the integration
+       notes bound the two ends' difference to half of that.
+     - ``reset_core`` and ``reset_link`` with partners leaving reset early
+       and late; fails with the partner's wait skipped
+   * - R22
+     - At power-up ``rst_core_n`` is low from the start, and a clear pulse
+       made at the start of reset may never come from the random power-up
+       state, so the dividers keep random phases.
+     - high
+     - None needed in the RTL, whose clear starts when the synchronized
+       input rises and whose counter is held while it is low. The plan now
+       says so.
+     - ``make divider-phase`` (power-up case, four-state from an unknown
+       start)
+   * - R23
+     - Tile A evaluates a net at step 250 of cycle d for use at step 8 of
+       d+1 in tile B. The flit carries d's parity and fills the copy that B
+       no longer reads, so B waits for ever.
+     - high
+     - Sends and read requests of the late steps (242 to 255) carry the next
+       cycle's parity, and a late step that sends waits for ``cycle_go``.
+       The compiler rules say which nets are sent late.
+     - ``late_order`` in ``token_waits``; fails with tile 5 out of
+       ``BARRIER_MASK``
+   * - R24
+     - With four free send-queue entries, steps n and n+1 each send four
+       nets. The stall for n+1 is decided from the registered occupancy
+       before n's entries are pushed, so the queue overflows.
+     - medium
+     - None needed in the RTL, which counts the entries of the step in
+       Evaluate before it decides the stall. The plan now says so.
+     - ``queue_space`` in ``backpressure`` (192 east nets under withheld
+       credits, and back-to-back memory writes)

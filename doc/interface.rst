@@ -565,7 +565,7 @@ barrier also keeps a local parity, which flips when every tile enabled in bits
 7:0 of ``BARRIER_MASK`` has flipped, whatever the neighbors do. Each link port
 sends a marker with the new local parity when it changes, in a free slot of the
 link: the west port when no flit waits, the east port as the second flit of a
-word or alone. A marker received from the west or east sets the parity of that
+word (flit 1), behind an empty flit 0 when no flit waits. A marker received from the west or east sets the parity of that
 neighbor, which takes part in the cluster parity when bit 8 (west) or bit 9
 (east) of ``BARRIER_MASK`` is set. So with both bits set, a tile of one cluster
 can start design cycle ``d + 2`` only when every enabled tile of its neighbors
@@ -749,7 +749,16 @@ Tile registers
 
 Writing ``RUN`` to 1 starts a stopped tile at step 0 of its next design
 cycle. Writing it to 0 stops the tile after it executes step 255; until then
-the running bit stays 1. Writing ``CLEAR`` to 1 while the tile is stopped
+the running bit stays 1.
+
+Stop the tiles of the barrier together with a broadcast write. A tile that
+stops one design cycle behind the others holds them back, because their late
+sends wait for ``cycle_go`` and their memory requests wait for its cycle
+marker, so they never reach step 255. After the broadcast, read each tile's
+``STATUS``. If some tiles have stopped while others still run, write ``RUN``
+to 1 and then to 0 in each stopped tile whose design-cycle count is the
+lowest, so that it runs one more design cycle, and repeat until every tile has
+stopped. Writing ``CLEAR`` to 1 while the tile is stopped
 writes zeros into every word of every instruction memory, which takes 256
 ``clk_core`` cycles; the bit reads 1 until it is done. A processor field
 that is all zero sends nothing, although its ``dest`` is 0. It reads address 0
