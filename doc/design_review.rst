@@ -227,8 +227,8 @@ shown on the design by a directed test. Four of them failed on the plan as
 written and were fixed in the plan, the specification and the RTL (R19, R20,
 R21, R23). Two describe faults that the plan's wording allowed but the RTL
 had already avoided (R22, R24); they are kept with the test that shows it.
-Each test below was also run on a broken setting (named in the table) and
-failed there, except R24's, which no setting of the bench can force.
+Each test below was also run on a broken setting or a broken copy of the
+RTL (named in the table) and failed there.
 
 .. list-table::
    :header-rows: 1
@@ -302,4 +302,5 @@ failed there, except R24's, which no setting of the bench can force.
      - None needed in the RTL, which counts the entries of the step in
        Evaluate before it decides the stall. The plan now says so.
      - ``queue_space`` in ``backpressure`` (192 east nets under withheld
-       credits, and back-to-back memory writes)
+       credits, and back-to-back memory writes); ``backpressure`` fails on a
+       copy of the RTL whose stall leaves out the step in Evaluate

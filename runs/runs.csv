@@ -23,3 +23,4 @@ signoff-01-tile,tile,signoff,181.0,0.0,10.2,0,0,4919
 signoff-01-cluster,cluster,signoff,83.8,0.0,13.9,0,0,3329
 tile-10,tile,7_final,143.2,0.0,10.0,0,0,4930
 cluster-09,cluster,8_eco,146.8,0.0,14.5,6,0,3459
+tile-11,tile,7_final,181.4,0.0,13.1,0,0,4933

@@ -169,6 +169,35 @@ set above [lmap layer [[$db getTech] getLayers] {
 foreach layer $above { incr high_wires [llength [regexp -all -inline "(?:ROUTED|NEW) $layer " $nets]] }
 check {$high_wires == 0} "no signal wire above $top_layer ($high_wires)"
 
+# Supply straps: none near an SRAM's pin column, where its vias to the SRAM's supply straps would stand
+# beside the pins closer than the M4 spacing
+set strap_layer [lindex $env(PDN_STRAPS) 0]
+set clearance [expr {round(0.3 * $units)}]
+set near {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} continue
+  set edges {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    lappend edges [$box xMin] [$box xMax]
+  }
+  set pin_low [tcl::mathfunc::min {*}$edges]
+  set pin_high [tcl::mathfunc::max {*}$edges]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $strap_layer} continue
+        if {[$box xMax] > $pin_low - $clearance && [$box xMin] < $pin_high + $clearance} {
+          lappend near "[$net getName] at [format %.3f [um [$box xMin]]] by [$inst getName]"
+        }
+      }
+    }
+  }
+}
+check {![llength $near]} "no $strap_layer strap within 0.3 um of an SRAM's pin column ([join [lsort -unique $near] {, }])"
+
 # Supplies: every cell's supply pins on their nets
 set loose 0
 foreach inst [$block getInsts] {
