@@ -565,8 +565,12 @@ barrier also keeps a local parity, which flips when every tile enabled in bits
 7:0 of ``BARRIER_MASK`` has flipped, whatever the neighbors do. Each link port
 sends a marker with the new local parity when it changes, in a free slot of the
 link: the west port when no flit waits, the east port as the second flit of a
-word (flit 1), behind an empty flit 0 when no flit waits. A marker received from the west or east sets the parity of that
-neighbor, which takes part in the cluster parity when bit 8 (west) or bit 9
+word (flit 1), behind an empty flit 0 when no flit waits. A marker counts as
+one flit queued on its link, so once per design cycle it can delay the cut net
+that reaches the port just after it by one flit time (2 ``clk_core`` cycles
+on the west link, one ``clk_link`` word on the east link), as the compiler
+rule on queued flits allows. A marker received from the west or east sets the
+parity of that neighbor, which takes part in the cluster parity when bit 8 (west) or bit 9
 (east) of ``BARRIER_MASK`` is set. So with both bits set, a tile of one cluster
 can start design cycle ``d + 2`` only when every enabled tile of its neighbors
 has started ``d + 1``, and a tile stopped over the ring holds its neighbors

@@ -343,9 +343,11 @@ the neighbors as a cycle marker, a flit with destination 14 that never enters
 a crossbar. A received marker gives the neighbor's local parity, and with bit 8
 or 9 of ``BARRIER_MASK`` set the neighbor takes part in the cluster parity like
 a tile. The local parity excludes the neighbors, or two clusters would wait for
-each other. A marker is sent only in a free slot of the link, so it never
-delays a cut net, and a link that stays busy for a whole design cycle only
-delays the neighbor's barrier until its traffic stops.
+each other. A marker is sent only in a free slot of the link, so it is never
+held back by one, but a net that reaches the port just after it waits one
+flit time, like a net queued behind another. A link that stays busy for a
+whole design cycle only delays the neighbor's barrier until its traffic
+stops.
 
 A cut net needs up to 14 cycles, so one sent by steps 242 to 255 (the late
 steps) is used in the next design cycle. Such a net, and the response to a

@@ -174,8 +174,8 @@ module east_gearbox (
   assign xbar_out_ready = tx_ready_q;
 
   // Send one or two flits per word on a credit
-  // A cycle marker rides as the second flit of a word, or alone, so it never
-  // takes the place of a cut net.
+  // A cycle marker rides as the second flit of a word, or alone when no flit
+  // waits; a flit that comes just after a lone marker waits for the next word.
   assign tx_stored    = tx_write_q - tx_read_q;
   assign tx_read_pair = tx_read_q[2:0] + 3'd1;
   assign pair         = tx_stored >= 4'd2;

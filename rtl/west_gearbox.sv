@@ -170,7 +170,7 @@ module west_gearbox (
   // Send the low half on a credit, then the high half
   // The high half is read from the entry already released, which the
   // crossbar side cannot overwrite before this edge. A cycle marker goes only
-  // when no flit waits, so it never delays a cut net.
+  // when no flit waits; a flit that comes just after it waits one flit time.
   assign start_data   = !send_high_q && tx_read_q != tx_write_q && credits_q != 3'd0;
   assign start_marker = !send_high_q && tx_read_q == tx_write_q && credits_q != 3'd0
                      && local_parity != sent_parity_q;
