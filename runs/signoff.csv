@@ -17,17 +17,17 @@ cluster,timed_endpoints,19304
 cluster,wire_length_um,304121
 tile,bench_cut_net_clocks,12
 tile,bench_design_cycle_clocks,256
-tile,bench_workload_start_ns,47661
-tile,cell_area_um2,2080.23
-tile,core_area_um2,7273.26
-tile,die_area_um2,7668.79
+tile,bench_workload_start_ns,47700
+tile,cell_area_um2,2093.82
+tile,core_area_um2,7302.6
+tile,die_area_um2,7698.94
 tile,excepted_endpoints,892
 tile,exceptions,12
-tile,hold_slack_ns,0.010157
+tile,hold_slack_ns,0.012513
 tile,max_delays_ns,6.1765
 tile,period_ns,1.1765
-tile,power_mw,15.6191
-tile,setup_slack_ns,0.181013
-tile,synth_cells,13504
-tile,timed_endpoints,8576
-tile,wire_length_um,116569
+tile,power_mw,15.6306
+tile,setup_slack_ns,0.190918
+tile,synth_cells,13659
+tile,timed_endpoints,8606
+tile,wire_length_um,118738
