@@ -128,7 +128,7 @@ check that covers it. Testbench runs are named as the bench names them
        the instruction register, where about 800 ps of slack is left. The
        operand fields stand beside the read ports, and LVT and SLVT are
        allowed on the path.
-     - ``make cluster-flat-timing``, tile timing of run tile-09
+     - ``make cluster-flat-timing``, ``make tile-slack-table``, tile timing of run tile-11
    * - R12
      - From a south pin up the channel to the band's center is 235 um, and on
        to a corner tile's clock pin another 210 um. That costs 300 to 337 ps
@@ -198,7 +198,7 @@ or in *Yampah-LEC interface*.
      - medium
      - ``PROCESSORS`` stays 4, and the floorplan follows the measured tile.
        The plan records the trial figures and the reason.
-     - synthesis and layout of the tile (run tile-09), ``make check-tile``
+     - synthesis and layout of the tile (run tile-11), ``make check-tile``
    * - R17
      - With ``cycle_parity`` changing at step 255, a tile that waits long at
        step 0 can see its one-bit parity match the barrier's again, so

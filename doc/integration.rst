@@ -97,7 +97,7 @@ so ``clk_link_out`` is high for 12.5% of its period in ``func``. Use only its
 rising edge.
 
 Insertion delay inside the cluster is at most 710 ps from the ``clk_core`` pin
-to any register. The flat checks of the cluster measure, at SS:
+to any register. The flat checks of the cluster (run cluster-11) measure, at SS:
 
 .. list-table::
    :header-rows: 1
@@ -105,16 +105,16 @@ to any register. The flat checks of the cluster measure, at SS:
    * - Path
      - ``func`` and ``shift``
    * - ``clk_core`` pin to the latest tile clock pin
-     - 198.5 ps
+     - 184.6 ps
    * - ``clk_core`` pin to the latest register, tile registers included
-     - 403.9 ps
+     - 390.0 ps
    * - ``clk_core`` pin to the registers, middle of early and late arrival
-     - 311.0 to 373.3 ps
+     - 303.7 to 360.2 ps
    * - ``clk_ring`` pin to the registers, middle of early and late arrival
-     - 289.4 to 329.0 ps
+     - 278.2 to 305.2 ps
 
-Inside the tile, ``clk_core`` reaches its registers 217.2 ps after the tile's
-clock pin at SS and 119.4 ps after it at FF (run tile-09).
+Inside the tile, ``clk_core`` reaches its registers 217.0 ps after the tile's
+clock pin at SS and 118.7 ps after it at FF (run tile-11).
 
 Resets
 ------
@@ -196,19 +196,19 @@ routed netlist.
    :header-rows: 1
 
    * - Chain
-     - Flops per tile (tile-09)
-     - Flops of the top (cluster-08)
+     - Flops per tile (tile-11)
+     - Flops of the top (cluster-11)
      - Flops in all
    * - 0
-     - 1,903
-     - 4,384
-     - 19,608
+     - 1,910
+     - 4,455
+     - 19,735
    * - 1
      - 70
      - 73
      - 633
 
-A full load of chain 0 takes 19,608 ``clk_core`` cycles, about 98 us at
+A full load of chain 0 takes 19,735 ``clk_core`` cycles, about 99 us at
 200 MHz.
 
 West port
@@ -300,9 +300,9 @@ checked yet. The figures so far rest on assumed power and are estimates:
      - Activity
      - Drop VDD, VSS
      - Limit
-   * - tile (run tile-09)
+   * - tile (run tile-11)
      - vectorless
-     - 0.64%, 0.56%
+     - 0.64%, 0.60%
      - 1.2%
    * - cluster top (run cluster-05, vectorless)
      - 30 mW per tile, 2.5 mW per SRAM

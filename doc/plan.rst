@@ -226,7 +226,7 @@ The counters and gates hang on their level's clock root, ahead of the first
 tree buffer. The tree builder balances each tree alone, so delay cells are
 added to hold the earlier trees back. In the tile they stand between the gate
 and its tree until the mean arrival of ``clk_net`` is within 8 ps of that of
-``clk_core`` at SS (five ``BUFx2`` in tile-09). At the cluster every tree of
+``clk_core`` at SS (five ``BUFx2`` in tile-11). At the cluster every tree of
 the core family, the core tree included, is held back to the latest of them.
 
 Modes
@@ -246,7 +246,7 @@ case analysis.
 Note that the timer passes no edge through a gate whose test enable is held at
 1 by case analysis. In the tile's own timing of ``shift`` the four ``clk_net``
 registers are therefore untimed, and the tile's clock reports for ``shift``
-are taken with ``test_mode`` left free (tile-09). The flat checks of the
+are taken with ``test_mode`` left free (tile-11). The flat checks of the
 cluster clock every register in both modes.
 
 Resets
@@ -500,17 +500,17 @@ netlists and parasitics.
      - Hold (ps)
      - Source
    * - tile, sign-off, worst mode and corner
-     - +181.0
-     - +10.2
-     - tile-09
+     - +190.9
+     - +12.5
+     - signoff-02, tile-11
    * - cluster, sign-off, on the tile's abstract timing model
      - +83.8
      - +13.9
      - signoff-01
    * - flat cluster, worst of both modes and corners
-     - +43.3
-     - +10.6
-     - flat checks, cluster-08
+     - +95.3
+     - +13.1
+     - flat checks, cluster-11
 
 Clock insertion and skew
 ------------------------
@@ -536,35 +536,35 @@ insertion in both modes and no matched delay is needed (R13, R15).
      - Source
    * - ``clk_core`` pin to the latest tile clock pin
      - 300 ps
-     - 184.9 ps
-     - flat checks, cluster-08
+     - 184.6 ps
+     - flat checks, cluster-11
    * - ``clk_core`` insertion inside the tile, ``func``
      - 340 ps
-     - 217.2 ps
-     - tile-09
+     - 217.0 ps
+     - tile-11
    * - ``clk_core`` pin to the latest register, ``func`` and ``shift``
      - 710 ps
-     - 395.0 ps
-     - flat checks, cluster-08
+     - 390.0 ps
+     - flat checks, cluster-11
    * - skew within ``clk_core``, ``func`` and ``shift``
      - 100 ps
-     - 51.1 ps
-     - flat checks, cluster-08
+     - 56.4 ps
+     - flat checks, cluster-11
    * - skew within ``clk_net``, ``clk_link`` and ``clk_ring``, ``func``
      - 100 ps
-     - 19.1, 9.0 and 15.3 ps
-     - flat checks, cluster-08
+     - 19.8, 13.0 and 27.0 ps
+     - flat checks, cluster-11
    * - worst skew at a crossing, ``func`` and ``shift``
      - 100 ps
-     - 40.7 ps
-     - flat checks, cluster-08
+     - 41.6 ps
+     - flat checks, cluster-11
    * - SLVT share
      - 28%
-     - 0.5% of 141,543 cells
-     - flat checks, cluster-08
+     - 0.6% of 143,207 cells
+     - flat checks, cluster-11
 
-The flat checks (``make cluster-clock-checks``) time the layout of cluster-08
-with the netlists and parasitics of tile-09.
+The flat checks (``make cluster-clock-checks``) time the layout of cluster-11
+with the netlists and parasitics of tile-11.
 
 Size
 ----
@@ -600,33 +600,33 @@ levels are synthesized at full size from the first run.
    :header-rows: 1
 
    * - Item
-     - Tile (tile-09)
-     - Top, own logic
-     - Cluster
+     - Tile (tile-11)
+     - Top, own logic (cluster-11)
+     - Cluster (cluster-11)
    * - cells after synthesis, SRAMs included
-     - 13,506
-     - 15,168 (signoff-01)
+     - 13,659
+     - 15,500
      -
-   * - cells in the layout
-     - 15,047
-     - about 21,300 (flat checks)
-     - 141,543 (flat checks, cluster-08)
+   * - cells in the layout, without fill, decap and tap cells
+     - 15,183
+     - about 21,700
+     - 143,207 (flat checks)
    * - scan flops
-     - 1,973
-     - 4,457 (cluster-08)
-     - 20,241
+     - 1,980
+     - 4,528
+     - 20,368
    * - standard-cell area in the layout (um2)
-     - 2,080
-     - 3,329 (flat checks, cluster-08)
-     - 19,983 (flat checks)
+     - 2,094
+     - 3,392 (flat checks)
+     - 20,143 (flat checks)
    * - SRAM macros
      - 2 of 256x128
      - 4 of 256x64
      - 20
 
 The top's cells in the layout are the flat count less eight tiles. The
-cluster has 141,661 cells against the planned 191,000 because the tile is
-smaller than estimated (15,047 cells in its layout against 22,000). The top's
+cluster has 143,207 cells against the planned 191,000 because the tile is
+smaller than estimated (15,183 cells in its layout against 22,000). The top's
 own logic came out larger than estimated, which makes up only part of the
 difference.
 
@@ -667,9 +667,9 @@ flow's own vectorless estimates, made before, are these:
    * - tile
      - vectorless
      - 0.64%
-     - 0.56%
+     - 0.60%
      - 1.2%
-     - tile-09
+     - tile-11
    * - cluster top
      - 30 mW per tile, 2.5 mW per SRAM
      - 0.78%
@@ -705,11 +705,10 @@ core has 8,712 um2, of which 3,344 um2 are SRAM blocks and 5,368 um2 are free,
 so the estimate sits at 45%. After the first synthesis the core is resized to
 48% of the measured area, keeping the 2:1 ratio and the SRAM positions.
 
-The built tile (tile-09) has 1,938 um2 of cells at the floorplan, scan flops
-included, in a core of 60.26 x 120.69 um. That leaves 4,053 um2 beside the
-SRAM blocks, so the tile starts at 47.8% and ends at 51.3% after the clock
-tree and repair. The strip between the SRAM halos is 22.8 um wide rather than
-28 um. The tile's outline, and so its abstract, is 62.42 x 122.85 um.
+The built tile (tile-11) has a core of 60.26 x 120.69 um, which leaves
+4,053 um2 beside the SRAM blocks. Its cells fill 47.8% of that at the
+floorplan, scan flops included, and 51.3% after the clock tree and repair. The
+strip between the SRAM halos is 22.9 um wide rather than 28 um. The tile's outline, and so its abstract, is 62.42 x 122.85 um.
 
 The window, its read ports and the processors fill the T, with the instruction
 register's operand fields at the junction, next to the SRAM read-data pins. The
@@ -836,11 +835,11 @@ straps cross the tiles' M6 supply pins.
 
 The flow derives the outline from the tile's abstract, with the tile columns
 stepped on a common multiple of the site width and the M5 track pitch.
-cluster-08 is laid out around the abstract of tile-09, 62.42 x 122.85 um, and
+cluster-11 is laid out around the abstract of tile-11, 62.42 x 122.85 um, and
 has a die of 271.08 x 433.62 um, channels of 5.4 um and a band 182.5 um tall.
 The outline is smaller than planned because the tile is. The band holds
-3,329 um2 of cells (6.4% of its free area), and the flat cluster is at 24.5%
-(flat checks on cluster-08).
+3,392 um2 of cells (6.4% of its free area), and the flat cluster is at 24.4%
+(flat checks on cluster-11).
 
 Test
 ----
@@ -867,13 +866,13 @@ inputs and two scan outputs. Shift runs at 200 MHz.
    :header-rows: 1
 
    * - Chain
-     - Tile (tile-09)
-     - Top, behind ``u_tile_7`` (cluster-08)
+     - Tile (tile-11)
+     - Top, behind ``u_tile_7`` (cluster-11)
      - Cluster
    * - 0, ``clk_core``
-     - 1,903
-     - 4,384
-     - 19,608
+     - 1,910
+     - 4,455
+     - 19,735
    * - 1, ``clk_ring``
      - 70
      - 73
@@ -917,6 +916,17 @@ cluster. You select a run with ``+test=NAME``.
        while the others run
    * - ``ring``
      - ring access to every register, with ``clk_ring`` at its own period
+
+Several runs go on after their main test with a second program, so that the
+twelve runs that sign-off allows cover every case. ``slow_stop`` also runs a
+neighbor cluster on the west and then on the east link that keeps to the
+cluster's cycle markers while tile 0 is stopped (R19). ``token_waits`` also
+runs late sends on and off the cluster with one tile a design cycle ahead and
+a memory word written in the next design cycle (R20, R23), and a sweep of
+every receive slot of every tile. ``reset_core`` and ``reset_link`` let the
+link partners leave reset early and late (R21), ``backpressure`` fills the
+send and request queues in two steps in a row (R24), and ``credits`` ends with
+memory corner cases. Each of these can also be run alone by its own name.
 
 Every run passes at RTL and, in sign-off's gate-level simulation, on the
 synthesized and final netlists from random starts (signoff-01). The workload
