@@ -504,9 +504,9 @@ netlists and parasitics.
      - +12.5
      - signoff-02, tile-11
    * - cluster, sign-off, on the tile's abstract timing model
-     - +83.8
-     - +13.9
-     - signoff-01
+     - +141.3
+     - +11.6
+     - signoff-02, cluster-11
    * - flat cluster, worst of both modes and corners
      - +95.3
      - +13.1
@@ -651,7 +651,7 @@ every strap.
 
 Sign-off measures power from the workload run with ``clk_ring`` at 10 ns,
 over the design cycles after loading, and the static drop at that power
-(signoff-01): 15.6 mW and 0.34% for the tile, 143.8 mW and 0.51% for the
+(signoff-02): 15.6 mW and 0.22% for the tile, 144.0 mW and 0.51% for the
 cluster. These rest on the SRAMs' typical-only views and are estimates. The
 flow's own vectorless estimates, made before, are these:
 
@@ -929,10 +929,10 @@ send and request queues in two steps in a row (R24), and ``credits`` ends with
 memory corner cases. Each of these can also be run alone by its own name.
 
 Every run passes at RTL and, in sign-off's gate-level simulation, on the
-synthesized and final netlists from random starts (signoff-01). The workload
+synthesized and final netlists from random starts (signoff-02). The workload
 prints ``FIGURE design_cycle_clocks 256`` and the latency run
-``FIGURE cut_net_clocks 12``. The mutant bar is not met yet (18 of 30 in the
-tile's modules, 20 of 30 in the cluster, against 26).
+``FIGURE cut_net_clocks 12``. The bench catches 29 of 30 mutants in the tile's
+modules and 27 of 30 in the cluster, against a bar of 26.
 
 The project's own checks add the rest:
 

@@ -43,3 +43,6 @@ tile's clock pin, with free tracks there; the detailed route and the ECO stage e
 
 Every entry of both slack tables is positive in both modes and corners, and the project's own checks (``make
 own-checks``) all passed on tile-11 and cluster-10.
+
+cluster-11 is the same flow on the same tile after a change of two comments in the gearboxes' RTL. Its
+synthesis, layout and every figure above came out the same, and it is the layout that signoff-02 signed off.

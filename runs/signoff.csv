@@ -1,20 +1,20 @@
 name,figure,value
 cluster,bench_cut_net_clocks,12
 cluster,bench_design_cycle_clocks,256
-cluster,bench_workload_start_ns,47661
-cluster,cell_area_um2,3329.15
-cluster,core_area_um2,48306.5
-cluster,die_area_um2,117546
-cluster,excepted_endpoints,248
+cluster,bench_workload_start_ns,47700
+cluster,cell_area_um2,3392.18
+cluster,core_area_um2,49071.6
+cluster,die_area_um2,118817
+cluster,excepted_endpoints,264
 cluster,exceptions,18
-cluster,hold_slack_ns,0.01393
+cluster,hold_slack_ns,0.01156
 cluster,max_delays_ns,6.1765
 cluster,period_ns,1.1765
-cluster,power_mw,143.834
-cluster,setup_slack_ns,0.083823
-cluster,synth_cells,15168
-cluster,timed_endpoints,19304
-cluster,wire_length_um,304121
+cluster,power_mw,143.969
+cluster,setup_slack_ns,0.141322
+cluster,synth_cells,15488
+cluster,timed_endpoints,19588
+cluster,wire_length_um,320150
 tile,bench_cut_net_clocks,12
 tile,bench_design_cycle_clocks,256
 tile,bench_workload_start_ns,47700
