@@ -7,6 +7,12 @@ set site_width [expr {[$site getWidth] / double($units)}]
 set row_height [expr {[$site getHeight] / double($units)}]
 proc microns {value} { expr {$value / double($::units)} }
 proc snap {value pitch} { expr {round($value / $pitch) * $pitch} }
+proc lcm {a b} {
+  set x $a
+  set y $b
+  while {$y} { lassign [list $y [expr {$x % $y}]] x y }
+  expr {$a / $x * $b}
+}
 
 # Tiles and memories of the netlist
 set tiles {}
@@ -22,8 +28,10 @@ if {[dict size $tiles] != 8 || [llength $rams] != 4} {
   error "floorplan: expected 8 tiles and 4 memories, found [dict size $tiles] and [llength $rams]"
 }
 
-# Outline from the tile's size: four tiles and three channels across, 1.6 times as tall as wide. Columns step
-# on a common multiple of the site and the M5 track pitch, so that the tiles' pins stay on tracks.
+# Outline frozen at RTL freeze. Four tiles and three channels across; columns step on a common multiple of the
+# site and the M5 track pitch, so that the tiles' pins stay on tracks.
+set width [lindex $env(CLUSTER_DIE) 0]
+set height [lindex $env(CLUSTER_DIE) 1]
 set tile_master [$db findMaster lec_tile]
 set tile_width [microns [$tile_master getWidth]]
 set tile_height [microns [$tile_master getHeight]]
@@ -32,20 +40,28 @@ set step [expr {8 * $site_width}]
 set pitch [expr {ceil(($tile_width + $env(CLUSTER_CHANNEL)) / $step) * $step}]
 set left [expr {round($edge / $step) * $step}]
 set channel [expr {$pitch - $tile_width}]
-set width [snap [expr {2 * $left + 3 * $pitch + $tile_width}] $site_width]
-set height [snap [expr {$env(CLUSTER_ASPECT) * $width}] $row_height]
-set band_bottom [expr {$edge + $tile_height}]
-set band_top [expr {$height - $edge - $tile_height}]
+if {2 * $left + 3 * $pitch + $tile_width > $width + 1e-6 || 2 * ($edge + $tile_height) > $height} {
+  error "floorplan: tiles of $tile_width x $tile_height um do not fit the frozen die of $width x $height um"
+}
+
+# Tile rows with their pin edges on gcell lines of the global router, on a common multiple of the gcell and the
+# row height. An edge that cuts a gcell leaves a sliver of capacity beside the pins there, which overflows.
+set gcell $env(CLUSTER_GCELL)
+set align [expr {[lcm [expr {round($gcell * $units)}] [expr {round($row_height * $units)}]] / double($units)}]
+set south_y [expr {ceil($edge / $align) * $align}]
+set north_y [expr {floor(($height - $edge - $tile_height) / $align) * $align}]
+set band_bottom [expr {$south_y + $tile_height}]
+set band_top $north_y
 initialize_floorplan -site $env(PLACE_SITE) -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 source $env(MAKE_TRACKS)
-puts [format "floorplan: tile %.3f x %.3f um, die %.3f x %.3f um, band %.3f um tall, channels %.3f um" \
-  $tile_width $tile_height $width $height [expr {$band_top - $band_bottom}] $channel]
+puts [format "floorplan: tile %.3f x %.3f um, die %.3f x %.3f um, band %.3f um tall, channels %.3f um, rows on %.3f um" \
+  $tile_width $tile_height $width $height [expr {$band_top - $band_bottom}] $channel $align]
 
 # North row u_tile_0 to u_tile_3 as drawn, south row u_tile_4 to u_tile_7 mirrored, pin edges on the band
 for {set column 0} {$column < 4} {incr column} {
   set x [expr {$left + $column * $pitch}]
-  place_macro -macro_name u_tile_$column -location [list $x $band_top] -orientation R0 -exact
-  place_macro -macro_name u_tile_[expr {$column + 4}] -location [list $x $edge] -orientation MX -exact
+  place_macro -macro_name u_tile_$column -location [list $x $north_y] -orientation R0 -exact
+  place_macro -macro_name u_tile_[expr {$column + 4}] -location [list $x $south_y] -orientation MX -exact
 }
 
 # Memories in the middle of the band, two on each side of a channel that their pins face

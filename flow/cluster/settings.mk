@@ -20,7 +20,9 @@ CLUSTER_RTL_FILES ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 CLUSTER_SYNTH_LIBS := $(SLOW_LIB_FILES) $(CLUSTER_MACRO_LIBS) $(TILE_SLOW_LIB)
 
 # Floorplan
-CLUSTER_ASPECT := 1.6
+# Outline frozen at RTL freeze: tiles in two rows of four, 1.6 times as tall as wide
+CLUSTER_DIE := 272.484 436.050
+CLUSTER_GCELL := 0.57
 CLUSTER_EDGE := 2.7
 CLUSTER_CHANNEL := 5.4
 CLUSTER_SRAM_GAP := 20
@@ -64,9 +66,7 @@ CLUSTER_CLOCK_DELAY_MAX := 24
 # Routing
 CLUSTER_MAX_ROUTING_LAYER := M7
 CLUSTER_ROUTING_ADJUSTMENTS := M2-M7 0.1
-# The global route leaves a few edges over capacity only in the cells that the tile outlines cut at their clock
-# pins, each with free tracks there (GRT-9010); the detailed route is held to zero violations instead.
-CLUSTER_ROUTE_WITH_OVERFLOW := 1
+CLUSTER_ROUTE_WITH_OVERFLOW := 0
 
 # Own checks of the flat cluster
 CLUSTER_INSERTION_PS := 710

@@ -15,6 +15,13 @@ global_route -verbose -allow_congestion -congestion_report_file $reports/6_1_con
 estimate_parasitics -global_routing
 report_stage 6_1_groute_before
 
+# Check the gcell pitch that the floorplan aligned the block rows to
+if {[info exists env(CLUSTER_GCELL)]} {
+  set grid_x [[[ord::get_db_block] getGCellGrid] getGridX]
+  set gcell [expr {([lindex $grid_x 1] - [lindex $grid_x 0]) / double([[ord::get_db_block] getDefUnits])}]
+  if {abs($gcell - $env(CLUSTER_GCELL)) > 1e-6} { error "route: gcell of $gcell um, the floorplan assumed $env(CLUSTER_GCELL)" }
+}
+
 global_route -start_incremental
 repair_design -slew_margin $env(SLEW_MARGIN) -cap_margin $env(CAP_MARGIN)
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)

@@ -29,21 +29,18 @@ set ram_width [expr {[$ram_master getWidth] / double($units)}]
 set ram_height [expr {[$ram_master getHeight] / double($units)}]
 set ram_area [expr {2 * ($ram_width + $halo) * ($ram_height + $halo)}]
 
-# Portrait core at the starting utilization
-set util [expr {$env(CORE_UTILIZATION) / 100.0}]
-set aspect $env(CORE_ASPECT)
-set width [expr {sqrt(($cell_area / $util + $ram_area) / $aspect)}]
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {max($aspect * $width, $ram_height + $halo + $env(SOUTH_BAND_MIN))}]
-set height [expr {ceil($height / $row_height) * $row_height}]
+# Core outline, frozen at RTL freeze from the 48% starting utilization and the 2:1 aspect
+set width [lindex $env(CORE_SIZE) 0]
+set height [lindex $env(CORE_SIZE) 1]
+if {$height < $ram_height + $halo + $env(SOUTH_BAND_MIN)} { error "floorplan: core too short for the SRAMs and the south band" }
 set margin $env(CORE_MARGIN)
 initialize_floorplan -site $env(PLACE_SITE) \
   -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 source $env(MAKE_TRACKS)
 set free [expr {$width * $height - $ram_area}]
-puts [format "floorplan: core %.3f x %.3f um, cells %.1f um2, free %.1f um2, utilization %.1f%%" \
-  $width $height $cell_area $free [expr {100 * $cell_area / $free}]]
+puts [format "floorplan: core %.3f x %.3f um, cells %.1f um2, free %.1f um2, utilization %.1f%% (start %s%%)" \
+  $width $height $cell_area $free [expr {100 * $cell_area / $free}] $env(CORE_UTILIZATION)]
 
 # SRAMs at the north end against the west and east edges, pins facing each other across the strip
 set core [$block getCoreArea]
