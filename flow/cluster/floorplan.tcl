@@ -52,7 +52,11 @@ set south_y [expr {ceil($edge / $align) * $align}]
 set north_y [expr {floor(($height - $edge - $tile_height) / $align) * $align}]
 set band_bottom [expr {$south_y + $tile_height}]
 set band_top $north_y
-initialize_floorplan -site $env(PLACE_SITE) -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+# Core two rows inside the die at the north and south edges, because the grid's straps end half a rail's width
+# past the core, which would put them outside the die and the abstract. An even count of rows keeps each rail
+# on the same supply.
+initialize_floorplan -site $env(PLACE_SITE) -die_area [list 0 0 $width $height] \
+  -core_area [list 0 [expr {2 * $row_height}] $width [expr {$height - 2 * $row_height}]]
 source $env(MAKE_TRACKS)
 puts [format "floorplan: tile %.3f x %.3f um, die %.3f x %.3f um, band %.3f um tall, channels %.3f um, rows on %.3f um" \
   $tile_width $tile_height $width $height [expr {$band_top - $band_bottom}] $channel $align]
