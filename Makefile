@@ -158,12 +158,26 @@ endef
 .PHONY: tile-slack-table
 tile-slack-table:
 	@mkdir -p $(TILE_PAIRS)
-	@rm -f $(TILE_PAIRS)/failed $(TILE_PAIRS)/slack_*.tsv
+	@rm -f $(TILE_PAIRS)/failed $(TILE_PAIRS)/slack_*.tsv $(TILE_PAIRS)/slack_table.txt
 	$(call tile_pairs_run,func,slow)
 	$(call tile_pairs_run,func,fast)
 	$(call tile_pairs_run,shift,slow)
 	$(call tile_pairs_run,shift,fast)
 	@tclsh scripts/slack_table.tcl $(TILE_PAIRS)
+
+# The table on damaged session tables, each of which it must fail with the message in the case's expect file
+SLACK_TABLE_CASES := $(dir $(wildcard tests/cases/slack_table/*/expect))
+.PHONY: slack-table-fault
+slack-table-fault:
+	@[ -n "$(SLACK_TABLE_CASES)" ] || { echo "slack table: no damaged cases in tests/cases/slack_table"; exit 1; }
+	@for case in $(SLACK_TABLE_CASES); do \
+	  folder=$(TILE_PAIRS)/fault/$$(basename $$case); rm -rf $$folder; mkdir -p $$folder; cp $$case/*.tsv $$folder/; \
+	  echo "slack table: damaged case $$case"; \
+	  if tclsh scripts/slack_table.tcl $$folder > $$folder/table.log; then \
+	    echo "slack table: the damaged case $$case passed"; exit 1; fi; \
+	  grep -f $$case/expect $$folder/table.log || { echo "slack table: $$case failed without its message"; exit 1; }; \
+	  grep "^slack table: FAIL" $$folder/table.log; \
+	done
 
 # Own checks of the placed tile against its floorplan and scan targets
 CHECK_STAGE ?= 4_1_gplace

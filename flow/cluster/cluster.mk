@@ -134,6 +134,41 @@ $(CLUSTER_RESULTS)/$(CLUSTER_DESIGN).gds: $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).od
 
 cluster: $(CLUSTER_RESULTS)/$(CLUSTER_DESIGN).gds
 
+# Views: abstract and one timing model per corner from the final stage, each in a session of its own. The
+# session reads the final database and parasitics through links, so that its files land beside them in the
+# views folder and the results stay as they are. The layout and the tile's views are named by absolute paths,
+# which no rule builds, so the views follow their dates and never lay the cluster out again.
+CLUSTER_VIEW_DIR := $(CLUSTER_BUILD)/views
+CLUSTER_VIEW_CORNERS := slow typical fast
+CLUSTER_VIEW_FILES := $(CLUSTER_VIEW_DIR)/$(CLUSTER_DESIGN).lef \
+  $(foreach corner,$(CLUSTER_VIEW_CORNERS),$(CLUSTER_VIEW_DIR)/$(CLUSTER_DESIGN)_$(corner).lib)
+CLUSTER_VIEW_INPUTS := $(abspath $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).odb $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).spef \
+  $(CLUSTER_VIEWS) $(TILE_VIEW_DIR)/lec_tile_typical.lib) $(FLOW_LIB)/views.tcl $(CLUSTER_SDC) flow/cluster/setup.tcl
+
+# Run one views session: log name, corner, abstract or not, folder
+define cluster_view
+	@mkdir -p $(4) $(CLUSTER_LOGS)
+	@for kind in odb spef; do \
+	  ln -sfn $(abspath $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).$$kind) $(4)/$(CLUSTER_FINAL).$$kind; done
+	@echo "cluster: $(1)"
+	@start=$$(date +%s); $(cluster_env) RESULTS_DIR=$(4) FINAL_STAGE=$(CLUSTER_FINAL) CORNERS=$(2) \
+	  TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES) $(TILE_VIEW_DIR)/lec_tile_typical.lib" VIEW_CORNER=$(2) VIEW_ABSTRACT=$(3) \
+	  $(PNR_TOOL) $(FLOW_LIB)/views.tcl > $(CLUSTER_LOGS)/$(1).log 2>&1 || { tail -20 $(CLUSTER_LOGS)/$(1).log; exit 1; }; \
+	  echo "cluster: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: cluster-views
+cluster-views: $(CLUSTER_VIEW_FILES)
+$(CLUSTER_VIEW_FILES): PNR_THREADS := $(CLUSTER_THREADS)
+$(CLUSTER_VIEW_DIR)/$(CLUSTER_DESIGN)_%.lib: $(CLUSTER_VIEW_INPUTS)
+	$(call cluster_view,9_views_$*,$*,0,$(CLUSTER_VIEW_DIR))
+
+# The abstract's session writes a slow model too, so it runs in a folder of its own to keep clear of the slow
+# model's session under make -j
+$(CLUSTER_VIEW_DIR)/$(CLUSTER_DESIGN).lef: $(CLUSTER_VIEW_INPUTS)
+	$(call cluster_view,9_abstract,slow,1,$(CLUSTER_VIEW_DIR)/abstract)
+	@cp $(CLUSTER_VIEW_DIR)/abstract/$(CLUSTER_DESIGN).lef $@
+
 clean-cluster:
 	rm -rf $(CLUSTER_BUILD)
 
@@ -161,12 +196,39 @@ endef
 .PHONY: cluster-flat-timing cluster-clock-checks
 cluster-flat-timing: PNR_THREADS := $(CLUSTER_THREADS)
 cluster-flat-timing:
-	@rm -f $(CLUSTER_FLAT)/failed $(CLUSTER_FLAT)/slack_*.tsv
+	@rm -f $(CLUSTER_FLAT)/failed $(CLUSTER_FLAT)/slack_*.tsv $(CLUSTER_FLAT)/slack_table.txt
 	$(call flat_run,func,slow,scripts/flat_timing.tcl)
 	$(call flat_run,func,fast,scripts/flat_timing.tcl)
 	$(call flat_run,shift,slow,scripts/flat_timing.tcl)
 	$(call flat_run,shift,fast,scripts/flat_timing.tcl)
 	@tclsh scripts/slack_table.tcl $(CLUSTER_FLAT)
+
+# The cluster over the tile's timing views, in the corner that each view was written for: the top's final netlist
+# and parasitics with every tile copy taken as a block
+CLUSTER_MODEL := $(CLUSTER_BUILD)/model
+model_env = FLAT_OUT=$(CLUSTER_MODEL) FLAT_CLUSTER_NETLIST=$(CLUSTER_RESULTS)/$(CLUSTER_FINAL).v \
+  FLAT_CLUSTER_SPEF=$(CLUSTER_RESULTS)/$(CLUSTER_FINAL).spef
+model_libs = FLAT_LIBS="$(if $(filter slow,$(1)),$(SLOW_LIB_FILES) $(TILE_SLOW_LIB),$(FAST_LIB_FILES) $(TILE_FAST_LIB)) \
+  $(CLUSTER_MACRO_LIBS)"
+
+# One session for each mode and corner, as for the flat timing: mode, corner
+define model_run
+	@mkdir -p $(CLUSTER_MODEL)
+	@$(model_env) $(call model_libs,$(2)) $(call flat_sdc,$(1)) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+	  $(PNR_TOOL) scripts/flat_timing.tcl > $(CLUSTER_MODEL)/model_timing_$(1)_$(2).log 2>&1 \
+	  || echo "flat_timing.tcl $(1) $(2)" >> $(CLUSTER_MODEL)/failed
+	@grep -h "^flat:\|^Error" $(CLUSTER_MODEL)/model_timing_$(1)_$(2).log || true
+endef
+
+.PHONY: cluster-model-timing
+cluster-model-timing: PNR_THREADS := $(CLUSTER_THREADS)
+cluster-model-timing:
+	@rm -f $(CLUSTER_MODEL)/failed $(CLUSTER_MODEL)/slack_*.tsv $(CLUSTER_MODEL)/slack_table.txt
+	$(call model_run,func,slow)
+	$(call model_run,func,fast)
+	$(call model_run,shift,slow)
+	$(call model_run,shift,fast)
+	@tclsh scripts/slack_table.tcl $(CLUSTER_MODEL)
 
 # Clock insertion, skew, SLVT share and utilization of the flat cluster
 TILE_DB ?= $(TILE_VIEW_DIR)/lec_tile.odb
