@@ -576,25 +576,41 @@ Size
      - Tile
      - Top, own logic
      - Cluster
-   * - standard cells
+   * - standard cells, requirements' estimate
      - 22,000
      - 15,000
      - 8 x 22,000 + 15,000 = 191,000
+   * - standard cells after synthesis, planned with four processors
+     - 13,700
+     - 15,500
+     - 8 x 13,700 + 15,500 = 125,100
+   * - standard cells in the layout, planned with four processors
+     - 15,200
+     - 21,700
+     - 8 x 15,200 + 21,700 = 143,300
+   * - size ceiling of the specification's limits
+     - 44,000
+     - 30,000
+     -
    * - scan flops
-     - about 1,600
-     -
-     -
+     - about 2,000
+     - about 4,500
+     - about 20,500
    * - standard-cell area (um2)
-     - about 2,400
-     - about 1,600
-     - about 20,800
+     - about 2,100
+     - about 3,400
+     - about 20,200
    * - SRAM macros
      - 2 of 256x128
      - 4 of 256x64
      - 20
 
-The top's area is the plan's estimate at the tile's average cell size. Both
-levels are synthesized at full size from the first run.
+The requirements' estimates assume a tile nearer six processors. With four (see *Levels and units*), the
+planned sizes are those of the trial synthesis carried to the layout. The tile grows by about a tenth from
+synthesis to layout (scan flops, clock tree and repair buffers), and the top's own logic by about two fifths,
+because its long wires between the band and the tile pins take repair buffers. The specification's limits
+bound each level's own cells after synthesis at twice the requirements' estimate, because synthesis settings
+alone move the count by half. Both levels are synthesized at full size from the first run.
 
 .. list-table:: Size, measured
    :header-rows: 1
@@ -705,10 +721,11 @@ core has 8,712 um2, of which 3,344 um2 are SRAM blocks and 5,368 um2 are free,
 so the estimate sits at 45%. After the first synthesis the core is resized to
 48% of the measured area, keeping the 2:1 ratio and the SRAM positions.
 
-The built tile (tile-11) has a core of 60.26 x 120.69 um, which leaves
-4,053 um2 beside the SRAM blocks. Its cells fill 47.8% of that at the
-floorplan, scan flops included, and 51.3% after the clock tree and repair. The
-strip between the SRAM halos is 22.9 um wide rather than 28 um. The tile's outline, and so its abstract, is 62.42 x 122.85 um.
+The outline was frozen with the RTL, at the size that the first layouts of the final RTL gave it. The tile's
+core is 60.372 x 120.960 um and its die, with a margin of 1.08 um, is 62.532 x 123.120 um (7,698.9 um2, against
+the specification's goal of 7,600 to 7,700 um2). The flow takes the core from ``CORE_SIZE`` and reports the
+utilization that results: 47.8% of the 4,083 um2 beside the SRAM blocks at the floorplan, scan flops included.
+The strip between the SRAM halos is 22.9 um wide rather than 28 um.
 
 The window, its read ports and the processors fill the T, with the instruction
 register's operand fields at the junction, next to the SRAM read-data pins. The
@@ -833,13 +850,14 @@ middle of the band, so about 210 um from the switch. This is why each port's
 crossbar registers stand next to its tile. The cluster grid ends on M7, whose
 straps cross the tiles' M6 supply pins.
 
-The flow derives the outline from the tile's abstract, with the tile columns
-stepped on a common multiple of the site width and the M5 track pitch.
-cluster-11 is laid out around the abstract of tile-11, 62.42 x 122.85 um, and
-has a die of 271.08 x 433.62 um, channels of 5.4 um and a band 182.5 um tall.
-The outline is smaller than planned because the tile is. The band holds
-3,392 um2 of cells (6.4% of its free area), and the flat cluster is at 24.4%
-(flat checks on cluster-11).
+The die is frozen at 272.484 x 436.050 um (118,817 um2, against the specification's goal of 117,000 to
+118,900 um2), the size that the first layouts derived from the tile's abstract. The tile columns step on a
+common multiple of the site width and the M5 track pitch, which gives channels of 5.724 um. The tile rows stand
+on multiples of 5.13 um, the least common multiple of the global router's 0.57 um gcell and the row height, so
+that the pin edge of every tile lies on a gcell line. An edge inside a gcell leaves only a sliver of routing
+capacity beside the tile's pins, and cluster-11, whose rows were not aligned, kept six edges over capacity at
+the tile clock pins. The rows are 5.13 um from the die's north and south edges, and the band is 179.55 um
+tall. The band holds about 3,400 um2 of cells (6.6% of its free area), and the flat cluster is at about 24%.
 
 Test
 ----
