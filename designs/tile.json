@@ -74,7 +74,8 @@
    "+test=backpressure",
    "+test=token_waits",
    "+test=slow_stop",
-   "+test=ring +ring_ns=10"
+   "+test=ring +ring_ns=10",
+   "+test=regmap +ring_ns=10"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_tile_0"
