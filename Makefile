@@ -216,4 +216,5 @@ include ci.mk
 include tests/scan_shift/scan_shift.mk
 include tests/divider_phase/divider_phase.mk
 include tests/reset_x/reset_x.mk
+include scripts/regmap.mk
 include release.mk

@@ -668,7 +668,7 @@ Ring
 ----
 
 The ring is a serial line on ``clk_ring`` that runs from ``ring_in`` through
-the ring master (node 8), then through tiles 0 to 7 in order, and back through
+the ring master, then through tiles 0 to 7 in order, and back through
 the ring master to ``ring_out``. The line is 0 when idle. A frame is 56 bits,
 sent first bit first:
 
@@ -682,8 +682,7 @@ sent first bit first:
    * - 1
      - 1 write, 0 read
    * - 5:2
-     - node, least significant bit first: 0 to 7 tile, 8 cluster, 15 all tiles
-       (writes only)
+     - node, least significant bit first
    * - 11:6
      - register, least significant bit first
    * - 21:12
@@ -708,106 +707,166 @@ performed; a read answered done carries the register's value. In a broadcast
 write every tile performs the write and each status bit is the OR of the
 tiles' answers.
 
-Tile registers
---------------
+Registers
+---------
 
-.. list-table::
+A frame selects a register by its node and register fields. Tile ``i`` is
+node ``i`` (its ``tile_id``), and the cluster top is node 8. A write to node
+15 is a broadcast to every tile at once. The top takes no part in a
+broadcast, and a read of node 15 or any access to nodes 9 to 14 is answered
+by no node.
+
+Every register is 32 bits on the ring. Width gives the low bits that a
+register implements: the bits above it read 0 and are ignored when written,
+and so are the bits inside it that no field names. Access is one of these:
+
+* RW: a read returns what was written last.
+* RO: a write is ignored.
+* W1C: a bit written 1 is cleared, a bit written 0 is kept. A bit set by its
+  event in the same cycle stays set.
+* WO: a write takes effect, and a read returns 0.
+
+Every register takes its reset value in a core reset, during which its node
+answers busy. Instruction memories are not cleared by reset.
+
+.. list-table:: Register map
    :header-rows: 1
 
-   * - Register
+   * - Node
+     - Register
      - Name
+     - Width
      - Access
      - Reset
      - Fields
-   * - 0
+     - Effect
+   * - 0 to 7
+     - 0
      - ``CONTROL``
+     - 2
      - RW
      - 0
      - bit 0 ``RUN``, bit 1 ``CLEAR``
-   * - 1
+     - ``RUN`` starts and stops the tile. ``CLEAR`` written 1 zeros the
+       instruction memories, and it reads 1 until they are cleared.
+   * - 0 to 7
+     - 1
      - ``STATUS``
+     - 32
      - RO
      - 0
-     - bit 0 running, bit 1 clearing, bits 15:8 step of the last executed
-       instruction, bits 31:16 design cycles completed since reset (wraps)
-   * - 2
+     - bit 0 ``RUNNING``, bit 1 ``CLEARING``, bits 15:8 ``LAST_STEP``,
+       bits 31:16 ``CYCLES``
+     - ``RUNNING`` and ``CLEARING`` give the tile's state, ``LAST_STEP``
+       the step of the last executed instruction, and ``CYCLES`` the design
+       cycles completed since reset (it wraps).
+   * - 0 to 7
+     - 2
      - ``ERRORS``
-     - RW1C
+     - 2
+     - W1C
      - 0
      - bit 0 ``OVERRUN``, bit 1 ``LOAD_BUSY``
-   * - 3
+     - ``OVERRUN`` is set when a received value meets a set token,
+       ``LOAD_BUSY`` when a write of ``CONTROL`` or ``INSTR_ADDR`` is
+       refused.
+   * - 0 to 7
+     - 3
      - ``INSTR_ADDR``
-     - W
+     - 17
+     - WO
      - 0
-     - bits 7:0 word, bits 9:8 memory, bit 16 read; a write starts the access
-   * - 4 to 7
+     - bits 7:0 ``WORD``, bits 9:8 ``MEMORY``, bit 16 ``READ``
+     - A write starts an access to one instruction word.
+   * - 0 to 7
+     - 4 to 7
      - ``INSTR_DATA0`` to ``INSTR_DATA3``
+     - 32
      - RW
      - 0
-     - instruction word bits 31:0 to 127:96
-   * - 8
+     - bits 31:0 ``DATA``
+     - Bits 31:0 to 127:96 of the instruction word.
+   * - 0 to 7
+     - 8
      - ``TILE_INFO``
+     - 8
      - RO
+     - 0x40 + node
+     - bits 2:0 ``TILE``, bits 7:4 ``PROCESSORS``
+     - ``TILE`` is ``tile_id`` and ``PROCESSORS`` the number of processors.
+   * - 0 to 7
+     - 9 to 63
+     - reserved
+     - 0
+     - RO
+     - 0
      -
-     - bits 2:0 ``tile_id``, bits 7:4 ``PROCESSORS``
+     - Reads 0, and a write is answered done and ignored.
+   * - 8
+     - 0
+     - ``BARRIER_MASK``
+     - 10
+     - RW
+     - 0x0FF
+     - bits 7:0 ``TILES``, bit 8 ``WEST``, bit 9 ``EAST``
+     - ``TILES`` bit ``i`` makes tile ``i`` take part in the barrier and in
+       the memories' cycle order. ``WEST`` and ``EAST`` make the neighbor
+       take part in the barrier.
+   * - 8
+     - 1
+     - ``ERRORS``
+     - 1
+     - W1C
+     - 0
+     - bit 0 ``EAST_LOST``
+     - Set when the east port loses a word or flit in a link reset.
+   * - 8
+     - 2
+     - ``INFO``
+     - 32
+     - RO
+     - 0x1EC0_0008
+     - bits 7:0 ``TILES``, bits 31:16 ``ID``
+     - ``TILES`` is the number of tiles and ``ID`` reads ``0x1EC0``.
+   * - 8
+     - 3 to 63
+     - reserved
+     - 0
+     - RO
+     - 0
+     -
+     - Reads 0, and a write is answered done and ignored.
 
 Writing ``RUN`` to 1 starts a stopped tile at step 0 of its next design
-cycle. Writing it to 0 stops the tile after it executes step 255; until then
-the running bit stays 1.
+cycle. Writing it to 0 stops the tile after it executes step 255. Until then
+``RUNNING`` stays 1.
 
 Stop the tiles of the barrier together with a broadcast write. A tile that
 stops one design cycle behind the others holds them back, because their late
 sends wait for ``cycle_go`` and their memory requests wait for its cycle
 marker, so they never reach step 255. After the broadcast, read each tile's
 ``STATUS``. If some tiles have stopped while others still run, write ``RUN``
-to 1 and then to 0 in each stopped tile whose design-cycle count is the
-lowest, so that it runs one more design cycle, and repeat until every tile has
-stopped. Writing ``CLEAR`` to 1 while the tile is stopped
-writes zeros into every word of every instruction memory, which takes 256
-``clk_core`` cycles; the bit reads 1 until it is done. A processor field
-that is all zero sends nothing, although its ``dest`` is 0. It reads address 0
-four times and writes the table's bit 0 (0) as its result, so a cleared memory
-is a harmless program.
+to 1 and then to 0 in each stopped tile whose ``CYCLES`` is the lowest, so
+that it runs one more design cycle, and repeat until every tile has stopped.
+
+Writing ``CLEAR`` to 1 while the tile is stopped writes zeros into every word
+of every instruction memory, which takes 256 ``clk_core`` cycles. While the
+tile runs, ``CLEAR`` is ignored. A processor field that is all zero sends
+nothing, although its ``dest`` is 0. It reads address 0 four times and writes
+the table's bit 0 (0) as its result, so a cleared memory is a harmless
+program.
 
 A write of ``INSTR_ADDR`` while the tile is stopped and not clearing writes
-``INSTR_DATA0`` to ``INSTR_DATA3`` into the word, or, with bit 16 set, reads
-the word into them. At any other time it does nothing and sets ``LOAD_BUSY``.
-Writing ``CLEAR`` or ``RUN`` to 1 while the tile is clearing likewise does
-nothing and sets ``LOAD_BUSY``.
+``INSTR_DATA0`` to ``INSTR_DATA3`` into word ``WORD`` of memory ``MEMORY``,
+or, with ``READ`` set, reads the word into them. A ``MEMORY`` of
+``PROCESSORS/2`` or more names no memory, and a write of it while the tile is
+stopped does nothing. A write of ``INSTR_ADDR`` while the tile runs or clears does nothing and sets
+``LOAD_BUSY``. Writing ``CLEAR`` or ``RUN`` to 1 while the tile is clearing
+likewise does nothing and sets ``LOAD_BUSY``.
+
+Change ``BARRIER_MASK`` only while every tile is stopped.
 
 A tile that awaits a token that never comes waits until a core reset.
-
-Cluster registers
------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - Name
-     - Access
-     - Reset
-     - Fields
-   * - 0
-     - ``BARRIER_MASK``
-     - RW
-     - ``0x0FF``
-     - bit ``i``: tile ``i`` takes part in the barrier and in the memories'
-       cycle order; bit 8: the west neighbor takes part in the barrier; bit 9:
-       the east neighbor takes part
-   * - 1
-     - ``ERRORS``
-     - RW1C
-     - 0
-     - bit 0 ``EAST_LOST``
-   * - 2
-     - ``INFO``
-     - RO
-     -
-     - ``0x1EC0_0008``: bits 7:0 number of tiles, bits 31:16 ``0x1EC0``
-
-Cluster registers are in the core domain: they read busy and are cleared
-during a core reset.
 
 Compiler rules
 --------------

@@ -934,6 +934,9 @@ cluster. You select a run with ``+test=NAME``.
        while the others run
    * - ``ring``
      - ring access to every register, with ``clk_ring`` at its own period
+   * - ``regmap``
+     - every register of the register map in every tile and in the top,
+       read at reset and after a pattern and its complement are written
 
 Several runs go on after their main test with a second program, so that the
 twelve runs that sign-off allows cover every case. ``slow_stop`` also runs a
@@ -981,3 +984,19 @@ The project's own checks add the rest:
 damaged copy, which each must fail. Both levels are also timed at the slow and
 fast corners by sign-off. Each finding of the design review names the run or
 check that covers it in *Design review*.
+
+The register map of *Yampah-LEC interface* is exported by ``make regmap`` to
+``build/handoff/register_map.json`` and ``register_map.csv``, and
+``make regmap-fault`` gives the export two bad tables (a missing column and a
+reset value that is not a number), which it must refuse.
+
+The ``regmap`` run keeps the effects of its writes harmless. It clears the
+instruction memories of the stopped tiles, empties ``BARRIER_MASK`` and then
+starts every tile on the cleared program, so that no tile waits at the barrier
+and no net or cycle marker leaves the cluster. While the tiles run it writes
+``INSTR_ADDR`` with memory 3, which does not exist, so the write is refused and
+sets ``LOAD_BUSY`` and could change no word even if it were taken. It then
+stops the tiles, checks their ``STATUS`` against the model running the cleared
+program, clears ``LOAD_BUSY`` and gives ``BARRIER_MASK`` its reset value back.
+The ``EAST_LOST`` bit is set and cleared by ``reset_link``, and ``OVERRUN`` is
+only read, because neither can be set from the ring alone.
