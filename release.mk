@@ -3,7 +3,8 @@
 HANDOFF := build/handoff
 SIGNOFF := signoff
 
-.PHONY: handoff signoff signoff-tile signoff-cluster own-checks
+.PHONY: handoff handoff-readback handoff-readback-fault tile-picture cluster-picture signoff signoff-tile \
+  signoff-cluster own-checks
 
 # Constraints of one cluster mode with the port budgets resolved on the final layout
 define cluster_sdc
@@ -12,15 +13,19 @@ define cluster_sdc
 	  > $(CLUSTER_LOGS)/handoff_sdc_$(1).log 2>&1 || { tail -20 $(CLUSTER_LOGS)/handoff_sdc_$(1).log; exit 1; }
 endef
 
-# Collect the hand-off views of both levels
-handoff: tile tile-slack-table cluster-tile-views cluster cluster-flat-timing
+# Collect the hand-off views of both levels. HANDOFF_BUILD names what is brought up to date first; empty, the
+# views are collected from the builds as they stand.
+HANDOFF_BUILD ?= tile tile-slack-table cluster-tile-views cluster cluster-flat-timing cluster-views
+CLUSTER_MODEL_PAIRS ?= $(CLUSTER_BUILD)/model
+handoff: $(HANDOFF_BUILD)
 	@echo "handoff: collecting views in $(HANDOFF)"
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/tile $(HANDOFF)/cluster $(HANDOFF)/constraints/resolved
 	@for view in gds lef; do cp $(TILE_RESULTS)/$(DESIGN).$$view $(HANDOFF)/tile/; done
 	@for corner in slow typical fast; do cp $(TILE_RESULTS)/$(DESIGN)_$$corner.lib $(HANDOFF)/tile/; done
 	@for view in v def spef; do cp $(TILE_RESULTS)/$(FINAL_STAGE).$$view $(HANDOFF)/tile/$(DESIGN).$$view; done
-	@cp $(CLUSTER_RESULTS)/$(CLUSTER_DESIGN).gds $(HANDOFF)/cluster/
+	@cp $(CLUSTER_RESULTS)/$(CLUSTER_DESIGN).gds $(CLUSTER_VIEW_DIR)/$(CLUSTER_DESIGN).lef $(HANDOFF)/cluster/
+	@for corner in $(CLUSTER_VIEW_CORNERS); do cp $(CLUSTER_VIEW_DIR)/$(CLUSTER_DESIGN)_$$corner.lib $(HANDOFF)/cluster/; done
 	@for view in v def spef; do cp $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).$$view $(HANDOFF)/cluster/$(CLUSTER_DESIGN).$$view; done
 	@cp constraints/*.sdc $(HANDOFF)/constraints/
 	$(call tile_stage,handoff_sdc_func,handoff_sdc,HANDOFF_MODE_SDC=constraints/tile_func.sdc \
@@ -31,19 +36,139 @@ handoff: tile tile-slack-table cluster-tile-views cluster cluster-flat-timing
 	$(call cluster_sdc,shift,$(CLUSTER_SHIFT_SDC))
 	@cp $(CLUSTER_FLAT)/slack_table.txt $(HANDOFF)/clock_pairs.txt
 	@cp $(TILE_PAIRS)/slack_table.txt $(HANDOFF)/tile/clock_pairs.txt
+	@$(MAKE) --no-print-directory regmap REGMAP_OUT=$(HANDOFF)
+	@[ -f $(HANDOFF)/register_map.json ] || { echo "handoff: no register map was written"; exit 1; }
 	@cp doc/interface.rst $(HANDOFF)/
+	@[ -f $(CLUSTER_MODEL_PAIRS)/slack_table.txt ] || \
+	  { echo "handoff: no slack table of the cluster's timing model in $(CLUSTER_MODEL_PAIRS)"; exit 1; }
+	@cp $(CLUSTER_MODEL_PAIRS)/slack_table.txt $(HANDOFF)/cluster/clock_pairs.txt
 	@find $(HANDOFF) -type f | sort
 
-# Every level from its sources to GDS, then the sign-off command and the project's own checks
+# Read-back of the hand-off views, as an integrator reads them: the abstracts placed in a scratch design, the GDS
+# against the abstracts and the plan's outlines, and each timing model against the netlist and parasitics at
+# each corner, a session each
+READBACK := build/hD
+READBACK_CORNERS := slow fast
+READBACK_LEVELS := tile:$(DESIGN) cluster:$(CLUSTER_DESIGN)
+# Frozen outlines, at the origin
+PLAN_OUTLINE_tile := $(shell echo $(CORE_SIZE) $(CORE_MARGIN) | awk '{ printf "%.3f %.3f", $$1 + 2 * $$3, $$2 + 2 * $$3 }')
+PLAN_OUTLINE_cluster := $(CLUSTER_DIE)
+# A model may be pessimistic, but no more than this optimistic on any port
+READBACK_OPTIMISM_PS := 10
+# tile_id is bounded by a path delay without clock latency into the ring registers, which a model cannot carry
+READBACK_UNMODELED := tile_id*
+READBACK_FILES := $(foreach view,lef gds v def spef,$(HANDOFF)/tile/$(DESIGN).$(view) \
+  $(HANDOFF)/cluster/$(CLUSTER_DESIGN).$(view)) $(foreach corner,$(READBACK_CORNERS),\
+  $(HANDOFF)/tile/$(DESIGN)_$(corner).lib $(HANDOFF)/cluster/$(CLUSTER_DESIGN)_$(corner).lib)
+readback_libs = $(if $(filter slow,$(1)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES)) \
+  $(if $(filter tile,$(2)),$(MACRO_LIBS),$(CLUSTER_MACRO_LIBS) $(HANDOFF)/tile/$(DESIGN)_$(1).lib)
+
+# Time one level at one corner through the model or the netlist: level, design, corner, kind
+define readback_timing
+	@READBACK_LEVEL=$(1) READBACK_DESIGN=$(2) READBACK_CORNER=$(3) READBACK_KIND=$(4) \
+	  READBACK_OUT=$(READBACK)/$(1)_$(4)_$(3).tsv READBACK_NETLIST=$(HANDOFF)/$(1)/$(2).v \
+	  READBACK_SPEF=$(HANDOFF)/$(1)/$(2).spef READBACK_MODEL=$(HANDOFF)/$(1)/$(2)_$(3).lib \
+	  READBACK_LIBS="$(call readback_libs,$(3),$(1))" READBACK_SDC=$(HANDOFF)/constraints/$(1)_func.sdc \
+	  READBACK_INTEGRATION_SDC=$(if $(filter cluster,$(1)),constraints/cluster_integration.sdc) \
+	  $(PNR_TOOL) scripts/readback_timing.tcl > $(READBACK)/$(1)_$(4)_$(3).log 2>&1 \
+	  || { tail -20 $(READBACK)/$(1)_$(4)_$(3).log; exit 1; }
+	@grep -h "^readback:" $(READBACK)/$(1)_$(4)_$(3).log | tail -1
+endef
+
+# Abstract and GDS sessions: folder, tile LEF, cluster LEF
+define readback_layout
+	@mkdir -p $(1)
+	@READBACK_OUT=$(1)/abstract.tsv READBACK_TECH_LEF=$(TECH_LEF) READBACK_LEFS="$(2) $(3)" \
+	  READBACK_DESIGNS="$(DESIGN) $(CLUSTER_DESIGN)" \
+	  READBACK_DEFS="$(HANDOFF)/tile/$(DESIGN).def $(HANDOFF)/cluster/$(CLUSTER_DESIGN).def" \
+	  $(PNR_TOOL) scripts/readback_abstract.tcl > $(1)/abstract.log 2>&1 || { tail -20 $(1)/abstract.log; exit 1; }
+	@grep -h "^readback:" $(1)/abstract.log
+	@$(KLAYOUT) -zz -r scripts/readback_gds.py -rd gds=$(HANDOFF)/tile/$(DESIGN).gds -rd lef=$(2) -rd design=$(DESIGN) \
+	  -rd tech=$(KLAYOUT_TECH) -rd plan="$(PLAN_OUTLINE_tile)" -rd out=$(1)/tile_gds.tsv
+	@$(KLAYOUT) -zz -r scripts/readback_gds.py -rd gds=$(HANDOFF)/cluster/$(CLUSTER_DESIGN).gds -rd lef=$(3) \
+	  -rd design=$(CLUSTER_DESIGN) -rd tech=$(KLAYOUT_TECH) -rd plan="$(PLAN_OUTLINE_cluster)" -rd out=$(1)/cluster_gds.tsv
+endef
+
+handoff-readback: PNR_THREADS := 4
+handoff-readback:
+	@for file in $(READBACK_FILES); do [ -f $$file ] || { echo "readback: missing $$file; run make handoff"; exit 1; }; done
+	@rm -rf $(READBACK)/*.tsv $(READBACK)/*.log $(HANDOFF)/readback.txt
+	@echo "readback: abstracts and GDS"
+	$(call readback_layout,$(READBACK),$(HANDOFF)/tile/$(DESIGN).lef,$(HANDOFF)/cluster/$(CLUSTER_DESIGN).lef)
+	@echo "readback: timing models"
+	$(call readback_timing,tile,$(DESIGN),slow,model)
+	$(call readback_timing,tile,$(DESIGN),slow,flat)
+	$(call readback_timing,tile,$(DESIGN),fast,model)
+	$(call readback_timing,tile,$(DESIGN),fast,flat)
+	$(call readback_timing,cluster,$(CLUSTER_DESIGN),slow,model)
+	$(call readback_timing,cluster,$(CLUSTER_DESIGN),slow,flat)
+	$(call readback_timing,cluster,$(CLUSTER_DESIGN),fast,model)
+	$(call readback_timing,cluster,$(CLUSTER_DESIGN),fast,flat)
+	@python3 scripts/readback.py --work $(READBACK) --levels $(READBACK_LEVELS) --corners $(READBACK_CORNERS) \
+	  --tolerance $(READBACK_OPTIMISM_PS) --unmodeled $(READBACK_UNMODELED) --out $(HANDOFF)/readback.txt
+
+# The layout read-back on an abstract of the wrong size, which it must fail
+READBACK_FAULT := $(READBACK)/fault
+handoff-readback-fault: PNR_THREADS := 4
+handoff-readback-fault:
+	@mkdir -p $(READBACK_FAULT)
+	@sed -f tests/cases/readback/lef_size.sed $(HANDOFF)/cluster/$(CLUSTER_DESIGN).lef > $(READBACK_FAULT)/$(CLUSTER_DESIGN).lef
+	@! cmp -s $(HANDOFF)/cluster/$(CLUSTER_DESIGN).lef $(READBACK_FAULT)/$(CLUSTER_DESIGN).lef \
+	  || { echo "readback fault: the case left the abstract as it was"; exit 1; }
+	@echo "readback fault: cluster abstract with its SIZE changed"
+	$(call readback_layout,$(READBACK_FAULT),$(HANDOFF)/tile/$(DESIGN).lef,$(READBACK_FAULT)/$(CLUSTER_DESIGN).lef)
+	@grep -q "lec_cluster SIZE .* differs from the DEF's die" $(READBACK_FAULT)/abstract.log \
+	  || { echo "readback fault: the abstract check passed a wrong SIZE"; exit 1; }
+	@grep -q "^verdict.FAIL" $(READBACK_FAULT)/cluster_gds.tsv \
+	  || { echo "readback fault: the GDS check passed a wrong SIZE"; exit 1; }
+	@echo "readback fault: the wrong SIZE failed both checks, as it must"
+
+# Layout pictures with the cells colored by unit
+OPENROAD ?= openroad
+PICTURE_BUILD := build/pictures
+TILE_PICTURE_UNITS := u_window/* g_processor* u_sequencer/* u_tile_regs/* u_mem_port/* u_ring_node/* u_net_port/*
+CLUSTER_PICTURE_UNITS := u_xbar/* u_emem/* u_west_gearbox/* u_east_gearbox/* u_ring_master/* u_clock_reset/* \
+  u_cycle_barrier/*
+
+# Draw one level: name, DEF, LEFs, units, macro masters and labels, images and widths
+define layout_picture
+	@for file in $(2) $(3); do [ -f $$file ] || { echo "$(1) picture: no $$file"; exit 1; }; done
+	@mkdir -p $(PICTURE_BUILD) && mkdir -p -m 700 $(PICTURE_BUILD)/runtime
+	@echo "$(1) picture: $(2)"
+	@PICTURE_DEF=$(2) PICTURE_LEFS="$(3)" PICTURE_UNITS="$(4)" PICTURE_MACROS="$(5)" PICTURE_IMAGES="$(6)" \
+	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(PICTURE_BUILD)/runtime) \
+	  $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/layout_picture.tcl > $(PICTURE_BUILD)/$(1).log 2>&1 \
+	  || { tail -20 $(PICTURE_BUILD)/$(1).log; exit 1; }
+	@grep -h "^picture:" $(PICTURE_BUILD)/$(1).log
+endef
+
+tile-picture:
+	$(call layout_picture,tile,$(TILE_RESULTS)/$(FINAL_STAGE).def,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS),\
+	  $(TILE_PICTURE_UNITS),fakeram_256x128 SRAM,doc/figures/tile.png 400)
+
+cluster-picture:
+	$(call layout_picture,cluster,$(CLUSTER_RESULTS)/$(CLUSTER_FINAL).def,$(TECH_LEF) $(SC_LEFS) $(CLUSTER_MACRO_LEFS),\
+	  $(CLUSTER_PICTURE_UNITS),fakeram_256x64 SRAM,doc/figures/cluster.png 300 doc/figures/cluster_units.png 700)
+
+# Every level from its sources to GDS, then the sign-off command and the project's own checks. The sign-off runs
+# apply the release bars, so an item left open on the pending lists fails them too.
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_THREADS ?= 12
 signoff: signoff-tile signoff-cluster own-checks
 
 signoff-tile: tile
 	@echo "signoff: tile"
-	@$(SIGNOFF) run signoff/tile.toml
+	@$(SIGNOFF) run signoff/tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 
 signoff-cluster: signoff-tile cluster-tile-views cluster
 	@echo "signoff: cluster"
-	@$(SIGNOFF) run signoff/cluster.toml
+	@$(SIGNOFF) run signoff/cluster.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 
-own-checks: check-tile tile-slack-table scan-shift divider-phase reset-x cluster-flat-timing cluster-clock-checks
+# A release: the whole sign-off, then the hand-off views built from its layouts and read back
+.PHONY: release
+release: signoff
+	@$(MAKE) --no-print-directory handoff HANDOFF_BUILD=cluster-views
+	@$(MAKE) --no-print-directory handoff-readback
+
+own-checks: check-tile tile-slack-table scan-shift divider-phase reset-x cluster-flat-timing cluster-model-timing cluster-clock-checks
 	@echo "own checks: PASS"

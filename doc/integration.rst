@@ -1,23 +1,28 @@
 Integrating Yampah-LEC
 ======================
 
-Yampah-LEC is delivered as a hardened cluster of about 271 x 434 um, routed on
+Yampah-LEC is delivered as a hardened cluster of 272.484 x 436.050 um, routed on
 M1 to M7, with its supply pins on M7 straps. Inside it, eight copies of a
-hardened tile (about 62 x 123 um, M1 to M6) stand in two rows beside a central
-band that holds the crossbar, the emulated memories, the port gearboxes and the
-ring master. A die carries 16 clusters. You connect each cluster to the chip
-clock, to its west neighbor across the chip's network spine, to a link PCS on
-its east side, and to the board controller's ring.
+hardened tile (62.532 x 123.120 um, M1 to M6) stand in two rows beside a
+central band that holds the crossbar, the emulated memories, the port gearboxes
+and the ring master. A die carries 16 clusters, and you place and time each one
+as a block. You connect each cluster to the chip's ``clk_core``, to its west
+neighbor across the chip's network spine, to a link PCS on its east side, and to
+the board controller's ring.
 
 The ports, registers and the behavior of each reset are specified in
 *Yampah-LEC interface*. The implementation, its budgets and the floorplan are
-in *Yampah-LEC plan*.
+in *Yampah-LEC plan*. Both outlines are frozen. The figures below come from the
+layouts tile-12 and cluster-12 unless a row names another run.
 
 Hand-off views
 --------------
 
-``make handoff`` brings the tile, the cluster and the flat timing up to date
-and then collects the views in ``build/handoff/``.
+``make handoff`` brings the tile, the cluster, their abstracts and timing
+models, the tile's slack table and the flat timing up to date, and then collects
+the views in ``build/handoff/``. The slack table of the cluster on the tile's
+model comes from ``make cluster-model-timing``, which you run first. With
+``HANDOFF_BUILD=`` the views are collected from the builds as they stand.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +32,8 @@ and then collects the views in ``build/handoff/``.
    * - ``tile/lec_tile.gds``
      - the routed tile
    * - ``tile/lec_tile.lef``
-     - abstract: outline, pins and obstructions on M1 to M6
+     - abstract with the outline, M5 signal pins, M6 supply pins and
+       obstructions on M1 to M6
    * - ``tile/lec_tile_slow.lib``, ``tile/lec_tile_typical.lib``,
        ``tile/lec_tile_fast.lib``
      - timing model at SS (0.63 V, 100 C), at the typical corner and at FF
@@ -35,35 +41,171 @@ and then collects the views in ``build/handoff/``.
      - final netlist with the scan chains stitched, layout and parasitics
    * - ``cluster/lec_cluster.gds``
      - the routed cluster with the tile's layout merged in
+   * - ``cluster/lec_cluster.lef``
+     - abstract with the outline, M4 and M5 signal pins, supply pins and
+       obstructions on M1 to M7 over the whole die
+   * - ``cluster/lec_cluster_slow.lib``, ``cluster/lec_cluster_typical.lib``,
+       ``cluster/lec_cluster_fast.lib``
+     - timing model at SS, at the typical corner and at FF
    * - ``cluster/lec_cluster.v``, ``cluster/lec_cluster.def``,
        ``cluster/lec_cluster.spef``
-     - final netlist, layout and parasitics of the cluster, after the hold
+     - final netlist, layout and parasitics of the cluster top, after the hold
        repair for ``shift``
    * - ``constraints/tile_func.sdc``, ``constraints/tile_shift.sdc``,
        ``constraints/cluster_func.sdc``, ``constraints/cluster_shift.sdc``
-     - constraints, one file per level and mode
+     - constraints as written, one file per level and mode
+   * - ``constraints/resolved/``
+     - the same four files with the port budgets resolved on the final layouts
+   * - ``constraints/cluster_integration.sdc``
+     - what the cluster's timing model cannot carry (see *Timing*)
+   * - ``tile/clock_pairs.txt``
+     - worst setup and hold slack for every pair of launch and capture clocks,
+       tile alone
+   * - ``cluster/clock_pairs.txt``
+     - the same for the cluster timed on the tile's model
    * - ``clock_pairs.txt``
-     - worst setup and hold slack of the flat cluster for every pair of
-       launch and capture clocks, in ``func`` and ``shift`` at SS and FF
-       (``-`` where no path exists)
+     - the same for the flat cluster, with the eight tiles from their netlists
+       and parasitics
+   * - ``register_map.json``, ``register_map.csv``
+     - the register map of *Yampah-LEC interface*, generated from its table
    * - ``interface.rst``
-     - *Yampah-LEC interface*, with the ports, the ring frame and the
-       register map
+     - *Yampah-LEC interface*
+   * - ``readback.txt``
+     - the result of ``make handoff-readback``
 
-The constraint files source the SDC procedures of the sign-off installation
-(``/opt/signoff/sdc.tcl``), which you need to read them.
+Each slack table covers ``func`` and ``shift`` at SS and FF and explains every
+pair that has no figure. The constraints as written source the SDC procedures of
+the sign-off installation (``/opt/signoff/sdc.tcl``). The resolved files need
+nothing else. The SRAM macros (``fakeram_256x128`` and ``fakeram_256x64``) have
+no layout, so they stand as empty cells in both GDS files.
 
-The cluster has no abstract (LEF) and no timing model (Liberty) of its own
-yet. Until it has, place it from ``lec_cluster.def`` and ``lec_cluster.gds``,
-and time it flat. To do so, read both netlists and ``lec_cluster.spef``, and
-read ``lec_tile.spef`` once for each tile instance with ``-path u_tile_0`` to
-``-path u_tile_7``. The tile's timing model relates every arc to ``clk_core``
-or ``clk_ring``, because every tile port has a register of one of these clocks
-at the tile boundary.
+``make handoff-readback`` reads the collected views back as you will read them.
+It places both abstracts in a scratch design and compares them with the DEF
+files, compares each GDS with its abstract and with the frozen outline, and
+times each model against the netlist and parasitics at SS and FF. On cluster-12
+every check passed, and the findings are given under *Timing*.
 
 The cluster copies the tile's views only when their content changes, so
-``make handoff`` lays the cluster out again whenever the tile it hands off
-has changed.
+``make handoff`` lays the cluster out again whenever the tile that it hands
+off has changed.
+
+Placement
+---------
+
+The cluster's origin is its south-west corner. Every signal pin lies within
+the band between the tile rows (y = 128.25 to 307.8 um), except the two ring
+pins, which are on the south edge in the 5.724 um channel between ``u_tile_5``
+and ``u_tile_6``. The pins of cluster-12, from the PINS section of its final
+DEF, are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Side
+     - Layer
+     - Span (um)
+   * - ``clk_core``, ``clk_ring``, ``rst_core_n``, ``rst_link_n``,
+       ``rst_ring_n``, ``test_mode``, ``scan_en``
+     - 7
+     - west
+     - M4
+     - y = 213.708 to 231.084
+   * - ``west_in_data``, ``west_in_valid``, ``west_in_credit``
+     - 18
+     - west
+     - M4
+     - y = 186.348 to 189.804
+   * - ``west_out_data``, ``west_out_valid``, ``west_out_credit``
+     - 18
+     - west
+     - M4
+     - y = 222.540 to 229.932
+   * - ``scan_in[1:0]``
+     - 2
+     - west
+     - M4
+     - y = 257.868 to 257.964
+   * - ``east_in_data``, ``east_in_valid``, ``east_in_credit``
+     - 66
+     - east
+     - M4
+     - y = 205.932 to 226.572
+   * - ``east_out_data``, ``east_out_valid``, ``east_out_credit``
+     - 66
+     - east
+     - M4
+     - y = 211.404 to 231.660
+   * - ``clk_link_out``
+     - 1
+     - east
+     - M4
+     - y = 216.012
+   * - ``scan_out[1:0]``
+     - 2
+     - east
+     - M4
+     - y = 148.332 to 148.428
+   * - ``ring_in``, ``ring_out``
+     - 2
+     - south
+     - M5
+     - x = 134.412 and 138.060
+
+That makes 45 pins on the west edge, 135 on the east edge and 2 on the south
+edge. The spans give pin centers. The abstract obstructs M1 to M7 over the
+whole die, so your routes cross a cluster on M8 and above.
+
+Neighbors
+~~~~~~~~~
+
+The clusters stand in west pairs. The two clusters of a pair face each other
+across the network spine with their west ports, so one of them is placed in
+orientation MY. Its west port is then on its east edge and its east port on its
+west edge, and its ring pins swap to x = 134.424 (``ring_out``) and 138.072
+(``ring_in``). Mirroring keeps every y position, so the pins do not line up
+across the spine. The ``west_out`` group of one cluster lies 33 to 44 um north
+of the ``west_in`` group of the other, and each direction needs that jog in
+the spine. The abstract states no ``SYMMETRY``. If your placer reads that as a
+ban on mirroring, allow ``MY`` for ``lec_cluster`` explicitly.
+
+Each cluster's east port connects to a link PCS that you place beside its east
+port, on the outer side of the pair. Give each cluster a ring of its own from
+the board controller (``ring_in``, ``ring_out``, ``clk_ring`` and
+``rst_ring_n``). The frame's node field addresses only the tiles and the ring
+master of one cluster and carries no cluster number, so clusters chained on one
+ring would all act on every frame. A write would be performed in each of them,
+and a read would leave with the data of the last cluster that answered.
+
+Supply pins
+~~~~~~~~~~~
+
+Connect the chip grid from M8 to the cluster's M7 straps. The straps run
+north to south from 0.531 to 435.519 um, inside the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Full-height straps
+     - x of the first strap's left edge (um)
+     - Width (um)
+     - Pitch (um)
+   * - ``VDD``
+     - 25
+     - 2.688
+     - 0.544
+     - 10.8
+   * - ``VSS``
+     - 26
+     - 1.728
+     - 0.544
+     - 10.8
+
+The abstract also lists shorter M7 shapes over the tile rows and the band's M1,
+M2 and M6 supply shapes as ``VDD`` and ``VSS`` pin shapes (read-back on
+cluster-12). Connect only the M7 straps.
 
 Clocks
 ------
@@ -74,47 +216,201 @@ Clocks
    * - Port
      - ``func``
      - ``shift``
-     - Relation
+     - Source
    * - ``clk_core``
      - 850 MHz
      - 200 MHz
-     - from the chip PLL, the same clock as the west neighbor's
+     - the chip PLL, one clock for every cluster
    * - ``clk_ring``
      - 100 MHz
      - 200 MHz
-     - from the board controller, asynchronous to ``clk_core``, at most half
-       its frequency
+     - the board controller, asynchronous to ``clk_core``, at most half its
+       frequency
    * - ``clk_link_out`` (output)
      - 212.5 MHz
      - 200 MHz, every ``clk_core`` pulse
      - one ``clk_core`` pulse in four, forwarded to the link PCS
 
-You provide only ``clk_core`` and ``clk_ring``. The cluster divides
-``clk_core`` by 2 for its network and by 4 for the link itself, and keeps all
-ten dividers in phase after every core reset and every scan shift. Each
-divider is a clock gate that passes the high phase of one ``clk_core`` cycle,
-so ``clk_link_out`` is high for 12.5% of its period in ``func``. Use only its
-rising edge.
+You provide only ``clk_core`` and ``clk_ring``, and both enter at the west
+edge. The cluster divides ``clk_core`` by 2 for its network and by 4 for the
+link, and keeps all ten dividers in phase after every core reset and every scan
+shift. Each divider is a clock gate that passes the high phase of one
+``clk_core`` cycle, so ``clk_link_out`` is high for 12.5% of its period in
+``func``. Use only its rising edge.
 
-Insertion delay inside the cluster is at most 710 ps from the ``clk_core`` pin
-to any register. The flat checks of the cluster (run cluster-11) measure, at SS:
+Drive ``clk_core`` of every cluster from the chip PLL through your own tree,
+balanced at the clusters' ``clk_core`` pins. The west link is synchronous, so
+the skew between the two clusters of a pair counts against the link's budget
+(see *Timing*). Bring each cluster's ``clk_ring`` from the board controller
+with its ring. The cluster treats it as asynchronous to ``clk_core``.
+
+Plan for up to 710 ps of insertion delay inside the cluster at SS, from the
+``clk_core`` pin to any register. ``make cluster-clock-checks`` on cluster-12
+measures at SS, with the same figures in ``func`` and ``shift``:
 
 .. list-table::
    :header-rows: 1
 
-   * - Path
-     - ``func`` and ``shift``
+   * - Figure
+     - Limit
+     - Measured
+   * - ``clk_core`` pin to the latest register of ``clk_core``, ``clk_net``
+       and ``clk_link``, tile registers included
+     - 710 ps
+     - 393.4 ps
    * - ``clk_core`` pin to the latest tile clock pin
-     - 184.6 ps
-   * - ``clk_core`` pin to the latest register, tile registers included
-     - 390.0 ps
-   * - ``clk_core`` pin to the registers, middle of early and late arrival
-     - 303.7 to 360.2 ps
-   * - ``clk_ring`` pin to the registers, middle of early and late arrival
-     - 278.2 to 305.2 ps
+     - 300 ps
+     - 188.3 ps
+   * - ``clk_core`` at its registers, middle of early and late arrival
+     -
+     - 292.5 to 363.5 ps
+   * - skew within ``clk_core``
+     - 100 ps
+     - 71.0 ps
+   * - skew within ``clk_net``, ``func``
+     - 100 ps
+     - 54.8 ps
+   * - ``clk_link`` at its registers, middle of early and late arrival,
+       ``func``
+     -
+     - 299.1 to 313.7 ps (skew 14.7 ps)
+   * - ``clk_ring`` at its registers, middle of early and late arrival
+     -
+     - 292.5 to 312.7 ps (skew 20.2 ps)
+   * - worst skew at a crossing of ``clk_core``, ``clk_net`` and
+       ``clk_link``
+     - 100 ps
+     - 52.9 ps
 
-Inside the tile, ``clk_core`` reaches its registers 217.0 ps after the tile's
-clock pin at SS and 118.7 ps after it at FF (run tile-11).
+The divider counters hang on the clock root ahead of the tree, 36.2 ps after
+the pin, and the skew figures leave them out. Inside the tile, ``clk_core``
+reaches its registers 217.0 ps after the tile's clock pin at SS and 118.7 ps
+after it at FF (tile-12).
+
+Timing
+------
+
+Time each cluster from ``lec_cluster_slow.lib`` and ``lec_cluster_fast.lib``
+with ``constraints/cluster_integration.sdc``. The model relates the west ports,
+``scan_in[0]`` and ``scan_out[0]`` to ``clk_core``, and the ring ports,
+``scan_in[1]`` and ``scan_out[1]`` to ``clk_ring``. It carries the cluster's
+clock-tree delays of both clocks.
+
+The model cannot describe the forwarded clock. It passes ``clk_core`` to
+``clk_link_out`` as a plain delay arc, and it relates the east ports to
+``clk_core``, although their registers run on the link clock, which passes one
+``clk_core`` pulse in four. ``cluster_integration.sdc`` restores the link clock.
+Read it after the chip's clocks. For each cluster instance it creates a
+generated clock on the ``clk_link_out`` pin, from ``clk_core`` with edges 1, 2
+and 9. The clock is named ``<instance>_clk_link_out``, with every ``/`` of the
+instance path turned into ``_`` (``u_block_clk_link_out`` for the instance
+``u_block``). The file then sets multicycle paths of 4 for setup and 3 for hold from the cluster's
+``clk_core`` pin to that clock, and from that clock to the east pins. Set
+``cluster_instances`` to your cluster instances before you read the file, or it
+takes every ``lec_cluster`` cell of the design. The file describes ``func``.
+In ``shift`` the link gate passes every ``clk_core`` pulse, which is what the
+model's plain arc already says, so leave the file out of your ``shift``
+constraints.
+
+Constrain the link PCS against ``<instance>_clk_link_out``, which reaches the
+PCS's registers through your clock net from the pin. The model carries no
+derate, so apply the chip's derates to it.
+
+The read-back (``make handoff-readback`` on cluster-12) times each model against
+the netlist and parasitics of its level with zero port budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - SS
+     - FF
+   * - ``lec_cluster``, east ports
+     - up to 44.3 ps pessimistic
+     - up to 24.5 ps pessimistic
+   * - ``lec_tile``, every port
+     - within 0.7 ps
+     - within 0.2 ps
+
+No port of either model is more than 0.1 ps optimistic. The model has no hold
+check on ``rst_core_n``, ``rst_link_n`` and ``rst_ring_n``. It times their setup
+against ``clk_core`` (``rst_core_n``, ``rst_link_n``) or ``clk_ring``
+(``rst_ring_n``) through the cluster's clock tree. The cluster's own
+constraints bound these paths by one ``clk_core`` period without clock latency
+instead. The tile's model leaves out ``tile_id``, which the cluster ties off,
+so this matters only if you time a tile alone.
+
+To time a cluster flat instead, read both netlists and ``lec_cluster.spef``,
+and read ``lec_tile.spef`` once for each tile instance with ``-path u_tile_0``
+to ``-path u_tile_7``.
+
+The worst slack of each slack table, over both modes and both corners, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Setup
+     - Hold
+     - Run
+   * - ``tile/clock_pairs.txt``, tile alone
+     - +181.4 ps
+     - +13.1 ps
+     - tile-12
+   * - ``cluster/clock_pairs.txt``, cluster on the tile's model
+     - +104.7 ps
+     - +11.7 ps
+     - cluster-12
+   * - ``clock_pairs.txt``, flat cluster
+     - +65.8 ps
+     - +11.7 ps
+     - cluster-12
+   * - sign-off, tile and cluster
+     - +190.9 ps, +141.3 ps
+     - +12.5 ps, +11.6 ps
+     - signoff-02, on tile-11 and cluster-11
+
+signoff-02 is the last whole sign-off, and cluster-12 has not been through one.
+tile-12 is identical to tile-11. Every slack on a path into or out of an SRAM
+rests on its typical-only view, derated by 10%, and is an estimate.
+
+West port
+~~~~~~~~~
+
+The west port runs on ``clk_core`` with an input delay and an output delay of
+765 ps, counted from the mean clock arrival at the cluster's west port
+registers. That leaves 1176 - 765 - 35 = 376 ps inside the cluster, so each
+west port register stands next to its pin.
+
+The path from one cluster's output register to its partner's input register has
+1141 ps after the 35 ps setup uncertainty. The two clusters use 376 ps each, so
+1141 - 2 x 376 = 389 ps remain for the wire across the spine and the clock skew
+between the two clusters' west port registers. Both clusters have the same
+internal insertion, so that skew is mostly your tree's skew between their two
+``clk_core`` pins. You must meet this at chip level, and hold at FF with 8 ps
+of uncertainty.
+
+East port
+~~~~~~~~~
+
+The east port runs on ``clk_link`` and is timed against ``clk_link_out`` at the
+cluster boundary, with 2.1 ns in and out. Clock the PCS from ``clk_link_out``.
+It samples ``east_out_data``, ``east_out_valid`` and ``east_in_credit`` on the
+rising edge of ``clk_link_out`` and must launch ``east_in_data``,
+``east_in_valid`` and ``east_out_credit`` from the same edge. The cluster keeps
+4706 - 2100 - 141 = 2465 ps inside, and the PCS and its wires get the 2.1 ns in
+each direction.
+
+Ring
+~~~~
+
+The board controller drives ``ring_in`` and samples ``ring_out`` on the rising
+edge of ``clk_ring``. Both have 4.0 ns outside the cluster, counted from the
+mean clock arrival at the ring registers, so the cluster keeps
+10000 - 4000 - 300 = 5700 ps. On the board, add the cluster's insertion from
+the ``clk_ring`` pin to its ``clk_ring`` registers, 292.5 to 312.7 ps at SS
+(middle of early and late arrival, ``make cluster-clock-checks`` on
+cluster-12).
 
 Resets
 ------
@@ -128,26 +424,43 @@ At power-up, hold ``rst_core_n`` low until ``rst_ring_n`` has been low for four
 in an unknown state, and until the ring reset has acted it can pass a register
 access into the tile, such as a write of ``CONTROL`` that starts it.
 
+Link partners
+~~~~~~~~~~~~~
+
 A core reset is a link reset of the west port and of the east port, and
 ``rst_link_n`` alone is a link reset of the east port. The partner of a credit
 link must reset its side of the link in the same window. A port leaves reset
-holding no credit and grants its own four credits only after a wait, so that a
-partner leaving reset a little later still receives them. The two ends must
-leave reset within half of that wait of each other.
+holding no credit and grants its initial credits only after a wait of 32
+``clk_core`` cycles (west) or 8 ``clk_link`` cycles (east), so that a partner
+leaving reset a little later still receives them. The two ends must leave reset
+within half of that wait of each other.
 
-* West. Drive ``rst_core_n`` of the two neighboring clusters from one register
-  on ``clk_core``, and time its release to the first synchronizer stage of
-  both clusters. Both clusters then leave the core reset within a cycle of
-  each other, well inside the 16 ``clk_core`` cycles allowed. Each west port
-  grants its four credits 33 ``clk_core`` cycles after its first cycle out of
-  reset.
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Credits granted
+     - Both ends out of reset within
+   * - west
+     - four, from the 33rd ``clk_core`` cycle after the port's reset ends
+     - 16 ``clk_core`` cycles
+   * - east
+     - four, from the 9th ``clk_link`` cycle after the port's reset ends
+     - 4 ``clk_link`` cycles
+
+* West. Drive ``rst_core_n`` of the two clusters of a pair from one register
+  on ``clk_core``, and time its release to the first synchronizer stage of both
+  clusters. The model's setup check on ``rst_core_n`` gives you that path. Both
+  clusters then leave the core reset within a cycle of each other.
 * East. Reset the link PCS together with ``rst_link_n`` and with
-  ``rst_core_n``. The east port leaves reset at most 6 ``clk_link`` cycles
-  after ``rst_link_n`` rises, and at most 32 ``clk_core`` cycles after
-  ``rst_core_n`` rises, and grants four credits 9 ``clk_link`` cycles after its
-  first cycle out of reset. The PCS must end its own reset within 4
-  ``clk_link`` cycles of the east port and wait at least as long before it
+  ``rst_core_n``. The east port ends its reset within 6 ``clk_link`` cycles
+  after ``rst_link_n`` rises, and within 32 ``clk_core`` cycles after
+  ``rst_core_n`` rises. The PCS must end its own reset within 4 ``clk_link``
+  cycles of the east port and wait at least 8 ``clk_link`` cycles before it
   grants its credits.
+
+Neighbors in step
+~~~~~~~~~~~~~~~~~
 
 Neighboring clusters must stay within one design cycle of each other. Release
 their core resets together as above, and start their tiles with frames that
@@ -155,104 +468,22 @@ leave the board controller on the same ``clk_ring`` edge. Then set bit 8 of
 ``BARRIER_MASK`` in both clusters of a west pair, and bit 9 in both ends of an
 east link whose far end is a cluster of the same design, so that the barrier
 holds the clusters together. Each cluster then sends a cycle marker over the
-link whenever all its enabled tiles have started a new design cycle, and a
-tile that is stopped over the ring holds back its neighbors as it holds back
-the tiles of its own cluster. Leave the bit clear for a link without a cluster
+link whenever all its enabled tiles have started a new design cycle, and a tile
+that is stopped over the ring holds back its neighbors as it holds back the
+tiles of its own cluster. Leave the bit clear for a link without a cluster
 behind it, or the tiles will wait at the start of their third design cycle for
 ever. With the bit clear, the cut nets that the program awaits across the link
 are all that keeps the clusters together, as the compiler rules in
 *Yampah-LEC interface* require.
 
-Test
-----
+Ring access
+-----------
 
-Change ``test_mode`` and ``scan_en`` only while ``clk_core`` and ``clk_ring``
-are stopped. To shift, stop the clocks, set both to 1, and run ``clk_core``
-and ``clk_ring`` at 200 MHz. To return, stop the clocks and lower both. The
-dividers restart in phase when ``test_mode`` falls. Apply all three resets
-before functional use, because the registers hold whatever the chains left in
-them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Chain
-     - Budget in ``shift``
-   * - ``scan_in[0]``, ``scan_out[0]``
-     - every register on ``clk_core``, ``clk_net`` and ``clk_link``
-     - 1.5 ns in and out against ``clk_core``
-   * - ``scan_in[1]``, ``scan_out[1]``
-     - every register on ``clk_ring``
-     - 1.5 ns in and out against ``clk_ring``
-
-Each chain runs from its scan input through every tile in index order,
-``u_tile_0`` to ``u_tile_7``, and then through the top's own registers of its
-domain to its scan output. The divider and
-divider-clear registers are not on any chain. The order of cells is in the
-routed netlist.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chain
-     - Flops per tile (tile-11)
-     - Flops of the top (cluster-11)
-     - Flops in all
-   * - 0
-     - 1,910
-     - 4,455
-     - 19,735
-   * - 1
-     - 70
-     - 73
-     - 633
-
-A full load of chain 0 takes 19,735 ``clk_core`` cycles, about 99 us at
-200 MHz.
-
-West port
----------
-
-The west port runs on ``clk_core`` with an input delay and an output delay of
-765 ps, counted from the mean clock arrival at the cluster's west port
-registers. That leaves 1176 - 765 - 35 = 376 ps inside the cluster, so each
-west port register stands next to its pin.
-
-Two neighboring clusters face each other with their west ports. The path from
-one cluster's output register to the other's input register has 1141 ps after
-the 35 ps setup uncertainty. The two clusters use 376 ps each, so 1141 - 2 x
-376 = 389 ps remain for the wire across the spine and the clock skew between
-the two clusters' west port registers. You must meet that at chip level, and
-hold at FF with 8 ps of uncertainty.
-
-East port
----------
-
-The east port runs on ``clk_link`` and is timed against ``clk_link_out`` at
-the cluster boundary, with 2.1 ns in and out. Clock the PCS from
-``clk_link_out``. It samples ``east_out_data``, ``east_out_valid`` and
-``east_in_credit`` on the rising edge of ``clk_link_out``, and it must launch
-``east_in_data``, ``east_in_valid`` and ``east_out_credit`` from the same edge.
-The cluster keeps 4706 - 2100 - 141 = 2465 ps inside, and the PCS and its
-wires get the 2.1 ns in each direction.
-
-Ring
-----
-
-The board controller drives ``ring_in`` and samples ``ring_out`` on the rising
-edge of ``clk_ring``. Both have 4.0 ns outside the cluster, counted from the
-mean clock arrival at the ring registers, so the cluster keeps
-10000 - 4000 - 300 = 5700 ps. On the board, add the cluster's insertion delay
-from the ``clk_ring`` pin to those registers, between 289.4 and 329.0 ps at SS
-(table in Clocks).
-
-Frames are 56 bits long and may follow each other directly. A frame leaves
-``ring_out`` at most 40 ``clk_ring`` cycles after it entered, with the read
-data and the status filled in. If the status is busy, send the frame again.
-After ``rst_ring_n`` rises, the first start bit may arrive at the fourth rising
-``clk_ring`` edge or later. The frame and the register map are given in
-*Yampah-LEC interface*.
+Frames are 56 bits long and may follow each other directly. A frame leaves a
+cluster's ``ring_out`` at most 40 ``clk_ring`` cycles after it entered its
+``ring_in``, with the read data and the status filled in. If the status is busy,
+send the frame again. After ``rst_ring_n`` rises, the first start bit may arrive
+at the fourth rising ``clk_ring`` edge or later.
 
 To load and start a program:
 
@@ -267,44 +498,86 @@ To load and start a program:
 Power and IR drop
 -----------------
 
-.. list-table::
-   :header-rows: 1
+The static IR-drop limit is 3% per rail, and it is spent inside the cluster. The
+tile takes 1.2%, measured from its M6 supply pins, and the cluster top takes
+1.8%, measured from its M7 straps, because the two drops add. The drop of the
+chip grid down to the M7 straps is not part of this share, so plan for it in
+the chip's own budget. The cluster's analysis feeds each M7 strap every 21.6 um
+along its length, as a model of the chip grid above, and the measured drop
+assumes that feed.
 
-   * - Item
-     - Figure
-   * - ``fakeram_256x128``, 16 per cluster
-     - 4 mW each
-   * - ``fakeram_256x64``, 4 per cluster
-     - 2.5 mW each
-   * - tile, typical corner
-     - 30 mW, plan estimate
-   * - cluster, typical corner
-     - 260 mW, plan estimate (about 2.2 W/mm2 over 271 x 434 um)
-   * - 16 clusters, typical corner
-     - about 4.2 W, plan estimate
-   * - cluster, from the workload run's activity
-     - not measured, because the workload run does not pass yet
-
-The static IR-drop limit of 3% per rail is spent inside the cluster. The tile
-takes 1.2% from its M6 supply pins, and the cluster top takes 1.8% from its M7
-supply pins, because the two drops add. The drop of the chip grid down to the
-cluster's M7 straps is not part of this share, and you must plan for it in the
-chip's own budget. The cluster's analysis feeds its M7 straps every 21.6 um,
-at points that model the chip grid. The drop at the workload's power is not
-checked yet. The figures so far rest on assumed power and are estimates:
+Sign-off measures the power from the workload run at the typical corner, with
+``clk_ring`` at 10 ns, and the static drop at that power. The SRAMs have
+typical-only views, so every figure here is an estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Activity
+     - Power
      - Drop VDD, VSS
      - Limit
-   * - tile (run tile-11)
-     - vectorless
-     - 0.64%, 0.60%
+     - Run
+   * - tile
+     - 15.6 mW
+     - 0.22%, 0.19%
      - 1.2%
-   * - cluster top (run cluster-05, vectorless)
-     - 30 mW per tile, 2.5 mW per SRAM
-     - 0.78%, 1.38%
+     - signoff-02, on tile-11
+   * - cluster, whole
+     - 144.0 mW
+     - 0.51%, 0.50%
      - 1.8%
+     - signoff-02, on cluster-11
+   * - 16 clusters
+     - about 2.3 W (16 x 144.0 mW) at the typical corner, estimate
+     -
+     -
+     - from signoff-02
+
+The power and drop of cluster-12 have not been measured.
+
+Test
+----
+
+Change ``test_mode`` and ``scan_en`` only while ``clk_core`` and ``clk_ring``
+are stopped. To shift, stop the clocks, set both to 1, and run ``clk_core`` and
+``clk_ring`` at 200 MHz. ``test_mode`` holds every divider's clock gate open, so
+the dividers are bypassed and every register receives each ``clk_core`` pulse.
+To return, stop the clocks and lower both. The dividers restart in phase and
+first rise on the third ``clk_core`` edge after ``test_mode`` falls. Apply all
+three resets before functional use, because the registers hold whatever the
+chains left in them.
+
+Each cluster has two chains. Each runs from its scan input through every tile in
+index order, ``u_tile_0`` to ``u_tile_7``, and then through the top's own
+registers of its domain to its scan output. The scan inputs are on the west
+edge and the scan outputs on the east edge. The divider and divider-clear
+registers are not on any chain. The order of cells is in the routed netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Registers
+     - Flops per tile (tile-12)
+     - Flops of the top (cluster-12)
+     - Flops in all
+     - Budget in ``shift``
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - every register on ``clk_core``, ``clk_net`` and ``clk_link``
+     - 1,910
+     - 4,455
+     - 19,735
+     - 1.5 ns in and out against ``clk_core``
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - every register on ``clk_ring``
+     - 70
+     - 73
+     - 633
+     - 1.5 ns in and out against ``clk_ring``
+
+A full load of chain 0 takes 19,735 ``clk_core`` cycles, about 99 us at
+200 MHz.
