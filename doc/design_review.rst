@@ -304,3 +304,71 @@ RTL (named in the table) and failed there.
      - ``queue_space`` in ``backpressure`` (192 east nets under withheld
        credits, and back-to-back memory writes); ``backpressure`` fails on a
        copy of the RTL whose stall leaves out the step in Evaluate
+
+Closure review
+--------------
+
+A reading of the signed-off layouts, constraints and records before the final sign-off found the cases below.
+None of them changed the RTL. Each fix was judged on the run named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R25
+     - Synthesis gains 1% of cell area after a late RTL change. The tile's core, sized from each synthesis at
+       48%, grows, and the cluster's die, derived from the tile, moves with it after the outline was frozen.
+     - medium
+     - Both outlines are settings (``CORE_SIZE``, ``CLUSTER_DIE``), and the floorplan reports the utilization
+       that results. The specification's limits hold the die area.
+     - tile-12 (identical to tile-11); sign-off goal ``die_area_um2`` at both levels
+   * - R26
+     - An integrator places the cluster by its abstract. Every M7 strap stands 9 nm past the north and south
+       die edges, because the grid ends straps half a rail's width past the core and the core was the die.
+       The plan also gave outlines of an earlier tile (62.42 x 122.85 um).
+     - medium
+     - The core starts two rows inside the die, and the plan gives the frozen outlines.
+     - ``make handoff-readback`` (GDS within the abstract's size) on cluster-12
+   * - R27
+     - A tile's four ``clk_net`` registers are timed as ``clk_core`` in flat timing, so no flat figure exists
+       for the tiles' ``clk_core`` and ``clk_net`` crossings.
+     - medium
+     - Flat timing defines ``clk_net`` on every tile's divider gate. A third table times the cluster on the
+       tile's timing model, and every table covers all 25 clock pairs with a note for each empty entry.
+     - ``make tile-slack-table``, ``cluster-model-timing``, ``cluster-flat-timing``; ``slack-table-fault``
+   * - R28
+     - The south tile row's pin edge lies 0.15 um inside a 0.57 um gcell. The clock nets to the tile clock
+       pins find too little capacity there, and the global route ends with six edges over capacity.
+     - low
+     - The tile rows stand on multiples of 5.13 um, so every pin edge is on a gcell line, and the cluster
+       routes with overflow not allowed.
+     - cluster-12 (zero overflow in both global routes)
+   * - R29
+     - The cluster has no abstract and no timing model, so a chip with sixteen clusters must time each one
+       flat. A model cannot carry the forwarded ``clk_link_out``.
+     - medium
+     - ``make cluster-views`` writes both. ``constraints/cluster_integration.sdc`` restores the forwarded
+       clock and the link cycles for each instance.
+     - ``make handoff-readback``: largest difference against the netlist 44.3 ps (SS) and 24.5 ps (FF), on
+       the east ports, pessimistic
+   * - R30
+     - Sixteen clusters share one ring from the board controller. The node field addresses a tile or the top
+       within one cluster, so every cluster performs each write, and a read returns the last cluster's data.
+     - medium
+     - None in the RTL, which is frozen. The integration notes give each cluster a ring of its own.
+     - none (a chip-level rule)
+   * - R31
+     - Mutants of the east gearbox's empty-flit skip, of a send-queue entry written by a processor that does
+       not send and of a slot clear survived the bench, because nothing timed the east credits, no send
+       queue filled while steps without sends ran, and no late-step net reached a slot before its other
+       copy was awaited.
+     - medium
+     - The bench times each east word's credit turnaround, and ``latency`` runs a second program that fills
+       tile 0's send queue behind withheld credits. Survivors that no short test reaches are listed with
+       the reason in the sign-off record.
+     - ``workload`` and ``latency``; each check failed on a copy of the RTL with its mutation

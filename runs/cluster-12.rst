@@ -69,6 +69,6 @@ cluster-12 is that layout.
      - 3,425 um2, 6.4%, 24.5%
 
 The worst setup path at 7_final is the functional path from the last flop of scan chain 0,
-``u_emem/rsp_payload_q[67]``, to the ``scan_out[0]`` port under its 765 ps output budget, through a hold buffer
+``u_emem/rsp_payload_q[70]``, to the ``scan_out[0]`` port under its 765 ps output budget, through a hold buffer
 that the shift ECO needs. Setup fell by 45 ps, which the record of sign-off figures in ``runs/signoff.csv``
 follows, and stays positive in every table.
