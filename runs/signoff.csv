@@ -2,19 +2,19 @@ name,figure,value
 cluster,bench_cut_net_clocks,12
 cluster,bench_design_cycle_clocks,256
 cluster,bench_workload_start_ns,47700
-cluster,cell_area_um2,3392.18
-cluster,core_area_um2,49071.6
+cluster,cell_area_um2,3425.37
+cluster,core_area_um2,47747.4
 cluster,die_area_um2,118817
 cluster,excepted_endpoints,264
 cluster,exceptions,18
-cluster,hold_slack_ns,0.01156
+cluster,hold_slack_ns,0.010662
 cluster,max_delays_ns,6.1765
 cluster,period_ns,1.1765
 cluster,power_mw,143.969
-cluster,setup_slack_ns,0.141322
+cluster,setup_slack_ns,0.129653
 cluster,synth_cells,15488
 cluster,timed_endpoints,19588
-cluster,wire_length_um,320150
+cluster,wire_length_um,324085
 tile,bench_cut_net_clocks,12
 tile,bench_design_cycle_clocks,256
 tile,bench_workload_start_ns,47700

@@ -2,7 +2,7 @@
 
 # Design and views of the tile
 CLUSTER_DESIGN := lec_cluster
-CLUSTER_THREADS := 4
+CLUSTER_THREADS := 8
 CLUSTER_BUILD ?= build/cluster
 TILE_VIEW_DIR ?= $(CLUSTER_BUILD)/tile
 TILE_LEF ?= $(TILE_VIEW_DIR)/lec_tile.lef
