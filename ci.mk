@@ -4,6 +4,7 @@ SIGNOFF ?= signoff
 CI_BUILD := build/ci
 CI_REPORTS := build/signoff
 CI_THREADS ?= 4
+CI_FUNCTION_THREADS ?= 9
 CI_PARTS := ci-signoff-cluster ci-signoff-tile ci-flow ci-equiv ci-early-tile ci-early-cluster
 
 # Checks of function: the bench passes and the RTL is frozen, so mutants and coverage run too.
@@ -15,28 +16,41 @@ CI_TILE_FUNCTION ?= lock,design
 $(CI_PARTS): PNR_THREADS := $(CI_THREADS)
 $(CI_PARTS): SYNTH_THREADS := $(CI_THREADS)
 
-# Every part runs even after another has failed, and the summary gives each its result and time
+# Three lanes side by side, each running its parts in order: the function checks, which take most of the time and
+# most of the cores, the tile flow with its equivalence and early sign-off, and the cluster's early sign-off.
+# Every part runs even after another has failed, and the summary gives each its result and time.
+CI_LANES := ci-lane-function ci-lane-flow ci-lane-levels
+ci-lane-function: CI_LANE_PARTS := ci-signoff-cluster
+ci-lane-flow: CI_LANE_PARTS := ci-flow ci-equiv ci-early-tile
+ci-lane-levels: CI_LANE_PARTS := ci-signoff-tile ci-early-cluster
+
+.PHONY: $(CI_LANES)
+$(CI_LANES):
+	@for part in $(CI_LANE_PARTS); do \
+	  echo "ci: $$part"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$part > $(CI_BUILD)/$$part.log 2>&1; then result=pass; else result=FAIL; fi; \
+	  printf '%-20s %-5s %5d s\n' $$part $$result $$(( $$(date +%s) - start )) >> $(CI_BUILD)/summary.txt; \
+	  echo "ci: $$part $$result"; [ $$result = pass ] || tail -30 $(CI_BUILD)/$$part.log; \
+	done
+
 ci:
 	@mkdir -p $(CI_BUILD)
 	@rm -f $(CI_BUILD)/summary.txt
 	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(SIGNOFF) python3 perl; do \
 	  command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; exit 1; }; done
-	@for part in $(CI_PARTS); do \
-	  echo "ci: $$part"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$part; then result=pass; else result=FAIL; fi; \
-	  printf '%-20s %-5s %5d s\n' $$part $$result $$(( $$(date +%s) - start )) >> $(CI_BUILD)/summary.txt; \
-	  echo "ci: $$part $$result"; \
-	done
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j 3 $(CI_LANES); \
+	  printf '%-20s %-5s %5d s\n' total - $$(( $$(date +%s) - start )) >> $(CI_BUILD)/summary.txt
 	@echo "ci: summary"
 	@cat $(CI_BUILD)/summary.txt
-	@! grep -q ' FAIL ' $(CI_BUILD)/summary.txt
+	@for part in $(CI_PARTS); do grep -q "^$$part  *pass " $(CI_BUILD)/summary.txt \
+	  || { echo "ci: $$part did not pass"; exit 1; }; done
 
 # Sign-off checks of function
 ci-signoff: ci-signoff-cluster ci-signoff-tile
 
 ci-signoff-cluster:
 	@echo "ci: sign-off $(CI_FUNCTION) of the cluster"
-	@$(SIGNOFF) run signoff/cluster.toml --only $(CI_FUNCTION) --out $(CI_REPORTS)/ci.cluster -j $(CI_THREADS)
+	@$(SIGNOFF) run signoff/cluster.toml --only $(CI_FUNCTION) --out $(CI_REPORTS)/ci.cluster -j $(CI_FUNCTION_THREADS)
 
 ci-signoff-tile:
 	@echo "ci: sign-off $(CI_TILE_FUNCTION) of the tile"
