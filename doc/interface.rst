@@ -605,6 +605,14 @@ the buffer holds four words, and credit pulses are one ``clk_link`` cycle
 long. A flit received from the east is delivered to tile ``slot[2:0]`` of its
 net 0, unless it is a cycle marker.
 
+The port takes at most one word per ``clk_link`` cycle in each direction, so
+the link carries up to two flits per ``clk_link`` cycle each way. A received
+word's entry is freed, and its credit returned, once its flits have left for
+the crossbar. An empty second flit takes no net cycle, so with the crossbar
+taking each flit at once, the credit of a word of one flit returns 2
+``clk_link`` cycles after the word arrives and that of a word of two flits 3
+cycles after it.
+
 Resets
 ------
 
