@@ -15,7 +15,7 @@ endef
 
 # Collect the hand-off views of both levels. HANDOFF_BUILD names what is brought up to date first; empty, the
 # views are collected from the builds as they stand.
-HANDOFF_BUILD ?= tile tile-slack-table cluster-tile-views cluster cluster-flat-timing cluster-views
+HANDOFF_BUILD ?= tile tile-slack-table cluster-tile-views cluster cluster-flat-timing cluster-model-timing cluster-views
 CLUSTER_MODEL_PAIRS ?= $(CLUSTER_BUILD)/model
 handoff: $(HANDOFF_BUILD)
 	@echo "handoff: collecting views in $(HANDOFF)"

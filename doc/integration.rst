@@ -19,10 +19,10 @@ Hand-off views
 --------------
 
 ``make handoff`` brings the tile, the cluster, their abstracts and timing
-models, the tile's slack table and the flat timing up to date, and then collects
-the views in ``build/handoff/``. The slack table of the cluster on the tile's
-model comes from ``make cluster-model-timing``, which you run first. With
-``HANDOFF_BUILD=`` the views are collected from the builds as they stand.
+models and the three slack tables up to date, and then collects the views in
+``build/handoff/``. With ``HANDOFF_BUILD=`` the views are collected from the
+builds as they stand. ``make release`` runs the whole sign-off first and then
+collects the views of the layouts that it signed off.
 
 .. list-table::
    :header-rows: 1
