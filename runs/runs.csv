@@ -30,3 +30,5 @@ signoff-02-tile,tile,signoff,190.9,0.0,12.5,0,0,4933
 signoff-02-cluster,cluster,signoff,141.3,0.0,11.6,0,0,3392
 tile-12,tile,7_final,181.4,0.0,13.1,0,0,4933
 cluster-12,cluster,8_eco,104.7,0.0,11.7,0,0,3425
+signoff-03-tile,tile,signoff,190.9,0.0,12.5,0,0,4933
+signoff-03-cluster,cluster,signoff,129.7,0.0,10.7,0,0,3425
