@@ -13,7 +13,8 @@ the board controller's ring.
 The ports, registers and the behavior of each reset are specified in
 *Yampah-LEC interface*. The implementation, its budgets and the floorplan are
 in *Yampah-LEC plan*. Both outlines are frozen. The figures below come from the
-layouts tile-12 and cluster-12 unless a row names another run.
+layouts tile-12 and cluster-12, as signoff-03 rebuilt and signed them off,
+unless a row names another run.
 
 Hand-off views
 --------------
@@ -366,12 +367,12 @@ The worst slack of each slack table, over both modes and both corners, is:
      - +11.7 ps
      - cluster-12
    * - sign-off, tile and cluster
-     - +190.9 ps, +141.3 ps
-     - +12.5 ps, +11.6 ps
-     - signoff-02, on tile-11 and cluster-11
+     - +190.9 ps, +129.7 ps
+     - +12.5 ps, +10.7 ps
+     - signoff-03, on tile-12 and cluster-12
 
-signoff-02 is the last whole sign-off, and cluster-12 has not been through one.
-tile-12 is identical to tile-11. Every slack on a path into or out of an SRAM
+The three tables are those of signoff-03, which rebuilt tile-12 and cluster-12
+unchanged. Every slack on a path into or out of an SRAM
 rests on its typical-only view, derated by 10%, and is an estimate.
 
 West port
@@ -522,19 +523,17 @@ typical-only views, so every figure here is an estimate.
      - 15.6 mW
      - 0.22%, 0.19%
      - 1.2%
-     - signoff-02, on tile-11
+     - signoff-03, on tile-12
    * - cluster, whole
      - 144.0 mW
      - 0.51%, 0.50%
      - 1.8%
-     - signoff-02, on cluster-11
+     - signoff-03, on cluster-12
    * - 16 clusters
      - about 2.3 W (16 x 144.0 mW) at the typical corner, estimate
      -
      -
-     - from signoff-02
-
-The power and drop of cluster-12 have not been measured.
+     - from signoff-03
 
 Test
 ----

@@ -502,15 +502,19 @@ netlists and parasitics.
    * - tile, sign-off, worst mode and corner
      - +190.9
      - +12.5
-     - signoff-02, tile-11
+     - signoff-03, tile-12
    * - cluster, sign-off, on the tile's abstract timing model
-     - +141.3
-     - +11.6
-     - signoff-02, cluster-11
-   * - flat cluster, worst of both modes and corners
-     - +95.3
-     - +13.1
-     - flat checks, cluster-11
+     - +129.7
+     - +10.7
+     - signoff-03, cluster-12
+   * - cluster on the tile's timing model, every clock pair
+     - +104.7
+     - +11.7
+     - ``make cluster-model-timing``, signoff-03
+   * - flat cluster, every clock pair, worst of both modes and corners
+     - +65.8
+     - +11.7
+     - ``make cluster-flat-timing``, signoff-03
 
 Clock insertion and skew
 ------------------------
@@ -536,35 +540,35 @@ insertion in both modes and no matched delay is needed (R13, R15).
      - Source
    * - ``clk_core`` pin to the latest tile clock pin
      - 300 ps
-     - 184.6 ps
-     - flat checks, cluster-11
+     - 188.3 ps
+     - flat checks, cluster-12
    * - ``clk_core`` insertion inside the tile, ``func``
      - 340 ps
      - 217.0 ps
      - tile-11
    * - ``clk_core`` pin to the latest register, ``func`` and ``shift``
      - 710 ps
-     - 390.0 ps
-     - flat checks, cluster-11
+     - 393.4 ps
+     - flat checks, cluster-12
    * - skew within ``clk_core``, ``func`` and ``shift``
      - 100 ps
-     - 56.4 ps
-     - flat checks, cluster-11
+     - 71.0 ps
+     - flat checks, cluster-12
    * - skew within ``clk_net``, ``clk_link`` and ``clk_ring``, ``func``
      - 100 ps
-     - 19.8, 13.0 and 27.0 ps
-     - flat checks, cluster-11
+     - 54.8, 14.7 and 20.2 ps
+     - flat checks, cluster-12
    * - worst skew at a crossing, ``func`` and ``shift``
      - 100 ps
-     - 41.6 ps
-     - flat checks, cluster-11
+     - 52.9 ps
+     - flat checks, cluster-12
    * - SLVT share
      - 28%
-     - 0.6% of 143,207 cells
-     - flat checks, cluster-11
+     - 0.5% of 143,438 cells
+     - flat checks, cluster-12
 
-The flat checks (``make cluster-clock-checks``) time the layout of cluster-11
-with the netlists and parasitics of tile-11.
+The flat checks (``make cluster-clock-checks``) time the layout of cluster-12
+with the netlists and parasitics of tile-12, as signoff-03 rebuilt them.
 
 Size
 ----
@@ -616,35 +620,33 @@ alone move the count by half. Both levels are synthesized at full size from the 
    :header-rows: 1
 
    * - Item
-     - Tile (tile-11)
-     - Top, own logic (cluster-11)
-     - Cluster (cluster-11)
+     - Tile (tile-12)
+     - Top, own logic (cluster-12)
+     - Cluster (cluster-12)
    * - cells after synthesis, SRAMs included
      - 13,659
-     - 15,500
+     - 15,488
      -
    * - cells in the layout, without fill, decap and tap cells
      - 15,183
-     - about 21,700
-     - 143,207 (flat checks)
+     - about 22,000
+     - 143,438 (flat checks)
    * - scan flops
      - 1,980
      - 4,528
      - 20,368
    * - standard-cell area in the layout (um2)
      - 2,094
-     - 3,392 (flat checks)
-     - 20,143 (flat checks)
+     - 3,425 (flat checks)
+     - 20,176 (flat checks)
    * - SRAM macros
      - 2 of 256x128
      - 4 of 256x64
      - 20
 
-The top's cells in the layout are the flat count less eight tiles. The
-cluster has 143,207 cells against the planned 191,000 because the tile is
-smaller than estimated (15,183 cells in its layout against 22,000). The top's
-own logic came out larger than estimated, which makes up only part of the
-difference.
+The top's cells in the layout are the flat count less eight tiles. signoff-03 rebuilt both layouts from a
+clean checkout with the same figures. The cluster has 143,438 cells against the requirements' 191,000 because
+the tile has four processors (15,183 cells in its layout against 22,000).
 
 Power and IR drop
 -----------------
@@ -667,7 +669,7 @@ every strap.
 
 Sign-off measures power from the workload run with ``clk_ring`` at 10 ns,
 over the design cycles after loading, and the static drop at that power
-(signoff-02): 15.6 mW and 0.22% for the tile, 144.0 mW and 0.51% for the
+(signoff-03): 15.6 mW and 0.22% for the tile, 144.0 mW and 0.51% for the
 cluster. These rest on the SRAMs' typical-only views and are estimates. The
 flow's own vectorless estimates, made before, are these:
 
@@ -701,6 +703,17 @@ over the core area less the macros and their halos.
 
 Tile
 ~~~~
+
+.. figure:: figures/tile.png
+   :width: 300
+   :alt: Routed tile with its cells colored by unit
+
+   The routed tile of tile-12 (``make tile-picture``). The two SRAMs (blue) stand at the north end, and the
+   cells fill the inverted T between and below them: ``u_window`` green, the four processors yellow,
+   ``u_sequencer`` cyan, ``u_tile_regs`` magenta, ``u_ring_node`` dark green, ``u_mem_port`` red and
+   ``u_net_port`` purple. Logic without a register of its own takes the unit of the registers it feeds, and
+   clock and reset buffers stay grey. Fill and decap cells are hidden, so the top of the strip, which holds
+   only decaps, is black. The ruler on the south edge spans the signal pins.
 
 The ``fakeram_256x128`` is 16.72 um wide and 84 um tall, with all its pins on
 M4 along one vertical edge (read data at the bottom, address at the top). It
@@ -815,6 +828,16 @@ and an M5 and M6 grid that also crosses the SRAMs' M4 supply straps.
 
 Cluster
 ~~~~~~~
+
+.. figure:: figures/cluster_units.png
+   :width: 450
+   :alt: Routed cluster with the band's cells colored by unit
+
+   The routed cluster of cluster-12 (``make cluster-picture``). The tiles are outlined in two rows of four
+   around the central band: ``u_xbar`` green, ``u_emem`` yellow with its four SRAMs blue, ``u_west_gearbox``
+   cyan, ``u_east_gearbox`` magenta, ``u_ring_master`` red, ``u_clock_reset`` dark green and
+   ``u_cycle_barrier`` purple, the last two only specks. The rulers on the west and east edges span the link
+   pins, and the one on the south edge spans ``ring_in`` and ``ring_out``.
 
 The tiles stand in two rows of four with their pin edges facing a central band
 that runs the full width of the cluster. The north row holds ``u_tile_0`` to
