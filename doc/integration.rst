@@ -183,7 +183,9 @@ Supply pins
 ~~~~~~~~~~~
 
 Connect the chip grid from M8 to the cluster's M7 straps. The straps run
-north to south from 0.531 to 435.519 um, inside the die.
+north to south from 0.531 to 435.519 um, inside the die. No shape of the GDS
+lies outside the die of the abstract (``make handoff-readback``), and the die
+area that sign-off reports, 118,817 um2, is exactly that die.
 
 .. list-table::
    :header-rows: 1
