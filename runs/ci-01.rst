@@ -26,3 +26,7 @@ cluster's early sign-off. The bench, 12 runs of about 35 s of simulation in all,
 The whole of CI took 18.5 minutes, within the 20 minutes that it aims at. The function lane sets the time,
 and within it the mutants, whose survivors the command also tries to prove equivalent one at a time. No
 check was dropped.
+
+A second run from a clean clone of 3559068, the commit of release 1.0, passed in 20.4 minutes (1,225 s in the
+function lane, the other lanes as above), again alone on the machine. The mutants set the time in both runs,
+and their proofs of survivors make it vary by a minute or two.
