@@ -12,6 +12,7 @@
   "rtl/net_port.sv",
   "rtl/mem_port.sv",
   "rtl/ring_node.sv",
+  "rtl/revision.sv",
   "rtl/tile_regs.sv",
   "rtl/lec_tile.sv",
   "rtl/sram_256x64.sv",

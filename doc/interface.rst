@@ -608,10 +608,19 @@ net 0, unless it is a cycle marker.
 The port takes at most one word per ``clk_link`` cycle in each direction, so
 the link carries up to two flits per ``clk_link`` cycle each way. A received
 word's entry is freed, and its credit returned, once its flits have left for
-the crossbar. An empty second flit takes no net cycle, so with the crossbar
-taking each flit at once, the credit of a word of one flit returns 2
-``clk_link`` cycles after the word arrives and that of a word of two flits 3
-cycles after it.
+the crossbar. An empty flit takes no net cycle, and a cycle marker takes one
+net cycle without waiting for the crossbar.
+
+A word arrives on the rising ``clk_link`` edge at which the port samples it
+with ``east_in_valid`` high. Its credit returns on the rising edge at which the
+partner samples the credit pulse, one cycle after the port launches the pulse.
+When the crossbar takes every flit on the first net edge at which the port
+offers it, the credit of a word of one flit (a marker counts as a flit) returns
+exactly 2 ``clk_link`` cycles after the word arrives, and that of a word of two
+flits exactly 3 cycles after it. A credit never returns earlier than that.
+Credits return in the order of the words, at most one per cycle, so a credit
+that falls due in the same cycle as the previous word's returns one cycle
+later.
 
 Resets
 ------
@@ -797,11 +806,12 @@ answers busy. Instruction memories are not cleared by reset.
    * - 0 to 7
      - 8
      - ``TILE_INFO``
-     - 8
+     - 16
      - RO
-     - 0x40 + node
-     - bits 2:0 ``TILE``, bits 7:4 ``PROCESSORS``
-     - ``TILE`` is ``tile_id`` and ``PROCESSORS`` the number of processors.
+     - 0x1140 + node
+     - bits 2:0 ``TILE``, bits 7:4 ``PROCESSORS``, bits 15:8 ``REVISION``
+     - ``TILE`` is ``tile_id``, ``PROCESSORS`` the number of processors
+       and ``REVISION`` the design revision.
    * - 0 to 7
      - 9 to 63
      - reserved
@@ -833,9 +843,10 @@ answers busy. Instruction memories are not cleared by reset.
      - ``INFO``
      - 32
      - RO
-     - 0x1EC0_0008
-     - bits 7:0 ``TILES``, bits 31:16 ``ID``
-     - ``TILES`` is the number of tiles and ``ID`` reads ``0x1EC0``.
+     - 0x1EC0_1108
+     - bits 7:0 ``TILES``, bits 15:8 ``REVISION``, bits 31:16 ``ID``
+     - ``TILES`` is the number of tiles, ``REVISION`` the design revision
+       and ``ID`` reads ``0x1EC0``.
    * - 8
      - 3 to 63
      - reserved
@@ -844,6 +855,11 @@ answers busy. Instruction memories are not cleared by reset.
      - 0
      -
      - Reads 0, and a write is answered done and ignored.
+
+``REVISION`` holds the major number of the design's release in its high four
+bits and the minor number in its low four, so release 1.1 reads 0x11 in every
+tile and in the top. Each bit is set by a tie cell, which a metal-only change
+can swap, and every release sets the field.
 
 Writing ``RUN`` to 1 starts a stopped tile at step 0 of its next design
 cycle. Writing it to 0 stops the tile after it executes step 255. Until then

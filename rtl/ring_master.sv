@@ -17,7 +17,10 @@ module ring_master (
   localparam logic [5:0]  BARRIER_MASK = 6'd0;
   localparam logic [5:0]  ERRORS       = 6'd1;
   localparam logic [5:0]  INFO         = 6'd2;
-  localparam logic [31:0] INFO_VALUE   = 32'h1EC0_0008;
+  localparam logic [15:0] INFO_ID      = 16'h1EC0;
+  localparam logic [7:0]  INFO_TILES   = 8'd8;
+  // Revision 1.1: major in bits 7:4, minor in bits 3:0
+  localparam logic [7:0]  REVISION     = 8'h11;
 
   logic        ring_in_q;
   logic        ring_out_q;
@@ -31,6 +34,7 @@ module ring_master (
   logic [31:0] reg_rdata;
   logic [9:0]  mask_q;
   logic        east_lost_q;
+  logic [7:0]  revision_value;
 
   // Register the ring at both pins
   always_ff @(posedge clk_ring) begin
@@ -79,12 +83,18 @@ module ring_master (
     end
   end
 
+  revision #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .value (revision_value)
+  );
+
   // Read
   always_comb begin
     case (reg_index)
       BARRIER_MASK: reg_rdata = {22'd0, mask_q};
       ERRORS:       reg_rdata = {31'd0, east_lost_q};
-      INFO:         reg_rdata = INFO_VALUE;
+      INFO:         reg_rdata = {INFO_ID, revision_value, INFO_TILES};
       default:      reg_rdata = 32'd0;
     endcase
   end

@@ -38,6 +38,9 @@ module tile_regs #(
   localparam logic [5:0] INSTR_DATA = 6'd4;
   localparam logic [5:0] TILE_INFO  = 6'd8;
 
+  // Revision 1.1: major in bits 7:4, minor in bits 3:0
+  localparam logic [7:0] REVISION   = 8'h11;
+
   logic               run_q;
   logic               clearing_q;
   logic [7:0]         clear_addr_q;
@@ -49,6 +52,7 @@ module tile_regs #(
   logic [7:0]         access_addr_q;
   logic               capture_q;
   logic [3:0][31:0]   data_q;
+  logic [7:0]         revision_value;
 
   logic               write_control;
   logic               write_errors;
@@ -143,6 +147,12 @@ module tile_regs #(
   assign run_bit       = run_q;
   assign start_allowed = !clearing_q && !access_q && !capture_q && !reg_valid;
 
+  revision #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .value (revision_value)
+  );
+
   // Read registers
   always_comb begin
     reg_rdata = 32'd0;
@@ -150,7 +160,7 @@ module tile_regs #(
       CONTROL:    reg_rdata = {30'd0, clearing_q, run_q};
       STATUS:     reg_rdata = {cycles_done, last_step, 6'd0, clearing_q, running};
       ERRORS:     reg_rdata = {30'd0, load_busy_q, overrun_q};
-      TILE_INFO:  reg_rdata = {24'd0, 4'(PROCESSORS), 1'b0, tile_id};
+      TILE_INFO:  reg_rdata = {16'd0, revision_value, 4'(PROCESSORS), 1'b0, tile_id};
       default: begin
         if (reg_index[5:2] == INSTR_DATA[5:2]) begin
           reg_rdata = data_q[reg_index[1:0]];

@@ -27,8 +27,8 @@ DESIGN_VARS := DESIGN PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS MACRO_LIBS CORNER
   TYPICAL_LIB_FILES DONT_USE_CELLS SDC_FILE RCX_RULES POWER_NET GROUND_NET TILE_LIMITS
 
 # Synthesis
-TILE_MODULES := lec_tile sequencer instr_mem sram_256x128 window processor net_port mem_port tile_regs ring_node \
-  sync_2ff clock_gate clock_div
+TILE_MODULES := lec_tile sequencer instr_mem sram_256x128 window processor net_port mem_port revision tile_regs \
+  ring_node sync_2ff clock_gate clock_div
 SYNTH_LIB_FILES := $(SLOW_LIB_FILES) $(MACRO_LIBS)
 SYNTH_LEF_FILES := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
 SYNTH_DONT_USE := $(DONT_USE_CELLS)

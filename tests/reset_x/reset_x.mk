@@ -6,7 +6,8 @@ RESET_X_SIM := tools/gate_sim.sh
 RESET_X_BENCH := tests/reset_x/reset_x_tb.sv
 RESET_X_RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))
 RESET_X_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
-RESET_X_GATE = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RESET_X_GATE = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 
 reset_x = python3 tests/reset_x/reset_x.py --bench $(RESET_X_BENCH) --simulator $(RESET_X_SIM) \
   --cells $(RESET_X_GATE) --models $(RESET_X_MODELS) --idle $(RESET_X_IDLE)
