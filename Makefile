@@ -52,7 +52,8 @@ $(eval $(call stage_stamp,synth,$(DESIGN_VARS) $(SYNTH_VARS) TILE_MODULES SYNTH_
 $(eval $(call stage_stamp,floorplan,$(FLOORPLAN_VARS) $(SCAN_VARS),\
   $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/scan.tcl flow/tile/floorplan.tcl $(STAGE_COMMON)))
 $(eval $(call stage_stamp,pdn,$(PDN_VARS),$(FLOW_LIB)/pdn.tcl))
-$(eval $(call stage_stamp,place,$(PLACE_VARS) $(SCAN_VARS),$(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan.tcl))
+$(eval $(call stage_stamp,place,$(PLACE_VARS) $(SCAN_VARS),$(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan.tcl \
+  $(FLOW_LIB)/spares.tcl))
 $(eval $(call stage_stamp,detail_place,PORT_BUFFER SLEW_MARGIN CAP_MARGIN,$(FLOW_LIB)/detail_place.tcl))
 $(eval $(call stage_stamp,cts,$(CTS_VARS),$(FLOW_LIB)/cts.tcl flow/tile/clock.tcl))
 $(eval $(call stage_stamp,route,$(ROUTE_VARS),$(FLOW_LIB)/route.tcl))
@@ -60,7 +61,7 @@ $(eval $(call stage_stamp,detail_route,ROUTE_ITERATIONS ROUTE_WITH_OVERFLOW,$(FL
 $(eval $(call stage_stamp,finish,$(FINISH_VARS),$(FLOW_LIB)/finish.tcl))
 $(eval $(call stage_stamp,eco,$(ECO_VARS),$(FLOW_LIB)/eco.tcl flow/tile/eco.tcl))
 $(eval $(call stage_stamp,gds,KLAYOUT_TECH GDS_ALLOW_EMPTY,$(FLOW_LIB)/stream.py))
-$(eval $(call stage_stamp,views,VIEW_CORNERS,$(FLOW_LIB)/views.tcl))
+$(eval $(call stage_stamp,views,VIEW_CORNERS PDN_PIN_LAYER,$(FLOW_LIB)/views.tcl $(FLOW_LIB)/supply_pins.py))
 $(eval $(call stage_stamp,clocks,CLOCK_MODES CLOCK_FREE_PORTS_shift CLOCK_SLEW_CORNER,\
   $(FLOW_LIB)/clocks.tcl $(foreach mode,$(CLOCK_MODES),$(subst %,$(mode),$(MODE_SDC)))))
 $(eval $(call stage_stamp,ir,$(IR_VARS) IR_CORNER,$(FLOW_LIB)/ir.tcl))
@@ -198,8 +199,10 @@ check-tile-fault: $(TILE_RESULTS)/$(CHECK_STAGE).odb
 	  echo "tile: the check passed a damaged tile"; exit 1; fi
 	grep '^check: FAIL' $(TILE_LOGS)/check_fault.log
 
-# CI: the tile through global placement, held to its constraints and floorplan, and the check seen to fail
-ci-flow: place-tile check-tile check-tile-fault
+# CI: the tile through global placement, held to its constraints, floorplan and spare cell plan, and the checks
+# seen to fail
+ci-flow: SPARE_TILE_STAGE := 4_1_gplace
+ci-flow: place-tile check-tile check-tile-fault spare-check-tile spare-check-fault
 
 # Any script in a stage's surroundings, for reports and trials
 tile-run:
@@ -217,4 +220,5 @@ include tests/scan_shift/scan_shift.mk
 include tests/divider_phase/divider_phase.mk
 include tests/reset_x/reset_x.mk
 include scripts/regmap.mk
+include scripts/spares.mk
 include release.mk

@@ -15,7 +15,8 @@ endef
 
 # Collect the hand-off views of both levels. HANDOFF_BUILD names what is brought up to date first; empty, the
 # views are collected from the builds as they stand.
-HANDOFF_BUILD ?= tile tile-slack-table cluster-tile-views cluster cluster-flat-timing cluster-model-timing cluster-views
+HANDOFF_BUILD ?= tile tile-slack-table cluster-tile-views cluster cluster-flat-timing cluster-model-timing cluster-views \
+  spare-check
 CLUSTER_MODEL_PAIRS ?= $(CLUSTER_BUILD)/model
 handoff: $(HANDOFF_BUILD)
 	@echo "handoff: collecting views in $(HANDOFF)"
@@ -39,6 +40,8 @@ handoff: $(HANDOFF_BUILD)
 	@$(MAKE) --no-print-directory regmap REGMAP_OUT=$(HANDOFF)
 	@[ -f $(HANDOFF)/register_map.json ] || { echo "handoff: no register map was written"; exit 1; }
 	@cp doc/interface.rst $(HANDOFF)/
+	@for level in tile cluster; do [ -f $(SPARE_BUILD)/$$level.csv ] || { echo "handoff: no spare list of the $$level"; exit 1; }; \
+	  cp $(SPARE_BUILD)/$$level.csv $(HANDOFF)/$$level/spares.csv; done
 	@[ -f $(CLUSTER_MODEL_PAIRS)/slack_table.txt ] || \
 	  { echo "handoff: no slack table of the cluster's timing model in $(CLUSTER_MODEL_PAIRS)"; exit 1; }
 	@cp $(CLUSTER_MODEL_PAIRS)/slack_table.txt $(HANDOFF)/cluster/clock_pairs.txt
@@ -47,7 +50,7 @@ handoff: $(HANDOFF_BUILD)
 # Read-back of the hand-off views, as an integrator reads them: the abstracts placed in a scratch design, the GDS
 # against the abstracts and the plan's outlines, and each timing model against the netlist and parasitics at
 # each corner, a session each
-READBACK := build/hD
+READBACK := build/readback
 READBACK_CORNERS := slow fast
 READBACK_LEVELS := tile:$(DESIGN) cluster:$(CLUSTER_DESIGN)
 # Frozen outlines, at the origin
@@ -79,7 +82,7 @@ endef
 define readback_layout
 	@mkdir -p $(1)
 	@READBACK_OUT=$(1)/abstract.tsv READBACK_TECH_LEF=$(TECH_LEF) READBACK_LEFS="$(2) $(3)" \
-	  READBACK_DESIGNS="$(DESIGN) $(CLUSTER_DESIGN)" \
+	  READBACK_DESIGNS="$(DESIGN) $(CLUSTER_DESIGN)" READBACK_PIN_LAYERS="$(PDN_PIN_LAYER) $(CLUSTER_PDN_PIN_LAYER)" \
 	  READBACK_DEFS="$(HANDOFF)/tile/$(DESIGN).def $(HANDOFF)/cluster/$(CLUSTER_DESIGN).def" \
 	  $(PNR_TOOL) scripts/readback_abstract.tcl > $(1)/abstract.log 2>&1 || { tail -20 $(1)/abstract.log; exit 1; }
 	@grep -h "^readback:" $(1)/abstract.log
@@ -107,21 +110,28 @@ handoff-readback:
 	@python3 scripts/readback.py --work $(READBACK) --levels $(READBACK_LEVELS) --corners $(READBACK_CORNERS) \
 	  --tolerance $(READBACK_OPTIMISM_PS) --unmodeled $(READBACK_UNMODELED) --out $(HANDOFF)/readback.txt
 
-# The layout read-back on an abstract of the wrong size, which it must fail
+# The layout read-back on a cluster abstract of the wrong size and with a supply pin shape off its pin layer,
+# which it must fail
 READBACK_FAULT := $(READBACK)/fault
+READBACK_FAULT_CASES := lef_size supply_layer
 handoff-readback-fault: PNR_THREADS := 4
 handoff-readback-fault:
 	@mkdir -p $(READBACK_FAULT)
-	@sed -f tests/cases/readback/lef_size.sed $(HANDOFF)/cluster/$(CLUSTER_DESIGN).lef > $(READBACK_FAULT)/$(CLUSTER_DESIGN).lef
-	@! cmp -s $(HANDOFF)/cluster/$(CLUSTER_DESIGN).lef $(READBACK_FAULT)/$(CLUSTER_DESIGN).lef \
-	  || { echo "readback fault: the case left the abstract as it was"; exit 1; }
-	@echo "readback fault: cluster abstract with its SIZE changed"
+	@for case in $(READBACK_FAULT_CASES); do \
+	  ! sed -f tests/cases/readback/$$case.sed $(HANDOFF)/cluster/$(CLUSTER_DESIGN).lef \
+	    | cmp -s - $(HANDOFF)/cluster/$(CLUSTER_DESIGN).lef \
+	    || { echo "readback fault: the case $$case left the abstract as it was"; exit 1; }; done
+	@sed $(foreach case,$(READBACK_FAULT_CASES),-f tests/cases/readback/$(case).sed) \
+	  $(HANDOFF)/cluster/$(CLUSTER_DESIGN).lef > $(READBACK_FAULT)/$(CLUSTER_DESIGN).lef
+	@echo "readback fault: cluster abstract with its SIZE changed and an M2 shape on its VDD pin"
 	$(call readback_layout,$(READBACK_FAULT),$(HANDOFF)/tile/$(DESIGN).lef,$(READBACK_FAULT)/$(CLUSTER_DESIGN).lef)
 	@grep -q "lec_cluster SIZE .* differs from the DEF's die" $(READBACK_FAULT)/abstract.log \
 	  || { echo "readback fault: the abstract check passed a wrong SIZE"; exit 1; }
 	@grep -q "^verdict.FAIL" $(READBACK_FAULT)/cluster_gds.tsv \
 	  || { echo "readback fault: the GDS check passed a wrong SIZE"; exit 1; }
-	@echo "readback fault: the wrong SIZE failed both checks, as it must"
+	@grep -q "lec_cluster supply pin VDD has .* on M2, off its pin layer $(CLUSTER_PDN_PIN_LAYER)" \
+	  $(READBACK_FAULT)/abstract.log || { echo "readback fault: the abstract check passed a supply pin on M2"; exit 1; }
+	@echo "readback fault: the wrong SIZE failed both checks and the M2 supply shape failed the abstract check, as they must"
 
 # Layout pictures with the cells colored by unit
 OPENROAD ?= openroad
@@ -170,5 +180,6 @@ release: signoff
 	@$(MAKE) --no-print-directory handoff HANDOFF_BUILD=cluster-views
 	@$(MAKE) --no-print-directory handoff-readback
 
-own-checks: check-tile tile-slack-table scan-shift divider-phase reset-x cluster-flat-timing cluster-model-timing cluster-clock-checks
+own-checks: check-tile tile-slack-table scan-shift divider-phase reset-x cluster-flat-timing cluster-model-timing cluster-clock-checks \
+  spare-check
 	@echo "own checks: PASS"

@@ -206,9 +206,16 @@ area that sign-off reports, 118,817 um2, is exactly that die.
      - 0.544
      - 10.8
 
-The abstract also lists shorter M7 shapes over the tile rows and the band's M1,
-M2 and M6 supply shapes as ``VDD`` and ``VSS`` pin shapes (read-back on
-cluster-12). Connect only the M7 straps.
+Each abstract carries its supply pins on one layer only, the layer that the
+next level connects to. The tile's pins are its M6 straps, which the cluster's
+M7 straps cross, and the cluster's pins are its M7 straps, including shorter
+straps over the tile rows. Every other supply shape of a block, such as the
+band's M1 and M2 rails and M6 straps where they meet the die edge, is written
+as an obstruction on its own layer, and the DEF has supply pins on the pin
+layer alone. ``make handoff-readback`` fails on a supply pin shape on any other
+layer. The abstract and DEF of release 1.0 (cluster-12) still list the band's
+M1, M2 and M6 shapes as ``VDD`` and ``VSS`` pin shapes, so with that release
+you connect only the M7 straps.
 
 Clocks
 ------

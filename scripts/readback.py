@@ -45,7 +45,8 @@ for row in rows[:-1]:
         lines.append(f"  {row[1]}: obstructions {row[2]}")
 for message in (work / "abstract.log").read_text().splitlines() if (work / "abstract.log").is_file() else []:
     if message.startswith("readback: ") and ("differs" in message or "beyond" in message or "off every" in message
-                                             or "missing" in message or ", on " in message):
+                                             or "missing" in message or ", on " in message
+                                             or "supply pin" in message):
         lines.append("  " + message[len("readback: "):])
 result = verdict(rows, "abstract.tsv")
 lines.append(f"  abstracts: {result}")

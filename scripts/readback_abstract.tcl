@@ -39,12 +39,15 @@ proc def_view {path} {
 }
 
 # Scratch design with one copy of each block, side by side
+if {[llength $env(READBACK_PIN_LAYERS)] != [llength $env(READBACK_DESIGNS)]} {
+  error "readback: READBACK_PIN_LAYERS needs one supply pin layer for each design"
+}
 set chip [odb::dbChip_create $db]
 set block [odb::dbBlock_create $chip readback]
 set failed 0
 set table [open $out w]
 set x 0
-foreach design $env(READBACK_DESIGNS) def $env(READBACK_DEFS) {
+foreach design $env(READBACK_DESIGNS) def $env(READBACK_DEFS) pin_layer $env(READBACK_PIN_LAYERS) {
   set master [$db findMaster $design]
   if {$master eq "NULL"} { error "readback: no abstract of $design" }
   set inst [odb::dbInst_create $block $master u_$design]
@@ -67,10 +70,19 @@ foreach design $env(READBACK_DESIGNS) def $env(READBACK_DEFS) {
   set layers {}
   set outside 0
   set names {}
+  set supplies {}
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] in {POWER GROUND}} {
-      foreach mpin [$mterm getMPins] { foreach shape [$mpin getGeometry] { dict incr layers "[[$shape getTechLayer] getName] supply" } }
+      set supply [dict create $pin_layer 0]
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [[$shape getTechLayer] getName]
+          dict incr layers "$layer supply"
+          dict incr supply $layer
+        }
+      }
+      dict set supplies [$mterm getName] $supply
       continue
     }
     lappend names [$mterm getName]
@@ -108,6 +120,24 @@ foreach design $env(READBACK_DESIGNS) def $env(READBACK_DEFS) {
     incr failed
   }
   puts $table "pin_layers\t$design\t[join [lmap {layer count} $layers { list $layer $count }] {, }]"
+
+  # Find supply pin shapes off the pin layer, where only obstructions belong
+  if {![dict size $supplies]} {
+    puts "readback: $design abstract has no supply pin"
+    incr failed
+  }
+  dict for {name supply} $supplies {
+    dict for {layer count} $supply {
+      if {$layer eq $pin_layer && !$count} {
+        puts "readback: $design supply pin $name has no shape on its pin layer $pin_layer"
+        incr failed
+      } elseif {$layer ne $pin_layer} {
+        set noun [expr {$count == 1 ? "shape" : "shapes"}]
+        puts "readback: $design supply pin $name has $count $noun on $layer, off its pin layer $pin_layer"
+        incr failed
+      }
+    }
+  }
 
   # Obstructions, which must stay inside the outline
   set obstructions {}

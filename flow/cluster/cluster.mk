@@ -31,7 +31,8 @@ cluster_env = DESIGN=$(CLUSTER_DESIGN) DESIGN_DIR=flow/cluster \
   CTS_BUFFERS="$(CLUSTER_CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CLUSTER_CTS_ROOT_BUFFER) \
   CLOCK_ROOT_BUFFER=$(CLUSTER_CTS_ROOT_BUFFER) MAX_ROUTING_LAYER=$(CLUSTER_MAX_ROUTING_LAYER) \
   ROUTING_ADJUSTMENTS="$(CLUSTER_ROUTING_ADJUSTMENTS)" ROUTE_WITH_OVERFLOW=$(CLUSTER_ROUTE_WITH_OVERFLOW) \
-  PLACE_PADDING=$(CLUSTER_PLACE_PADDING)
+  PLACE_PADDING=$(CLUSTER_PLACE_PADDING) SPARE_PITCH=$(CLUSTER_SPARE_PITCH) \
+  SPARE_DISTANCE_MAX=$(CLUSTER_SPARE_DISTANCE_MAX) SPARE_REVISION="$(CLUSTER_SPARE_REVISION)"
 
 # Run one layout stage of the cluster: stage name, script
 define cluster_stage
@@ -94,7 +95,8 @@ $(CLUSTER_RESULTS)/3_pdn.odb: $(CLUSTER_RESULTS)/2_floorplan.odb $(FLOW_LIB)/pdn
 	$(call cluster_stage,3_pdn,$(FLOW_LIB)/pdn.tcl)
 
 place-cluster: $(CLUSTER_RESULTS)/4_2_place.odb
-$(CLUSTER_RESULTS)/4_1_gplace.odb: $(CLUSTER_RESULTS)/3_pdn.odb $(FLOW_LIB)/place.tcl flow/cluster/scan.tcl
+$(CLUSTER_RESULTS)/4_1_gplace.odb: $(CLUSTER_RESULTS)/3_pdn.odb $(FLOW_LIB)/place.tcl flow/cluster/scan.tcl \
+    $(FLOW_LIB)/spares.tcl
 	$(call cluster_stage,4_1_gplace,$(FLOW_LIB)/place.tcl)
 
 $(CLUSTER_RESULTS)/4_2_place.odb: $(CLUSTER_RESULTS)/4_1_gplace.odb $(FLOW_LIB)/detail_place.tcl
@@ -143,7 +145,8 @@ CLUSTER_VIEW_CORNERS := slow typical fast
 CLUSTER_VIEW_FILES := $(CLUSTER_VIEW_DIR)/$(CLUSTER_DESIGN).lef \
   $(foreach corner,$(CLUSTER_VIEW_CORNERS),$(CLUSTER_VIEW_DIR)/$(CLUSTER_DESIGN)_$(corner).lib)
 CLUSTER_VIEW_INPUTS := $(abspath $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).odb $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).spef \
-  $(CLUSTER_VIEWS) $(TILE_VIEW_DIR)/lec_tile_typical.lib) $(FLOW_LIB)/views.tcl $(CLUSTER_SDC) flow/cluster/setup.tcl
+  $(CLUSTER_VIEWS) $(TILE_VIEW_DIR)/lec_tile_typical.lib) $(FLOW_LIB)/views.tcl $(FLOW_LIB)/supply_pins.py $(CLUSTER_SDC) \
+  flow/cluster/setup.tcl
 
 # Run one views session: log name, corner, abstract or not, folder
 define cluster_view

@@ -53,6 +53,10 @@ CLUSTER_SRAM_MW := 2.5
 CLUSTER_PLACE_DENSITY := 0.45
 CLUSTER_PLACE_PADDING := 1
 
+# Spare cells: the tile's mix on a wider grid over the band
+CLUSTER_SPARE_PITCH := 30
+CLUSTER_SPARE_DISTANCE_MAX := 25
+CLUSTER_SPARE_REVISION := u_ring_master/u_revision/g_bit*u_tie
 # Clock tree
 CLUSTER_CTS_MAX_SKEW := 40
 CLUSTER_CTS_BUFFERS := BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L

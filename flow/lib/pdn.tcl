@@ -40,6 +40,32 @@ if {[file exists $design_dir/pdn.tcl]} {
 
 pdngen
 
+# Keep supply pins on the pin layer alone; pdngen also pins rails and straps of other layers where they meet
+# the die edge, which the next level must not connect to
+set pin_layer [[[ord::get_db] getTech] findLayer $env(PDN_PIN_LAYER)]
+set removed 0
+foreach name [list $env(POWER_NET) $env(GROUND_NET)] {
+  foreach bterm [[[ord::get_db_block] findNet $name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set kept {}
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $pin_layer} {
+          lappend kept [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+          incr removed
+        }
+      }
+      if {[llength $kept] == [llength [$bpin getBoxes]]} continue
+      odb::dbBPin_destroy $bpin
+      if {![llength $kept]} continue
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box $kept { odb::dbBox_create $bpin $pin_layer {*}$box }
+      $bpin setPlacementStatus FIRM
+    }
+  }
+}
+puts "pdn: removed $removed supply pin shapes off $env(PDN_PIN_LAYER)"
+
 # Every supply pin on its net
 global_connect
 check_power_grid -net $env(POWER_NET)

@@ -1,6 +1,7 @@
 # Global placement stage
 source $env(FLOW_LIB)/setup.tcl
 source $env(FLOW_LIB)/scan.tcl
+source $env(FLOW_LIB)/spares.tcl
 if {[file exists $design_dir/scan.tcl]} { source $design_dir/scan.tcl }
 load_design 3_pdn
 read_constraints 0
@@ -10,7 +11,8 @@ set options [list -timing_driven -routability_driven -density $env(PLACE_DENSITY
   -pad_left $env(PLACE_PADDING) -pad_right $env(PLACE_PADDING)]
 global_placement {*}$options
 
-# Chains by location, then the placement again from there
+# Spare groups on a grid over the logic, fixed, then chains by location and the placement again from there
+spare_insert
 scan_stitch
 global_placement -incremental {*}$options
 

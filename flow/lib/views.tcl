@@ -18,4 +18,10 @@ read_spef $results/$env(FINAL_STAGE).spef
 write_timing_model -corner $corner -library_name ${design}_$corner $results/${design}_$corner.lib
 
 # Abstract, once
-if {$env(VIEW_ABSTRACT)} { write_abstract_lef -bloat_occupied_layers $results/$design.lef }
+if {$env(VIEW_ABSTRACT)} {
+  write_abstract_lef -bloat_occupied_layers $results/$design.lef
+
+  # Keep supply pins on the layer that the next level connects, and any other supply shape that the writer
+  # lists as a pin shape as an obstruction
+  puts [exec python3 $env(FLOW_LIB)/supply_pins.py $results/$design.lef --layer $env(PDN_PIN_LAYER)]
+}

@@ -1,0 +1,41 @@
+# Spare cell check of both levels, and the list of spares for the hand-off
+
+SPARE_BUILD := build/spares
+SPARE_TILE_STAGE ?= $(FINAL_STAGE)
+SPARE_DOMAINS := $(SPARE_CORE_DOMAIN) $(SPARE_RING_DOMAIN)
+spare_env = SPARE_LEVEL=$(1) SPARE_DB=$(2) SPARE_DOMAINS="$(SPARE_DOMAINS)" MACRO_LEFS="$(3)"
+
+.PHONY: spare-check spare-check-tile spare-check-cluster spare-check-fault
+
+spare-check: spare-check-tile spare-check-cluster
+
+spare-check-tile:
+	@mkdir -p $(SPARE_BUILD)
+	@$(call spare_env,tile,$(TILE_RESULTS)/$(SPARE_TILE_STAGE).odb,$(MACRO_LEFS)) SPARE_LIST=$(SPARE_BUILD)/tile.csv \
+	  $(PNR_TOOL) scripts/spare_check.tcl > $(SPARE_BUILD)/tile.log 2>&1 || true
+	@grep '^spares' $(SPARE_BUILD)/tile.log || { tail -5 $(SPARE_BUILD)/tile.log; exit 1; }
+	@tail -1 $(SPARE_BUILD)/tile.log | grep -q '^spares tile: PASS'
+
+spare-check-cluster:
+	@mkdir -p $(SPARE_BUILD)
+	@$(cluster_env) $(call spare_env,cluster,$(CLUSTER_RESULTS)/$(CLUSTER_FINAL).odb,$(CLUSTER_MACRO_LEFS)) \
+	  MACRO_HALO=0 SPARE_LIST=$(SPARE_BUILD)/cluster.csv $(PNR_TOOL) scripts/spare_check.tcl \
+	  > $(SPARE_BUILD)/cluster.log 2>&1 || true
+	@grep '^spares' $(SPARE_BUILD)/cluster.log || { tail -5 $(SPARE_BUILD)/cluster.log; exit 1; }
+	@tail -1 $(SPARE_BUILD)/cluster.log | grep -q '^spares cluster: PASS'
+
+# The check on a damaged copy of the tile, which it must fail with each damage named
+SPARE_FAULT := $(SPARE_BUILD)/fault
+SPARE_FAULT_MESSAGES := 'FAIL: every data input of a spare on a tie cell' 'FAIL: every spare flop stitched into a chain' \
+  'FAIL: every one of .* logic cells within' 'FAIL: 8 revision bits'
+spare-check-fault:
+	@mkdir -p $(SPARE_FAULT)
+	@$(call spare_env,tile,$(TILE_RESULTS)/$(SPARE_TILE_STAGE).odb,$(MACRO_LEFS)) \
+	  SPARE_DAMAGED_DB=$(SPARE_FAULT)/damaged.odb $(PNR_TOOL) scripts/spare_damage.tcl > $(SPARE_FAULT)/damage.log 2>&1 \
+	  || { tail -5 $(SPARE_FAULT)/damage.log; exit 1; }
+	@grep '^damage:' $(SPARE_FAULT)/damage.log
+	@if $(call spare_env,tile,$(SPARE_FAULT)/damaged.odb,$(MACRO_LEFS)) $(PNR_TOOL) scripts/spare_check.tcl \
+	    > $(SPARE_FAULT)/check.log 2>&1; then echo "spares: the check passed a damaged tile"; exit 1; fi
+	@for message in $(SPARE_FAULT_MESSAGES); do \
+	  grep "^spares tile: $$message" $(SPARE_FAULT)/check.log || { echo "spares: no failure for $$message"; exit 1; }; done
+	@echo "spares: the damaged tile failed, as it must"
