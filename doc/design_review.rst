@@ -372,3 +372,62 @@ None of them changed the RTL. Each fix was judged on the run named in the last c
        tile 0's send queue behind withheld credits. Survivors that no short test reaches are listed with
        the reason in the sign-off record.
      - ``workload`` and ``latency``; each check failed on a copy of the RTL with its mutation
+
+Release 1.1 review
+------------------
+
+A reading of the release 1.0 hand-off as a chip integrator and a physical design lead read a block's hand-off
+found the cases below. Release 1.1 changes the base layers once, so that the next release can be a metal-only
+change on it. The revision registers are the one RTL change, made because a metal-only release must be told
+apart from its base by software.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R32
+     - After the base layers are made, a wrong stall condition, a port's control, a register's reset or enable
+       or a missing register stage can be mended only with new base layers, because neither level has a spare
+       cell.
+     - high
+     - Spare groups (two scan flops, a tie cell and eleven gates) on a 15 um grid in the tile and a 30 um grid
+       in the cluster, inserted after global placement, fixed, gates under ``dont_touch``, flops clocked and
+       in the chains. The plan derives the mix, the pitch and the distance.
+     - ``make spare-check`` on each level's final database; ``spare-check-fault``
+   * - R33
+     - A chip with a metal-only change reads the same as its base, so software cannot tell which design it
+       runs.
+     - medium
+     - ``TILE_INFO`` and the top's ``INFO`` carry a revision field. Each bit comes from its own tie cell with
+       the other tie cell abutting it, so metals alone can set the field.
+     - ``regmap`` run (fails on a copy of the RTL with revision 1.2 at either level); ``make spare-check``
+       (revision pairs)
+   * - R34
+     - The README names release 1.0 by a tag that the repository does not carry, so an integrator cannot
+       find what was signed off.
+     - low
+     - The README names each release by its build commit, documents commit and sign-off run, in one table.
+     - README
+   * - R35
+     - The cluster's abstract and DEF list the band's M1, M2 and M6 supply shapes at the die edge as supply
+       pins, so a tool at the next level may connect to them.
+     - medium
+     - The power grid stage keeps supply pins on the pin layer only, the abstract writer's output keeps supply
+       pin shapes on that layer and moves any other into the obstructions, and the read-back fails on a
+       supply pin shape off the pin layer.
+     - ``make handoff-readback`` (failed on the 1.0 cluster abstract with 650 M1, 650 M2 and 162 M6 shapes
+       per net); ``handoff-readback-fault``
+   * - R36
+     - The specification gives the east credit turnaround as exactly 2 and 3 ``clk_link`` cycles, and the bench
+       compared one-flit with two-flit words only, so a credit one cycle late passed.
+     - medium
+     - The ``credits`` run ends with a probe of 96 words with the tiles stopped and checks every credit at
+       exactly 2 or 3 cycles. Every other word is held to no earlier than that. The interface states where
+       arrival and return are measured, and the in-order rule.
+     - ``credits`` (fails on a copy of the east gearbox with one cycle of credit delay, and on one that
+       credits a two-flit word after its first flit)

@@ -882,6 +882,95 @@ capacity beside the tile's pins, and cluster-11, whose rows were not aligned, ke
 the tile clock pins. The rows are 5.13 um from the die's north and south edges, and the band is 179.55 um
 tall. The band holds about 3,400 um2 of cells (6.6% of its free area), and the flat cluster is at about 24%.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that once the base layers are made a
+function can still be changed by a metal-only change. The fixes that such a
+change most often needs in this design are a changed condition in the
+sequencer's stall, a changed control of a packer or a port, a register's
+reset or enable, and one more register stage on a path. Each needs a few
+simple gates next to the logic, or a flip-flop on the right clock. The library
+has no multiplexer, so an ``AO22`` with an inverter on its select stands in for
+a 2-to-1 multiplexer, and an ``AOI22`` gives the inverting form.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1``
+     - 2
+     - one more register stage, or a register with a new enable or reset
+   * - ``INVx2``
+     - 2
+     - inversion, the multiplexer's select
+   * - ``BUFx2``
+     - 1
+     - a longer wire to a moved load
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - a term added to a condition
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - an enable or reset merged into a data input
+   * - ``AO22x1``, ``AOI22x1``
+     - 1 each
+     - a 2-to-1 multiplexer
+   * - ``TIELOx1``
+     - 1
+     - ties every data input of the group
+
+A group is 14 cells and 1.82 um2 in two rows. Groups stand at the centers of a
+square grid over the standard-cell area, one in every grid square that holds
+logic after global placement, each moved to the nearest free sites within half
+a pitch. The tile uses a 15 um grid over its logic column and south band, and
+the cluster a 30 um grid over its band. The tile's spares serve all eight
+copies at once.
+
+The pitch follows from the wire that a spare costs. A fix routes a wire from
+the logic to the spare and back, about 2.8 times the spare's distance once
+the route is Manhattan. The platform's signal wire has 32 ohm/um and
+0.173 fF/um. At 15 um the round trip is about 42 um, 7.3 fF and 1.4 kohm,
+which adds about 25 ps behind an x1 driver at the slow corner, beside a worst
+setup slack of +190 ps in the tile (signoff-03). The band's logic is sparse
+(about 7% of its free area), and the top's worst setup slack on the tile's
+timing model is +105 ps (signoff-03), so the cluster takes a 30 um grid with
+spares at most 25 um away, about 50 ps of wire. The own spare check holds every
+logic cell within 15 um of a group in the tile and within 25 um in the
+cluster.
+
+The spares are inserted after global placement, as the tree and repair buffers
+are, so the tile's starting utilization stays at 47.8%. They are placed fixed,
+and then the chains are stitched and the placement refined around them. Gates
+and tie cells are under ``dont_touch``, so repair never resizes, buffers or
+removes them. Gate outputs stay open. Each flip-flop has its clock pin on its
+domain's main clock net before the tree is built and is left free for the tree
+builder, which balances it with the other registers (a ``dont_touch`` flop stops
+the tree builder). Its data input is tied, its scan enable is on ``scan_en``,
+and it is stitched into its domain's chain by location. A flip-flop taken into
+use by metals alone is therefore clocked, balanced, loaded and observed in
+shift. The flops of the two groups nearest the ring logic are on
+``clk_ring``, every other one on ``clk_core``.
+
+Each revision bit (see the register map in ``doc/interface.rst``) comes from
+its own tie cell, and the other tie cell stands abutting it, unconnected and
+fixed, named ``spare_revision_N`` for bit N. A metal-only change sets a bit to
+the other value by moving the bit's connection from one tie cell's output to
+the other's, on M1 and M2 beside the two cells.
+
+Spare groups are named ``spare_NN_CELL_I``. ``make spare-check`` reads each
+level's final database and holds it to this plan: every group has the mix
+above and is fixed, every logic cell lies within the distance above, every
+data input of a spare is on a tie cell (clock, scan-enable and scan-input pins
+excepted), gate outputs are open, gates and tie cells are under
+``dont_touch``, every spare flop is on a domain clock, on ``scan_en`` and in a
+chain both ways, and each revision bit has its other tie cell abutting. It
+writes the list of spares (name, cell, position, clock) that goes with the
+hand-off. ``make spare-check-fault`` damages a copy of the tile and must see
+each damage fail.
+
 Test
 ----
 

@@ -32,3 +32,5 @@ tile-12,tile,7_final,181.4,0.0,13.1,0,0,4933
 cluster-12,cluster,8_eco,104.7,0.0,11.7,0,0,3425
 signoff-03-tile,tile,signoff,190.9,0.0,12.5,0,0,4933
 signoff-03-cluster,cluster,signoff,129.7,0.0,10.7,0,0,3425
+tile-13,tile,7_final,157.1,0.0,10.2,0,0,4967
+cluster-13,cluster,8_eco,99.7,0.0,11.9,0,0,3512

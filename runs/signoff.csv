@@ -2,32 +2,32 @@ name,figure,value
 cluster,bench_cut_net_clocks,12
 cluster,bench_design_cycle_clocks,256
 cluster,bench_workload_start_ns,47700
-cluster,cell_area_um2,3425.37
+cluster,cell_area_um2,3511.81
 cluster,core_area_um2,47747.4
 cluster,die_area_um2,118817
-cluster,excepted_endpoints,264
+cluster,excepted_endpoints,268
 cluster,exceptions,18
-cluster,hold_slack_ns,0.010662
+cluster,hold_slack_ns,0.011071
 cluster,max_delays_ns,6.1765
 cluster,period_ns,1.1765
 cluster,power_mw,143.969
-cluster,setup_slack_ns,0.129653
-cluster,synth_cells,15488
-cluster,timed_endpoints,19588
-cluster,wire_length_um,324085
+cluster,setup_slack_ns,0.096474
+cluster,synth_cells,15524
+cluster,timed_endpoints,19836
+cluster,wire_length_um,321207
 tile,bench_cut_net_clocks,12
 tile,bench_design_cycle_clocks,256
 tile,bench_workload_start_ns,47700
-tile,cell_area_um2,2093.82
+tile,cell_area_um2,2128.39
 tile,core_area_um2,7302.6
 tile,die_area_um2,7698.94
 tile,excepted_endpoints,892
 tile,exceptions,12
-tile,hold_slack_ns,0.012513
+tile,hold_slack_ns,0.01135
 tile,max_delays_ns,6.1765
 tile,period_ns,1.1765
-tile,power_mw,15.6306
-tile,setup_slack_ns,0.190918
-tile,synth_cells,13659
-tile,timed_endpoints,8606
-tile,wire_length_um,118738
+tile,power_mw,15.7576
+tile,setup_slack_ns,0.171519
+tile,synth_cells,13610
+tile,timed_endpoints,8686
+tile,wire_length_um,116970
