@@ -18,13 +18,13 @@ proc spread {frontier inputs_only} {
       set group $unit([$inst getName])
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
+        if {$net eq "NULL" || [dict exists $::unfollowed [$net getName]]} continue
         if {$inputs_only && ![$iterm isInputSignal]} continue
         foreach other [$net getITerms] {
           if {$inputs_only && ![$other isOutputSignal]} continue
           set cell [$other getInst]
           set name [$cell getName]
-          if {![info exists unit($name)] && [[$cell getMaster] getType] eq "CORE"} {
+          if {![info exists unit($name)] && ![string match spare_* $name] && [[$cell getMaster] getType] eq "CORE"} {
             set unit($name) $group
             lappend next $cell
           }
@@ -33,6 +33,18 @@ proc spread {frontier inputs_only} {
     }
     set frontier $next
   }
+}
+
+# Nets never followed: supply, clock and high-fanout nets, and the tie nets of spare cells
+set ::unfollowed [dict create]
+foreach net [$block getNets] {
+  set skip [expr {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40}]
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$pin in {CLK GCLK} || [string match TIE* $master]} { set skip 1 }
+  }
+  if {$skip} { dict set ::unfollowed [$net getName] 1 }
 }
 
 # Seed the units from the registers' hierarchical names

@@ -175,17 +175,27 @@ set clock_faults {}
 set enable_faults {}
 set flops 0
 set domains [dict create]
+set used {}
 dict for {group insts} $groups {
   foreach inst $insts {
     set name [plain [$inst getName]]
     set master [[$inst getMaster] getName]
     set is_flop [expr {$master eq $flop_name}]
     if {!$is_flop && ![$inst isDoNotTouch]} { lappend touchable $name }
+
+    # Spares that a metal-only change has taken into use keep only the chain and clock rules
+    set in_use 0
+    foreach pattern $env(SPARE_USED) { if {[string match $pattern $name]} { set in_use 1 } }
+    if {$in_use} {
+      lappend used $name
+      if {!$is_flop} continue
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
       if {$master in $tie_masters} continue
+      if {$in_use} continue
       if {[$iterm isOutputSignal]} {
         if {!$is_flop && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
           lappend driven $name/$pin
@@ -210,6 +220,7 @@ dict for {group insts} $groups {
     if {!$from_ok || !$to_ok} { lappend chain_breaks "$name (in $from, out $to)" }
   }
 }
+puts "spares $level: [llength $used] spares in use by a metal-only change ([join $used {, }])"
 check {![llength $untied]} "every data input of a spare on a tie cell ([llength $untied] not: [join [lrange $untied 0 4] {, }])"
 check {![llength $driven]} "every spare gate output open ([join [lrange $driven 0 4] {, }])"
 check {![llength $touchable]} "every spare gate and tie cell under dont_touch ([join [lrange $touchable 0 4] {, }])"
@@ -219,7 +230,7 @@ check {[dict size $domains] == [llength $env(SPARE_DOMAINS)]} "spare flops in ev
 check {![llength $enable_faults]} "every spare flop on $env(SCAN_ENABLE) ([join [lrange $enable_faults 0 4] {, }])"
 check {![llength $chain_breaks]} "every spare flop stitched into a chain ([join [lrange $chain_breaks 0 2] {; }])"
 
-# Revision bits: the other tie cell beside each bit's own, open
+# Revision bits: a tie-high and a tie-low cell abutting for each bit, exactly one of them connected
 set revision_faults {}
 set bits 0
 foreach inst [$block getInsts] {
@@ -228,19 +239,26 @@ foreach inst [$block getInsts] {
   incr bits
   regexp {g_bit\[(\d+)\]} $name -> bit
   set spare [$block findInst spare_revision_$bit]
-  set master [[$inst getMaster] getName]
-  set other [expr {$master eq $tie_high_name ? $tie_low_name : $tie_high_name}]
-  if {$spare eq "NULL" || [[$spare getMaster] getName] ne $other} { lappend revision_faults "bit $bit has no $other"; continue }
+  if {$spare eq "NULL"} { lappend revision_faults "bit $bit has no spare_revision_$bit"; continue }
+  set masters [lsort [list [[$inst getMaster] getName] [[$spare getMaster] getName]]]
+  if {$masters ne [lsort $tie_masters]} { lappend revision_faults "bit $bit: cells $masters"; continue }
   set a [$inst getBBox]
   set b [$spare getBBox]
   set gap [um [expr {max([$a xMin], [$b xMin]) - min([$a xMax], [$b xMax])}]]
-  if {[$a yMin] != [$b yMin] || $gap > 0.001} { lappend revision_faults "bit $bit: spare not beside its tie cell" }
-  foreach iterm [$spare getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend revision_faults "bit $bit: spare connected" }
+  if {[$a yMin] != [$b yMin] || $gap > 0.001} { lappend revision_faults "bit $bit: tie cells not abutting" }
+  set connected 0
+  foreach cell [list $inst $spare] {
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr connected
+      }
+    }
   }
+  if {$connected != 1} { lappend revision_faults "bit $bit: $connected tie cells connected" }
   if {![$inst isDoNotTouch] || ![$spare isDoNotTouch]} { lappend revision_faults "bit $bit: not under dont_touch" }
 }
-check {$bits == 8 && ![llength $revision_faults]} "8 revision bits, each with the other tie cell abutting ($bits found; [join $revision_faults {, }])"
+check {$bits == 8 && ![llength $revision_faults]} "8 revision bits, each a tie-high and a tie-low cell abutting, one connected ($bits found; [join $revision_faults {, }])"
 
 # Utilization after layout with and without the spares
 set core [$block getCoreArea]

@@ -3,7 +3,12 @@
 SPARE_BUILD := build/spares
 SPARE_TILE_STAGE ?= $(FINAL_STAGE)
 SPARE_DOMAINS := $(SPARE_CORE_DOMAIN) $(SPARE_RING_DOMAIN)
-spare_env = SPARE_LEVEL=$(1) SPARE_DB=$(2) SPARE_DOMAINS="$(SPARE_DOMAINS)" MACRO_LEFS="$(3)"
+# Spares that a metal-only change takes into use, by instance name, at each level; they keep only the clock and
+# chain rules
+SPARE_USED_tile :=
+SPARE_USED_cluster :=
+spare_env = SPARE_LEVEL=$(1) SPARE_DB=$(2) SPARE_DOMAINS="$(SPARE_DOMAINS)" MACRO_LEFS="$(3)" \
+  SPARE_USED="$(SPARE_USED_$(1))"
 
 .PHONY: spare-check spare-check-tile spare-check-cluster spare-check-fault
 
