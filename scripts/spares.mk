@@ -14,7 +14,7 @@ spare_env = SPARE_LEVEL=$(1) SPARE_DB=$(2) SPARE_DOMAINS="$(SPARE_DOMAINS)" MACR
 
 spare-check: spare-check-tile spare-check-cluster
 
-spare-check-tile:
+spare-check-tile: $(TILE_RESULTS)/$(SPARE_TILE_STAGE).odb
 	@mkdir -p $(SPARE_BUILD)
 	@$(call spare_env,tile,$(TILE_RESULTS)/$(SPARE_TILE_STAGE).odb,$(MACRO_LEFS)) SPARE_LIST=$(SPARE_BUILD)/tile.csv \
 	  $(PNR_TOOL) scripts/spare_check.tcl > $(SPARE_BUILD)/tile.log 2>&1 || true
@@ -33,7 +33,7 @@ spare-check-cluster:
 SPARE_FAULT := $(SPARE_BUILD)/fault
 SPARE_FAULT_MESSAGES := 'FAIL: every data input of a spare on a tie cell' 'FAIL: every spare flop stitched into a chain' \
   'FAIL: every one of .* logic cells within' 'FAIL: 8 revision bits'
-spare-check-fault:
+spare-check-fault: $(TILE_RESULTS)/$(SPARE_TILE_STAGE).odb
 	@mkdir -p $(SPARE_FAULT)
 	@$(call spare_env,tile,$(TILE_RESULTS)/$(SPARE_TILE_STAGE).odb,$(MACRO_LEFS)) \
 	  SPARE_DAMAGED_DB=$(SPARE_FAULT)/damaged.odb $(PNR_TOOL) scripts/spare_damage.tcl > $(SPARE_FAULT)/damage.log 2>&1 \
