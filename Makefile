@@ -199,10 +199,10 @@ check-tile-fault: $(TILE_RESULTS)/$(CHECK_STAGE).odb
 	  echo "tile: the check passed a damaged tile"; exit 1; fi
 	grep '^check: FAIL' $(TILE_LOGS)/check_fault.log
 
-# CI: the tile through global placement, held to its constraints, floorplan and spare cell plan, and the checks
-# seen to fail
-ci-flow: SPARE_TILE_STAGE := 4_1_gplace
-ci-flow: place-tile check-tile check-tile-fault spare-check-tile spare-check-fault
+# CI: the tile through global placement, held to its constraints and floorplan, the spares of its legal
+# placement held to their plan, and each check seen to fail
+ci-flow: place-tile check-tile check-tile-fault
+	@$(MAKE) --no-print-directory spare-check-tile spare-check-fault SPARE_TILE_STAGE=4_2_place PNR_THREADS=$(PNR_THREADS)
 
 # Any script in a stage's surroundings, for reports and trials
 tile-run:
