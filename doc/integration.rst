@@ -12,18 +12,20 @@ the board controller's ring.
 
 The ports, registers and the behavior of each reset are specified in
 *Yampah-LEC interface*. The implementation, its budgets and the floorplan are
-in *Yampah-LEC plan*. Both outlines are frozen. The figures below come from the
-layouts tile-12 and cluster-12, as signoff-03 rebuilt and signed them off,
-unless a row names another run.
+in *Yampah-LEC plan*. Both outlines are frozen. The figures below are those
+of release 1.1, taken from the layouts tile-13 and cluster-13 by the make
+target or from the file that each names. The sign-off figures come from
+signoff-04, the clean ``make release`` of these layouts. A figure that names
+another run comes from that run.
 
 Hand-off views
 --------------
 
 ``make handoff`` brings the tile, the cluster, their abstracts and timing
-models and the three slack tables up to date, and then collects the views in
-``build/handoff/``. With ``HANDOFF_BUILD=`` the views are collected from the
-builds as they stand. ``make release`` runs the whole sign-off first and then
-collects the views of the layouts that it signed off.
+models, the three slack tables and the spare lists up to date, and then
+collects the views in ``build/handoff/``. With ``HANDOFF_BUILD=`` the views are
+collected from the builds as they stand. ``make release`` runs the whole
+sign-off first and then collects the views of the layouts that it signed off.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +45,7 @@ collects the views of the layouts that it signed off.
    * - ``cluster/lec_cluster.gds``
      - the routed cluster with the tile's layout merged in
    * - ``cluster/lec_cluster.lef``
-     - abstract with the outline, M4 and M5 signal pins, supply pins and
+     - abstract with the outline, M4 and M5 signal pins, M7 supply pins and
        obstructions on M1 to M7 over the whole die
    * - ``cluster/lec_cluster_slow.lib``, ``cluster/lec_cluster_typical.lib``,
        ``cluster/lec_cluster_fast.lib``
@@ -71,6 +73,9 @@ collects the views of the layouts that it signed off.
      - the register map of *Yampah-LEC interface*, generated from its table
    * - ``interface.rst``
      - *Yampah-LEC interface*
+   * - ``tile/spares.csv``, ``cluster/spares.csv``
+     - the spare cells of each level (name, cell, position in um, orientation,
+       clock), written by ``make spare-check`` from the level's final database
    * - ``readback.txt``
      - the result of ``make handoff-readback``
 
@@ -83,8 +88,9 @@ no layout, so they stand as empty cells in both GDS files.
 ``make handoff-readback`` reads the collected views back as you will read them.
 It places both abstracts in a scratch design and compares them with the DEF
 files, compares each GDS with its abstract and with the frozen outline, and
-times each model against the netlist and parasitics at SS and FF. On cluster-12
-every check passed, and the findings are given under *Timing*.
+times each model against the netlist and parasitics at SS and FF. It also fails
+on a supply pin shape off the level's pin layer. In signoff-04 every check
+passed, and the findings are given under *Timing*.
 
 The cluster copies the tile's views only when their content changes, so
 ``make handoff`` lays the cluster out again whenever the tile that it hands
@@ -96,7 +102,7 @@ Placement
 The cluster's origin is its south-west corner. Every signal pin lies within
 the band between the tile rows (y = 128.25 to 307.8 um), except the two ring
 pins, which are on the south edge in the 5.724 um channel between ``u_tile_5``
-and ``u_tile_6``. The pins of cluster-12, from the PINS section of its final
+and ``u_tile_6``. The pins of cluster-13, from the PINS section of its final
 DEF, are these:
 
 .. list-table::
@@ -112,17 +118,17 @@ DEF, are these:
      - 7
      - west
      - M4
-     - y = 213.708 to 231.084
+     - y = 202.572 to 218.028
    * - ``west_in_data``, ``west_in_valid``, ``west_in_credit``
      - 18
      - west
      - M4
-     - y = 186.348 to 189.804
+     - y = 186.156 to 189.228
    * - ``west_out_data``, ``west_out_valid``, ``west_out_credit``
      - 18
      - west
      - M4
-     - y = 222.540 to 229.932
+     - y = 220.812 to 228.972
    * - ``scan_in[1:0]``
      - 2
      - west
@@ -132,17 +138,17 @@ DEF, are these:
      - 66
      - east
      - M4
-     - y = 205.932 to 226.572
+     - y = 197.676 to 216.108
    * - ``east_out_data``, ``east_out_valid``, ``east_out_credit``
      - 66
      - east
      - M4
-     - y = 211.404 to 231.660
+     - y = 211.212 to 228.300
    * - ``clk_link_out``
      - 1
      - east
      - M4
-     - y = 216.012
+     - y = 209.196
    * - ``scan_out[1:0]``
      - 2
      - east
@@ -152,11 +158,15 @@ DEF, are these:
      - 2
      - south
      - M5
-     - x = 134.412 and 138.060
+     - x = 137.004 and 138.060
 
 That makes 45 pins on the west edge, 135 on the east edge and 2 on the south
 edge. The spans give pin centers. The abstract obstructs M1 to M7 over the
 whole die, so your routes cross a cluster on M8 and above.
+
+Release 1.1 moved most of the west and east pins and ``ring_in`` from their
+places in release 1.0 (cluster-12), so if you integrated release 1.0, you must
+update the chip's routes to the positions in this table.
 
 Neighbors
 ~~~~~~~~~
@@ -164,12 +174,12 @@ Neighbors
 The clusters stand in west pairs. The two clusters of a pair face each other
 across the network spine with their west ports, so one of them is placed in
 orientation MY. Its west port is then on its east edge and its east port on its
-west edge, and its ring pins swap to x = 134.424 (``ring_out``) and 138.072
+west edge, and its ring pins swap to x = 134.424 (``ring_out``) and 135.480
 (``ring_in``). Mirroring keeps every y position, so the pins do not line up
-across the spine. The ``west_out`` group of one cluster lies 33 to 44 um north
-of the ``west_in`` group of the other, and each direction needs that jog in
-the spine. The abstract states no ``SYMMETRY``. If your placer reads that as a
-ban on mirroring, allow ``MY`` for ``lec_cluster`` explicitly.
+across the spine. The ``west_out`` group of one cluster lies 31.6 to 42.8 um
+north of the ``west_in`` group of the other, and each direction needs that jog
+in the spine. The abstract states no ``SYMMETRY``. If your placer reads that as
+a ban on mirroring, allow ``MY`` for ``lec_cluster`` explicitly.
 
 Each cluster's east port connects to a link PCS that you place beside its east
 port, on the outer side of the pair. Give each cluster a ring of its own from
@@ -208,14 +218,16 @@ area that sign-off reports, 118,817 um2, is exactly that die.
 
 Each abstract carries its supply pins on one layer only, the layer that the
 next level connects to. The tile's pins are its M6 straps, which the cluster's
-M7 straps cross, and the cluster's pins are its M7 straps, including shorter
-straps over the tile rows. Every other supply shape of a block, such as the
-band's M1 and M2 rails and M6 straps where they meet the die edge, is written
-as an obstruction on its own layer, and the DEF has supply pins on the pin
-layer alone. ``make handoff-readback`` fails on a supply pin shape on any other
-layer. The abstract and DEF of release 1.0 (cluster-12) still list the band's
-M1, M2 and M6 shapes as ``VDD`` and ``VSS`` pin shapes, so with that release
-you connect only the M7 straps.
+M7 straps cross. The cluster's pins are its M7 straps, 33 ``VDD`` and 28
+``VSS`` shapes on cluster-13. They are the full-height straps of the table and
+shorter straps that span one tile row, in the channels and at the die edges.
+Every other supply shape of a block, such as the band's M1 and M2 rails and M6
+straps where they meet the die edge, is written as an obstruction on its own
+layer, and the DEF has supply pins on the pin layer alone.
+``make handoff-readback`` fails on a supply pin shape on any other layer. The
+abstract and DEF of release 1.0 (cluster-12) also list the band's M1, M2 and M6
+shapes as ``VDD`` and ``VSS`` pin shapes, so with that release you connect only
+the M7 straps.
 
 Clocks
 ------
@@ -255,47 +267,56 @@ the skew between the two clusters of a pair counts against the link's budget
 with its ring. The cluster treats it as asynchronous to ``clk_core``.
 
 Plan for up to 710 ps of insertion delay inside the cluster at SS, from the
-``clk_core`` pin to any register. ``make cluster-clock-checks`` on cluster-12
-measures at SS, with the same figures in ``func`` and ``shift``:
+``clk_core`` pin to any register. ``make cluster-clock-checks`` on cluster-13
+measures at SS. ``shift`` defines no divided clock, and their registers count
+with ``clk_core``, so the ``clk_core`` figures of the two modes differ.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Measured
+     - ``func``
+     - ``shift``
    * - ``clk_core`` pin to the latest register of ``clk_core``, ``clk_net``
        and ``clk_link``, tile registers included
      - 710 ps
-     - 393.4 ps
+     - 388.9 ps
+     - 388.9 ps
    * - ``clk_core`` pin to the latest tile clock pin
      - 300 ps
-     - 188.3 ps
+     - 189.8 ps
+     - 189.8 ps
    * - ``clk_core`` at its registers, middle of early and late arrival
      -
-     - 292.5 to 363.5 ps
+     - 301.9 to 357.1 ps
+     - 292.6 to 361.4 ps
    * - skew within ``clk_core``
      - 100 ps
-     - 71.0 ps
-   * - skew within ``clk_net``, ``func``
+     - 55.3 ps
+     - 68.8 ps
+   * - skew within ``clk_net``
      - 100 ps
-     - 54.8 ps
-   * - ``clk_link`` at its registers, middle of early and late arrival,
-       ``func``
+     - 67.4 ps
      -
-     - 299.1 to 313.7 ps (skew 14.7 ps)
+   * - ``clk_link`` at its registers, middle of early and late arrival
+     -
+     - 292.6 to 304.9 ps (skew 12.3 ps)
+     -
    * - ``clk_ring`` at its registers, middle of early and late arrival
      -
-     - 292.5 to 312.7 ps (skew 20.2 ps)
+     - 266.6 to 297.4 ps (skew 30.7 ps)
+     - 266.6 to 297.4 ps (skew 30.7 ps)
    * - worst skew at a crossing of ``clk_core``, ``clk_net`` and
        ``clk_link``
      - 100 ps
-     - 52.9 ps
+     - 49.9 ps
+     - 49.9 ps
 
-The divider counters hang on the clock root ahead of the tree, 36.2 ps after
-the pin, and the skew figures leave them out. Inside the tile, ``clk_core``
-reaches its registers 217.0 ps after the tile's clock pin at SS and 118.7 ps
-after it at FF (tile-12).
+The divider counters hang on the clock root ahead of the tree, 36.5 to 36.8 ps
+after the pin, and the skew figures leave them out. Inside the tile,
+``clk_core`` reaches its registers 206.9 ps after the tile's clock pin at SS
+and 115.1 ps after it at FF (tile-13).
 
 Timing
 ------
@@ -326,8 +347,9 @@ Constrain the link PCS against ``<instance>_clk_link_out``, which reaches the
 PCS's registers through your clock net from the pin. The model carries no
 derate, so apply the chip's derates to it.
 
-The read-back (``make handoff-readback`` on cluster-12) times each model against
-the netlist and parasitics of its level with zero port budgets:
+The read-back (``make handoff-readback`` in signoff-04, on tile-13 and
+cluster-13) times each model against the netlist and parasitics of its level
+with zero port budgets:
 
 .. list-table::
    :header-rows: 1
@@ -336,11 +358,11 @@ the netlist and parasitics of its level with zero port budgets:
      - SS
      - FF
    * - ``lec_cluster``, east ports
-     - up to 44.3 ps pessimistic
-     - up to 24.5 ps pessimistic
+     - up to 38.0 ps pessimistic
+     - up to 21.0 ps pessimistic
    * - ``lec_tile``, every port
-     - within 0.7 ps
-     - within 0.2 ps
+     - within 0.6 ps
+     - within 0.3 ps
 
 No port of either model is more than 0.1 ps optimistic. The model has no hold
 check on ``rst_core_n``, ``rst_link_n`` and ``rst_ring_n``. It times their setup
@@ -364,25 +386,28 @@ The worst slack of each slack table, over both modes and both corners, is:
      - Hold
      - Run
    * - ``tile/clock_pairs.txt``, tile alone
-     - +181.4 ps
-     - +13.1 ps
-     - tile-12
+     - +157.1 ps
+     - +10.2 ps
+     - tile-13
    * - ``cluster/clock_pairs.txt``, cluster on the tile's model
-     - +104.7 ps
-     - +11.7 ps
-     - cluster-12
+     - +95.2 ps
+     - +13.1 ps
+     - cluster-13
    * - ``clock_pairs.txt``, flat cluster
-     - +65.8 ps
-     - +11.7 ps
-     - cluster-12
+     - +44.7 ps
+     - +11.8 ps
+     - cluster-13
    * - sign-off, tile and cluster
-     - +190.9 ps, +129.7 ps
-     - +12.5 ps, +10.7 ps
-     - signoff-03, on tile-12 and cluster-12
+     - +171.5 ps, +96.5 ps
+     - +11.4 ps, +11.1 ps
+     - signoff-04, on tile-13 and cluster-13
 
-The three tables are those of signoff-03, which rebuilt tile-12 and cluster-12
-unchanged. Every slack on a path into or out of an SRAM
-rests on its typical-only view, derated by 10%, and is an estimate.
+The three tables come from ``make tile-slack-table``,
+``make cluster-model-timing`` and ``make cluster-flat-timing`` on tile-13 and
+cluster-13. The worst setup path of the flat cluster runs from ``west_in_valid``
+into the west gearbox under the west port's input budget. Every slack on a path
+into or out of an SRAM rests on its typical-only view, derated by 10%, and is an
+estimate.
 
 West port
 ~~~~~~~~~
@@ -418,9 +443,9 @@ The board controller drives ``ring_in`` and samples ``ring_out`` on the rising
 edge of ``clk_ring``. Both have 4.0 ns outside the cluster, counted from the
 mean clock arrival at the ring registers, so the cluster keeps
 10000 - 4000 - 300 = 5700 ps. On the board, add the cluster's insertion from
-the ``clk_ring`` pin to its ``clk_ring`` registers, 292.5 to 312.7 ps at SS
+the ``clk_ring`` pin to its ``clk_ring`` registers, 266.6 to 297.4 ps at SS
 (middle of early and late arrival, ``make cluster-clock-checks`` on
-cluster-12).
+cluster-13).
 
 Resets
 ------
@@ -529,20 +554,20 @@ typical-only views, so every figure here is an estimate.
      - Limit
      - Run
    * - tile
-     - 15.6 mW
+     - 15.8 mW
      - 0.22%, 0.19%
      - 1.2%
-     - signoff-03, on tile-12
+     - signoff-04, on tile-13
    * - cluster, whole
-     - 144.0 mW
-     - 0.51%, 0.50%
+     - 145.1 mW
+     - 0.52%, 0.50%
      - 1.8%
-     - signoff-03, on cluster-12
+     - signoff-04, on cluster-13
    * - 16 clusters
-     - about 2.3 W (16 x 144.0 mW) at the typical corner, estimate
+     - about 2.3 W (16 x 145.1 mW) at the typical corner, estimate
      -
      -
-     - from signoff-03
+     - from signoff-04
 
 Test
 ----
@@ -559,8 +584,11 @@ chains left in them.
 Each cluster has two chains. Each runs from its scan input through every tile in
 index order, ``u_tile_0`` to ``u_tile_7``, and then through the top's own
 registers of its domain to its scan output. The scan inputs are on the west
-edge and the scan outputs on the east edge. The divider and divider-clear
-registers are not on any chain. The order of cells is in the routed netlist.
+edge and the scan outputs on the east edge. The chains include the spare
+flip-flops (see *Spare cells and metal-only changes*), and the divider and
+divider-clear registers are on no chain. The order of cells is in the routed
+netlist, and ``make scan-shift`` shifts through every chain on tile-13 and
+cluster-13.
 
 .. list-table::
    :header-rows: 1
@@ -568,24 +596,87 @@ registers are not on any chain. The order of cells is in the routed netlist.
    * - Chain
      - Ports
      - Registers
-     - Flops per tile (tile-12)
-     - Flops of the top (cluster-12)
+     - Flops per tile (tile-13)
+     - Flops of the top (cluster-13)
      - Flops in all
      - Budget in ``shift``
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - every register on ``clk_core``, ``clk_net`` and ``clk_link``
-     - 1,910
-     - 4,455
-     - 19,735
+     - 1,946
+     - 4,575
+     - 20,143
      - 1.5 ns in and out against ``clk_core``
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - every register on ``clk_ring``
-     - 70
-     - 73
-     - 633
+     - 74
+     - 77
+     - 669
      - 1.5 ns in and out against ``clk_ring``
 
-A full load of chain 0 takes 19,735 ``clk_core`` cycles, about 99 us at
+A full load of chain 0 takes 20,143 ``clk_core`` cycles, about 101 us at
 200 MHz.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells, so that a function can still be changed in the
+metal layers once the base layers are made. The tile holds 20 groups of 14
+cells on a 15 um grid over its logic column and south band. The tile is one
+layout, so its groups serve all eight copies, and a change inside the tile
+changes all eight. The cluster top holds 62 groups on a 30 um grid over the
+band. On tile-13 every logic cell lies within 10.54 um of a group, and on
+cluster-13 every logic cell of the top within 21.48 um (``make spare-check``).
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - In the base layers
+   * - ``SDFHx1``
+     - 2
+     - on its domain's clock, on ``scan_en`` and in the domain's chain, data
+       input tied
+   * - ``INVx2``, ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - inputs tied, output open
+   * - ``BUFx2``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``AOI22x1``
+     - 1 each
+     - inputs tied, output open
+   * - ``TIELOx1``
+     - 1
+     - ties every data input of the group
+
+The library has no multiplexer, so an ``AO22x1`` with an inverter on its select
+stands in for a 2-to-1 multiplexer. The flip-flops of the two groups nearest
+the ring logic are on ``clk_ring`` at each level, and all others on
+``clk_core``. Spares are named ``spare_NN_CELL_I`` (``spare_07_nand2x1_1`` is
+the second ``NAND2x1`` of group 7). ``tile/spares.csv`` and
+``cluster/spares.csv`` list every spare with its cell, position, orientation and
+clock, and each list also holds the eight revision spares. The tile's list is
+in the tile's own coordinates, and the south row of tiles (``u_tile_4`` to
+``u_tile_7``) is placed flipped in ``FS``.
+
+To use a spare gate, pick the group nearest to the logic that you change from
+the list, disconnect the tie from the inputs that you use on M1 and M2, and
+route the gate into the logic. Leave every unused input tied. A spare flip-flop
+is already clocked, balanced with the other registers of its domain and in its
+scan chain, so you connect only its data input and its output. Its only output
+is ``QN``, inverted, which also feeds the next scan input of the chain, so add
+your load beside it. If you take it out of its chain, you must close the chain around it on metal, and the chain
+lengths under *Test* change. Gates and tie cells are under ``dont_touch`` in the
+layout database, so repair never resizes, buffers or removes them.
+
+A metal-only release must change the revision field, bits 15:8 of
+``TILE_INFO`` and of ``INFO`` (see *Yampah-LEC interface*). Each bit comes from
+its own tie cell, and the other tie cell stands abutting it, unconnected, as
+``spare_revision_N`` for bit N at each level. To change a bit, move its
+connection from its tie cell to ``spare_revision_N`` on M1 and M2.
+
+``make spare-check`` holds the spares of each level's final layout to these
+rules and writes the two lists. Name the spares that your change takes into use
+in ``SPARE_USED_tile`` and ``SPARE_USED_cluster`` (``scripts/spares.mk``).
+Those keep only the clock and chain rules, and each revision bit must have
+exactly one of its two tie cells connected.

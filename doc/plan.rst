@@ -500,21 +500,21 @@ netlists and parasitics.
      - Hold (ps)
      - Source
    * - tile, sign-off, worst mode and corner
-     - +190.9
-     - +12.5
-     - signoff-03, tile-12
+     - +171.5
+     - +11.4
+     - signoff-04, tile-13
    * - cluster, sign-off, on the tile's abstract timing model
-     - +129.7
-     - +10.7
-     - signoff-03, cluster-12
+     - +96.5
+     - +11.1
+     - signoff-04, cluster-13
    * - cluster on the tile's timing model, every clock pair
-     - +104.7
-     - +11.7
-     - ``make cluster-model-timing``, signoff-03
+     - +95.2
+     - +13.1
+     - ``make cluster-model-timing``, signoff-04
    * - flat cluster, every clock pair, worst of both modes and corners
-     - +65.8
-     - +11.7
-     - ``make cluster-flat-timing``, signoff-03
+     - +44.7
+     - +11.8
+     - ``make cluster-flat-timing``, signoff-04
 
 Clock insertion and skew
 ------------------------
@@ -540,35 +540,35 @@ insertion in both modes and no matched delay is needed (R13, R15).
      - Source
    * - ``clk_core`` pin to the latest tile clock pin
      - 300 ps
-     - 188.3 ps
-     - flat checks, cluster-12
+     - 189.8 ps
+     - flat checks, cluster-13
    * - ``clk_core`` insertion inside the tile, ``func``
      - 340 ps
-     - 217.0 ps
-     - tile-11
+     - 206.9 ps
+     - tile-13
    * - ``clk_core`` pin to the latest register, ``func`` and ``shift``
      - 710 ps
-     - 393.4 ps
-     - flat checks, cluster-12
+     - 388.9 ps
+     - flat checks, cluster-13
    * - skew within ``clk_core``, ``func`` and ``shift``
      - 100 ps
-     - 71.0 ps
-     - flat checks, cluster-12
+     - 55.3 and 68.8 ps
+     - flat checks, cluster-13
    * - skew within ``clk_net``, ``clk_link`` and ``clk_ring``, ``func``
      - 100 ps
-     - 54.8, 14.7 and 20.2 ps
-     - flat checks, cluster-12
+     - 67.4, 12.3 and 30.7 ps
+     - flat checks, cluster-13
    * - worst skew at a crossing, ``func`` and ``shift``
      - 100 ps
-     - 52.9 ps
-     - flat checks, cluster-12
+     - 49.9 ps
+     - flat checks, cluster-13
    * - SLVT share
      - 28%
-     - 0.5% of 143,438 cells
-     - flat checks, cluster-12
+     - 0.6% of 146,618 cells
+     - flat checks, cluster-13
 
-The flat checks (``make cluster-clock-checks``) time the layout of cluster-12
-with the netlists and parasitics of tile-12, as signoff-03 rebuilt them.
+The flat checks (``make cluster-clock-checks``) time the layout of cluster-13
+with the netlists and parasitics of tile-13.
 
 Size
 ----
@@ -620,33 +620,37 @@ alone move the count by half. Both levels are synthesized at full size from the 
    :header-rows: 1
 
    * - Item
-     - Tile (tile-12)
-     - Top, own logic (cluster-12)
-     - Cluster (cluster-12)
+     - Tile (tile-13)
+     - Top, own logic (cluster-13)
+     - Cluster (cluster-13)
    * - cells after synthesis, SRAMs included
-     - 13,659
-     - 15,488
+     - 13,610
+     - 15,524
      -
    * - cells in the layout, without fill, decap and tap cells
-     - 15,183
-     - about 22,000
-     - 143,438 (flat checks)
-   * - scan flops
-     - 1,980
-     - 4,528
-     - 20,368
+     - 15,498
+     - 22,634
+     - 146,618 (flat checks)
+   * - of them spare cells
+     - 288
+     - 876
+     - 3,180
+   * - scan flops, spares included
+     - 2,020
+     - 4,652
+     - 20,812
    * - standard-cell area in the layout (um2)
-     - 2,094
-     - 3,425 (flat checks)
-     - 20,176 (flat checks)
+     - 2,128
+     - 3,512
+     - 20,539 (flat checks)
    * - SRAM macros
      - 2 of 256x128
      - 4 of 256x64
      - 20
 
-The top's cells in the layout are the flat count less eight tiles. signoff-03 rebuilt both layouts from a
-clean checkout with the same figures. The cluster has 143,438 cells against the requirements' 191,000 because
-the tile has four processors (15,183 cells in its layout against 22,000).
+The top's cells in the layout are the flat count less eight tiles. signoff-04 rebuilt both layouts from a
+clean checkout with the same figures. The cluster has 146,618 cells against the
+requirements' 191,000 because the tile has four processors (15,498 cells in its layout against 22,000).
 
 Power and IR drop
 -----------------
@@ -669,7 +673,7 @@ every strap.
 
 Sign-off measures power from the workload run with ``clk_ring`` at 10 ns,
 over the design cycles after loading, and the static drop at that power
-(signoff-03): 15.6 mW and 0.22% for the tile, 144.0 mW and 0.51% for the
+(signoff-04): 15.8 mW and 0.22% for the tile, 145.1 mW and 0.52% for the
 cluster. These rest on the SRAMs' typical-only views and are estimates. The
 flow's own vectorless estimates, made before, are these:
 
@@ -708,12 +712,13 @@ Tile
    :width: 300
    :alt: Routed tile with its cells colored by unit
 
-   The routed tile of tile-12 (``make tile-picture``). The two SRAMs (blue) stand at the north end, and the
-   cells fill the inverted T between and below them: ``u_window`` green, the four processors yellow,
-   ``u_sequencer`` cyan, ``u_tile_regs`` magenta, ``u_ring_node`` dark green, ``u_mem_port`` red and
-   ``u_net_port`` purple. Logic without a register of its own takes the unit of the registers it feeds, and
-   clock and reset buffers stay grey. Fill and decap cells are hidden, so the top of the strip, which holds
-   only decaps, is black. The ruler on the south edge spans the signal pins.
+   The routed tile of tile-13 (``make tile-picture``). The two SRAMs (blue) stand at the north end, and the cells
+   fill the inverted T between and below them: ``u_window`` green, the four processors yellow, ``u_sequencer``
+   cyan, ``u_tile_regs`` magenta, ``u_ring_node`` dark green, ``u_mem_port`` red and ``u_net_port`` purple. Logic
+   without a register of its own takes the unit of the registers it reaches first, so much of the window's read
+   logic, which also feeds the memory port's request queue, shows red. Clock and reset buffers, tie cells and
+   spare cells stay grey. Fill and decap cells are hidden, so the top of the strip, which holds only decaps, is
+   black. The ruler on the south edge spans the signal pins.
 
 The ``fakeram_256x128`` is 16.72 um wide and 84 um tall, with all its pins on
 M4 along one vertical edge (read data at the bottom, address at the top). It
@@ -737,7 +742,8 @@ so the estimate sits at 45%. After the first synthesis the core is resized to
 The outline was frozen with the RTL, at the size that the first layouts of the final RTL gave it. The tile's
 core is 60.372 x 120.960 um and its die, with a margin of 1.08 um, is 62.532 x 123.120 um (7,698.9 um2, against
 the specification's goal of 7,600 to 7,700 um2). The flow takes the core from ``CORE_SIZE`` and reports the
-utilization that results: 47.8% of the 4,083 um2 beside the SRAM blocks at the floorplan, scan flops included.
+utilization that results: 47.6% of the 4,083 um2 beside the SRAM blocks at the floorplan, scan flops included
+(tile-13).
 The strip between the SRAM halos is 22.9 um wide rather than 28 um.
 
 The window, its read ports and the processors fill the T, with the instruction
@@ -833,10 +839,10 @@ Cluster
    :width: 450
    :alt: Routed cluster with the band's cells colored by unit
 
-   The routed cluster of cluster-12 (``make cluster-picture``). The tiles are outlined in two rows of four
-   around the central band: ``u_xbar`` green, ``u_emem`` yellow with its four SRAMs blue, ``u_west_gearbox``
-   cyan, ``u_east_gearbox`` magenta, ``u_ring_master`` red, ``u_clock_reset`` dark green and
-   ``u_cycle_barrier`` purple, the last two only specks. The rulers on the west and east edges span the link
+   The routed cluster of cluster-13 (``make cluster-picture``). The tiles are outlined in two rows of four around
+   the central band: ``u_xbar`` green, ``u_emem`` yellow with its four SRAMs blue, ``u_west_gearbox`` cyan,
+   ``u_east_gearbox`` magenta, ``u_ring_master`` red, ``u_clock_reset`` dark green and ``u_cycle_barrier``
+   purple, the last two only specks. Spare cells stay grey. The rulers on the west and east edges span the link
    pins, and the one on the south edge spans ``ring_in`` and ``ring_out``.
 
 The tiles stand in two rows of four with their pin edges facing a central band
@@ -933,16 +939,19 @@ The pitch follows from the wire that a spare costs. A fix routes a wire from
 the logic to the spare and back, about 2.8 times the spare's distance once
 the route is Manhattan. The platform's signal wire has 32 ohm/um and
 0.173 fF/um. At 15 um the round trip is about 42 um, 7.3 fF and 1.4 kohm,
-which adds about 25 ps behind an x1 driver at the slow corner, beside a worst
-setup slack of +190 ps in the tile (signoff-03). The band's logic is sparse
-(about 7% of its free area), and the top's worst setup slack on the tile's
-timing model is +105 ps (signoff-03), so the cluster takes a 30 um grid with
-spares at most 25 um away, about 50 ps of wire. The own spare check holds every
-logic cell within 15 um of a group in the tile and within 25 um in the
-cluster.
+which adds about 25 ps behind an x1 driver at the slow corner. The tile's worst
+setup slack was +190 ps when the pitch was chosen (signoff-03) and is +171 ps
+with the spares in (signoff-04). The band's logic is sparse (about 7% of its
+free area), and the top's worst setup slack on the tile's timing model was
++105 ps (signoff-03), so the cluster takes a 30 um grid with spares at most
+25 um away, about 50 ps of wire. That is more than the flat worst setup slack
+of +44.7 ps (signoff-04, the west port's ``west_in_valid`` input path), so a
+fix on that path takes the group nearest to it, or a spare buffer to drive the
+wire. The own spare check holds every logic cell within 15 um of a group in
+the tile and within 25 um in the cluster.
 
 The spares are inserted after global placement, as the tree and repair buffers
-are, so the tile's starting utilization stays at 47.8%. They are placed fixed,
+are, so the tile's starting utilization stays at 47.6% (tile-13). They are placed fixed,
 and then the chains are stitched and the placement refined around them. Gates
 and tie cells are under ``dont_touch``, so repair never resizes, buffers or
 removes them. Gate outputs stay open. Each flip-flop has its clock pin on its
@@ -966,10 +975,13 @@ above and is fixed, every logic cell lies within the distance above, every
 data input of a spare is on a tie cell (clock, scan-enable and scan-input pins
 excepted), gate outputs are open, gates and tie cells are under
 ``dont_touch``, every spare flop is on a domain clock, on ``scan_en`` and in a
-chain both ways, and each revision bit has its other tie cell abutting. It
-writes the list of spares (name, cell, position, clock) that goes with the
-hand-off. ``make spare-check-fault`` damages a copy of the tile and must see
-each damage fail.
+chain both ways, and each revision bit has a tie-high and a tie-low cell
+abutting, exactly one of them connected. It writes the list of spares (name,
+cell, position, clock) that goes with the hand-off. ``make spare-check-fault``
+damages a copy of the tile and must see each damage fail. A metal-only change
+names the spares that it takes into use in ``SPARE_USED_tile`` and
+``SPARE_USED_cluster`` (``scripts/spares.mk``), and those keep only the clock
+and chain rules.
 
 Test
 ----
@@ -996,17 +1008,21 @@ inputs and two scan outputs. Shift runs at 200 MHz.
    :header-rows: 1
 
    * - Chain
-     - Tile (tile-11)
-     - Top, behind ``u_tile_7`` (cluster-11)
+     - Tile (tile-13)
+     - Top, behind ``u_tile_7`` (cluster-13)
      - Cluster
    * - 0, ``clk_core``
-     - 1,910
-     - 4,455
-     - 19,735
+     - 1,946
+     - 4,575
+     - 20,143
    * - 1, ``clk_ring``
-     - 70
-     - 73
-     - 633
+     - 74
+     - 77
+     - 669
+
+The spare flops are in these counts: 36 and 4 in the tile, 120 and 4 in the top.
+``make scan-shift`` shifts every chain at both levels and traces it (tile-13,
+cluster-13).
 
 Verification
 ------------

@@ -34,3 +34,5 @@ signoff-03-tile,tile,signoff,190.9,0.0,12.5,0,0,4933
 signoff-03-cluster,cluster,signoff,129.7,0.0,10.7,0,0,3425
 tile-13,tile,7_final,157.1,0.0,10.2,0,0,4967
 cluster-13,cluster,8_eco,99.7,0.0,11.9,0,0,3512
+signoff-04-tile,tile,signoff,171.5,0.0,11.4,0,0,4967
+signoff-04-cluster,cluster,signoff,96.5,0.0,11.1,0,0,3512

@@ -10,7 +10,7 @@ cluster,exceptions,18
 cluster,hold_slack_ns,0.011071
 cluster,max_delays_ns,6.1765
 cluster,period_ns,1.1765
-cluster,power_mw,143.969
+cluster,power_mw,145.138
 cluster,setup_slack_ns,0.096474
 cluster,synth_cells,15524
 cluster,timed_endpoints,19836
