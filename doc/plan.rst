@@ -935,6 +935,31 @@ a pitch. The tile uses a 15 um grid over its logic column and south band, and
 the cluster a 30 um grid over its band. The tile's spares serve all eight
 copies at once.
 
+.. list-table:: Spare cells, measured
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells, revision spares included
+     - Share of the level's cells
+     - Area
+     - Farthest logic cell from a group
+   * - tile (tile-13)
+     - 20
+     - 288
+     - 1.86% of 15,498
+     - 36.8 um2
+     - 10.54 um
+   * - top (cluster-13)
+     - 62
+     - 876
+     - 3.87% of 22,634
+     - 113.3 um2
+     - 21.48 um
+
+The tile's utilization after layout is 52.1% with the spares and 51.2%
+without them (tile-13, over the core less the SRAMs and their halos).
+
 The pitch follows from the wire that a spare costs. A fix routes a wire from
 the logic to the spare and back, about 2.8 times the spare's distance once
 the route is Manhattan. The platform's signal wire has 32 ohm/um and
