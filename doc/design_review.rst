@@ -376,8 +376,8 @@ None of them changed the RTL. Each fix was judged on the run named in the last c
 Release 1.1 review
 ------------------
 
-A reading of the release 1.0 hand-off as a chip integrator and a physical design lead read a block's hand-off
-found the cases below. Release 1.1 changes the base layers once, so that the next release can be a metal-only
+A reading of the release 1.0 hand-off from the side of chip integration and of later metal-only changes found
+the cases below. Release 1.1 changes the base layers once, so that the next release can be a metal-only
 change on it. The revision registers are the one RTL change, made because a metal-only release must be told
 apart from its base by software.
 
