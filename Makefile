@@ -221,4 +221,5 @@ include tests/divider_phase/divider_phase.mk
 include tests/reset_x/reset_x.mk
 include scripts/regmap.mk
 include scripts/spares.mk
+include flow/metal.mk
 include release.mk

@@ -1,0 +1,149 @@
+# Metal-only change of release 1.2 on the rebuilt release 1.1 layouts
+# The release 1.1 layouts are built by the stages above in build/tile and build/cluster. The changed levels live
+# in build/eco, where a second make call with TILE_BUILD, FINAL_STAGE, CLUSTER_BUILD and CLUSTER_FINAL pointing
+# there builds their views, checks and hand-off with the rules above.
+
+METAL_DIR := eco/rev12
+METAL_MIN_LAYER := M2
+METAL_MAX_LAYER := M4
+METAL_SCRIPTS := $(FLOW_LIB)/metal_edit.tcl $(FLOW_LIB)/metal_route.tcl $(FLOW_LIB)/def_splice.py \
+  $(FLOW_LIB)/metal_final.tcl $(FLOW_LIB)/setup.tcl
+METAL_SPARES_tile := spare_04_nor2x1_0 spare_04_nand2x1_0 spare_09_sdfhx1_0 spare_09_nor2x1_0 spare_09_nor2x1_1 \
+  spare_09_aoi21x1_0 spare_09_ao22x1_0 spare_09_aoi22x1_0 spare_09_invx2_0 spare_revision_0 spare_revision_1
+METAL_SPARES_cluster := spare_revision_0 spare_revision_1
+METAL_TILE_BUILD := build/eco/tile
+METAL_TILE_BASE := build/tile/results/7_final.odb
+METAL_TILE_STAGE := 8_metal
+METAL_TILE_NETS := eco12_token_missing eco12_waited_next eco12_read_data
+METAL_CLUSTER_BUILD := build/eco/cluster
+METAL_CLUSTER_BASE := build/cluster/results/8_eco.odb
+METAL_CLUSTER_STAGE := 9_metal
+METAL_CLUSTER_NETS :=
+
+# Stamps of each level's change, in its own folder so that both make calls share them
+define metal_stamp
+$(1)/stamps/metal: FORCE
+	@mkdir -p $$(@D)
+	@{ printf '%s\n' $$(foreach var,$(2),'$$(var)=$$($$(var))'); sha256sum $(3); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs of the metal-only change changed"; fi
+endef
+METAL_VARS := METAL_MIN_LAYER METAL_MAX_LAYER ROUTE_ITERATIONS
+$(eval $(call metal_stamp,$(METAL_TILE_BUILD),$(METAL_VARS) METAL_SPARES_tile METAL_TILE_NETS,$(METAL_SCRIPTS) \
+  $(METAL_DIR)/tile.tcl))
+$(eval $(call metal_stamp,$(METAL_CLUSTER_BUILD),$(METAL_VARS) METAL_SPARES_cluster METAL_CLUSTER_NETS,\
+  $(METAL_SCRIPTS) $(METAL_DIR)/cluster.tcl))
+
+# Run the edit, route, splice and final steps of one level: level, base database, change script, build folder,
+# stage, environment, nets to report
+define metal_stage
+	@mkdir -p $(4)/results $(4)/reports $(4)/logs $(4)/work
+	@echo "$(1): metal-only change on $(2)"
+	@$(6) RESULTS_DIR=$(4)/results REPORTS_DIR=$(4)/reports LOGS_DIR=$(4)/logs METAL_WORK=$(4)/work \
+	  METAL_BASE=$(2) METAL_CHANGE=$(3) SPARE_USED="$(METAL_SPARES_$(1))" \
+	  $(PNR_TOOL) -log $(4)/logs/$(5)_edit.log $(FLOW_LIB)/metal_edit.tcl > /dev/null \
+	  || { grep -h "rror" $(4)/logs/$(5)_edit.log; exit 1; }
+	@grep -h "^metal:.*nets changed" $(4)/logs/$(5)_edit.log
+	@$(6) METAL_WORK=$(4)/work METAL_MIN_LAYER=$(METAL_MIN_LAYER) METAL_MAX_LAYER=$(METAL_MAX_LAYER) \
+	  ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(PNR_TOOL) -log $(4)/logs/$(5)_route.log $(FLOW_LIB)/metal_route.tcl \
+	  > /dev/null || { grep -h "rror" $(4)/logs/$(5)_route.log; exit 1; }
+	@grep -h "^metal:\|Number of violations" $(4)/logs/$(5)_route.log | tail -2
+	@python3 $(FLOW_LIB)/def_splice.py --patched $(4)/work/patched.def --routed $(4)/work/routed.def \
+	  --nets $(4)/work/changed_nets.txt --out $(4)/work/spliced.def
+	@$(6) RESULTS_DIR=$(4)/results REPORTS_DIR=$(4)/reports LOGS_DIR=$(4)/logs METAL_WORK=$(4)/work \
+	  METAL_STAGE=$(5) METAL_REPORT_NETS="$(7)" \
+	  $(PNR_TOOL) -log $(4)/logs/$(5).log $(FLOW_LIB)/metal_final.tcl > /dev/null \
+	  || { grep -h "rror" $(4)/logs/$(5).log; exit 1; }
+	@grep -h "^$(5):" $(4)/logs/$(5).log
+endef
+
+.PHONY: metal-tile metal-cluster
+metal-tile: $(METAL_TILE_BUILD)/results/$(METAL_TILE_STAGE).odb
+$(METAL_TILE_BUILD)/results/$(METAL_TILE_STAGE).odb: $(METAL_TILE_BASE) $(METAL_TILE_BUILD)/stamps/metal
+	$(call metal_stage,tile,$<,$(METAL_DIR)/tile.tcl,$(METAL_TILE_BUILD),$(METAL_TILE_STAGE),$(tile_env),$(METAL_TILE_NETS))
+
+# The cluster's change reads the changed tile's views, so it runs in the make call of the changed levels
+ifeq ($(CLUSTER_BUILD),$(METAL_CLUSTER_BUILD))
+metal-cluster: $(METAL_CLUSTER_BUILD)/results/$(METAL_CLUSTER_STAGE).odb
+$(METAL_CLUSTER_BUILD)/results/$(METAL_CLUSTER_STAGE).odb: $(METAL_CLUSTER_BASE) $(METAL_CLUSTER_BUILD)/stamps/metal \
+    $(CLUSTER_VIEWS)
+	$(call metal_stage,cluster,$<,$(METAL_DIR)/cluster.tcl,$(METAL_CLUSTER_BUILD),$(METAL_CLUSTER_STAGE),$(cluster_env),$(METAL_CLUSTER_NETS))
+endif
+
+# The rebuilt release 1.1 layouts against the digests recorded from a build of its commit: each level's final
+# DEF, and its GDS written again without time stamps
+METAL_BASE_DIGESTS := $(METAL_DIR)/base.sha256
+METAL_BASE_FILES := build/tile/results/7_final.def build/tile/results/lec_tile.gds build/cluster/results/8_eco.def \
+  build/cluster/results/lec_cluster.gds
+METAL_BASE_ROOT ?= .
+
+define metal_digests
+	@for file in $(METAL_BASE_FILES); do \
+	  [ -f $(METAL_BASE_ROOT)/$$file ] || { echo "base: no $(METAL_BASE_ROOT)/$$file"; exit 1; }; \
+	  case $$file in \
+	    *.gds) $(KLAYOUT) -zz -r scripts/gds_digest.py -rd gds=$(METAL_BASE_ROOT)/$$file | grep -v "^ *$$" ;; \
+	    *) sha256sum $(METAL_BASE_ROOT)/$$file ;; \
+	  esac | awk -v name=$$file '{ print $$1 "  " name }'; done > $(1)
+endef
+
+.PHONY: base-digest base-check
+base-digest:
+	@mkdir -p build/eco
+	$(call metal_digests,build/eco/base_digests.txt)
+	@{ echo "# Digests of the release 1.1 layouts, written by make base-digest METAL_BASE_ROOT=<a build of its commit>"; \
+	  cat build/eco/base_digests.txt; } > $(METAL_BASE_DIGESTS)
+	@cat $(METAL_BASE_DIGESTS)
+
+base-check: $(METAL_BASE_FILES)
+	@mkdir -p build/eco
+	$(call metal_digests,build/eco/base_digests.txt)
+	@if grep -v "^#" $(METAL_BASE_DIGESTS) | cmp -s - build/eco/base_digests.txt; then \
+	  echo "base: the rebuilt release 1.1 layouts equal the recorded ones ($(words $(METAL_BASE_FILES)) files)"; \
+	else diff <(grep -v "^#" $(METAL_BASE_DIGESTS)) build/eco/base_digests.txt; \
+	  echo "base: FAIL, the rebuilt release 1.1 layouts differ from the recorded ones"; exit 1; fi
+
+# The changed levels against release 1.1: each GDS may differ only on the mask list, which is every wire and via
+# layer that the frozen sections leave out, and each abstract keeps its outline and pins
+ECO_RTL_DIR ?= build/eco/src/rtl
+METAL_MASKS := M1 V1 M2 V2 M3 V3 M4
+METAL_XOR := build/eco/xor
+METAL_XOR_THREADS := 4
+METAL_CLUSTER_VIEWS_BASE := build/cluster/views/$(CLUSTER_DESIGN).lef
+
+# Compare one level's GDS: name, design, before, after
+define metal_xor
+	@mkdir -p $(METAL_XOR)
+	@echo "xor: $(1), $(3) against $(4)"
+	@$(KLAYOUT) -zz -r scripts/gds_xor.py -rd before=$(3) -rd after=$(4) -rd design=$(2) -rd tech=$(KLAYOUT_TECH) \
+	  -rd allowed="$(METAL_MASKS)" -rd threads=$(METAL_XOR_THREADS) -rd out=$(METAL_XOR)/$(1).tsv \
+	  > $(METAL_XOR)/$(1).log 2>&1; status=$$?; grep -h "differ\|PASS\|FAIL" $(METAL_XOR)/$(1).log; exit $$status
+endef
+
+.PHONY: metal-xor metal-xor-fault
+metal-xor:
+	$(call metal_xor,tile,$(DESIGN),build/tile/results/$(DESIGN).gds,$(METAL_TILE_BUILD)/results/$(DESIGN).gds)
+	$(call metal_xor,cluster,$(CLUSTER_DESIGN),build/cluster/results/$(CLUSTER_DESIGN).gds,\
+	  $(METAL_CLUSTER_BUILD)/results/$(CLUSTER_DESIGN).gds)
+	@python3 scripts/lef_compare.py --before build/tile/results/$(DESIGN).lef \
+	  --after $(METAL_TILE_BUILD)/results/$(DESIGN).lef --macro $(DESIGN)
+	@python3 scripts/lef_compare.py --before $(METAL_CLUSTER_VIEWS_BASE) \
+	  --after $(METAL_CLUSTER_BUILD)/views/$(CLUSTER_DESIGN).lef --macro $(CLUSTER_DESIGN)
+
+# The same comparisons on a changed cluster GDS with one cell moved and on a tile abstract with one pin shape
+# moved, which they must fail
+metal-xor-fault:
+	@mkdir -p $(METAL_XOR)/fault
+	@$(KLAYOUT) -zz -r scripts/gds_move_cell.py -rd gds=$(METAL_CLUSTER_BUILD)/results/$(CLUSTER_DESIGN).gds \
+	  -rd design=$(CLUSTER_DESIGN) -rd distance=0.054 -rd out=$(METAL_XOR)/fault/moved.gds
+	@if $(MAKE) --no-print-directory metal-xor-one METAL_XOR=$(METAL_XOR)/fault \
+	    METAL_XOR_AFTER=$(METAL_XOR)/fault/moved.gds; then \
+	  echo "xor: the comparison passed a GDS with a moved cell"; exit 1; fi
+	@grep -q "FAIL, layers outside the list differ" $(METAL_XOR)/fault/cluster.log \
+	  || { echo "xor: the moved cell failed without naming layers"; exit 1; }
+	@sed -f tests/cases/lef_compare/moved_pin.sed $(METAL_TILE_BUILD)/results/$(DESIGN).lef > $(METAL_XOR)/fault/moved_pin.lef
+	@if python3 scripts/lef_compare.py --before build/tile/results/$(DESIGN).lef --after $(METAL_XOR)/fault/moved_pin.lef \
+	    --macro $(DESIGN); then echo "xor: the abstract comparison passed a moved pin"; exit 1; fi
+	@echo "xor: the moved cell and the moved pin failed, as they must"
+
+.PHONY: metal-xor-one
+metal-xor-one:
+	$(call metal_xor,cluster,$(CLUSTER_DESIGN),build/cluster/results/$(CLUSTER_DESIGN).gds,$(METAL_XOR_AFTER))
