@@ -36,6 +36,7 @@ set groups [dict create]
 set revision_spares {}
 set spare_area 0.0
 set spare_count 0
+set spare_names [dict create]
 foreach inst [$block getInsts] {
   set name [plain [$inst getName]]
   if {[regexp {^spare_(\d+)_} $name -> group]} {
@@ -43,35 +44,49 @@ foreach inst [$block getInsts] {
   } elseif {[string match spare_revision_* $name]} {
     lappend revision_spares $inst
   } else continue
+  dict set spare_names $name 1
   set master [$inst getMaster]
   set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   incr spare_count
 }
 check {[dict size $groups] > 0} "[dict size $groups] spare groups, $spare_count spare cells"
 
+# Spares that a metal-only change has taken into use, by exact name
+set used [lsort -unique $env(SPARE_USED)]
+set unknown [lmap name $used { if {[dict exists $spare_names $name]} continue; set name }]
+check {![llength $unknown]} "every used name matches a spare ([llength $used] names; not: [join $unknown {, }])"
+proc in_use {name} { expr {$name in $::used} }
+puts "spares $level: [llength $used] spares in use by a metal-only change ([join $used {, }])"
+
 # Group contents, fixed places and centers
 set centers {}
 set unfixed {}
 set wrong_mix {}
+set whole_groups 0
 dict for {group insts} $groups {
   set found [dict create]
+  set whole 1
   set x0 Inf; set y0 Inf; set x1 -Inf; set y1 -Inf
   foreach inst $insts {
     dict incr found [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend unfixed [plain [$inst getName]] }
+    if {[in_use [plain [$inst getName]]]} { set whole 0 }
     set box [$inst getBBox]
     set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
     set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
   }
   if {[lsort -stride 2 $found] ne [lsort -stride 2 $mix]} { lappend wrong_mix spare_$group }
-  lappend centers [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] spare_$group]
+  lappend centers [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] $whole]
+  incr whole_groups $whole
 }
 check {![llength $wrong_mix]} "every group holds the planned mix ([join [lrange $wrong_mix 0 4] {, }])"
 check {![llength $unfixed]} "every spare is fixed ([join [lrange $unfixed 0 4] {, }])"
 
-# Distance from every logic cell to its nearest group
+# Distance from every logic cell to its nearest group, and to its nearest group with no spare in use
 set worst 0.0
 set worst_cell ""
+set worst_whole 0.0
+set worst_whole_cell ""
 set logic 0
 set logic_area 0.0
 foreach inst [$block getInsts] {
@@ -85,16 +100,34 @@ foreach inst [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
   set nearest Inf
+  set nearest_whole Inf
   foreach center $centers {
-    lassign $center cx cy
-    set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+    lassign $center cx cy whole
+    set distance [expr {hypot($x - $cx, $y - $cy)}]
+    set nearest [expr {min($nearest, $distance)}]
+    if {$whole} { set nearest_whole [expr {min($nearest_whole, $distance)}] }
   }
   if {$nearest > $worst} { set worst $nearest; set worst_cell $name }
+  if {$nearest_whole > $worst_whole} { set worst_whole $nearest_whole; set worst_whole_cell $name }
 }
 set worst_um [um $worst]
 check {$logic > 0 && $worst_um <= $env(SPARE_DISTANCE_MAX)} \
   [format "every one of %d logic cells within %s um of a group (farthest %.2f um, %s)" $logic \
     $env(SPARE_DISTANCE_MAX) $worst_um $worst_cell]
+
+# Used spares may leave logic beyond the plan's distance from a whole group. That fails no metal-only release, so
+# it is reported as an excess for the next base-layer release to remove.
+set worst_whole_um [um $worst_whole]
+if {!$whole_groups} {
+  puts "spares $level: excess: no whole group left of [llength $centers], list it for the next base-layer release"
+} else {
+  puts [format "spares %s: farthest logic cell %.2f um from a whole group (plan limit %s um, %s, %d of %d groups whole)" \
+    $level $worst_whole_um $env(SPARE_DISTANCE_MAX) $worst_whole_cell $whole_groups [llength $centers]]
+  if {$worst_whole_um > $env(SPARE_DISTANCE_MAX)} {
+    puts [format "spares %s: excess: %s lies %.2f um from the nearest whole group, beyond the plan limit of %s um,\
+      list it for the next base-layer release" $level $worst_whole_cell $worst_whole_um $env(SPARE_DISTANCE_MAX)]
+  }
+}
 
 # Drivers of a net, through buffers and inverters back to a port, a register or another cell
 proc source_of {net} {
@@ -175,21 +208,16 @@ set clock_faults {}
 set enable_faults {}
 set flops 0
 set domains [dict create]
-set used {}
 dict for {group insts} $groups {
   foreach inst $insts {
     set name [plain [$inst getName]]
     set master [[$inst getMaster] getName]
     set is_flop [expr {$master eq $flop_name}]
-    if {!$is_flop && ![$inst isDoNotTouch]} { lappend touchable $name }
 
-    # Spares that a metal-only change has taken into use keep only the chain and clock rules
-    set in_use 0
-    foreach pattern $env(SPARE_USED) { if {[string match $pattern $name]} { set in_use 1 } }
-    if {$in_use} {
-      lappend used $name
-      if {!$is_flop} continue
-    }
+    # Skip all but the chain and clock rules for a spare in use
+    set in_use [in_use $name]
+    if {$in_use && !$is_flop} continue
+    if {!$is_flop && ![$inst isDoNotTouch]} { lappend touchable $name }
     foreach iterm [$inst getITerms] {
       if {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
       set pin [[$iterm getMTerm] getName]
@@ -216,19 +244,24 @@ dict for {group insts} $groups {
     set from [source_of [[$inst findITerm SI] getNet]]
     set to [loads_of [[$inst findITerm QN] getNet]]
     set from_ok [regexp "^port:$env(SCAN_IN)\\\[|^pin:\[^ \]*/(QN|$env(SCAN_OUT)\\\[\\d+\\\]):" $from]
-    set to_ok [expr {[llength $to] == 1 && [regexp "^port:$env(SCAN_OUT)\\\[|^pin:\[^ \]*/(SI|$env(SCAN_IN)\\\[\\d+\\\])$" [lindex $to 0]]}]
+    set scan_loads [lsearch -all -inline -regexp $to "^port:$env(SCAN_OUT)\\\[|^pin:\[^ \]*/(SI|$env(SCAN_IN)\\\[\\d+\\\])$"]
+    # A used flop has only QN, which drives the new logic beside the next scan input
+    if {$in_use} {
+      set to_ok [expr {[llength $scan_loads] >= 1}]
+    } else {
+      set to_ok [expr {[llength $to] == 1 && [llength $scan_loads] == 1}]
+    }
     if {!$from_ok || !$to_ok} { lappend chain_breaks "$name (in $from, out $to)" }
   }
 }
-puts "spares $level: [llength $used] spares in use by a metal-only change ([join $used {, }])"
 check {![llength $untied]} "every data input of a spare on a tie cell ([llength $untied] not: [join [lrange $untied 0 4] {, }])"
 check {![llength $driven]} "every spare gate output open ([join [lrange $driven 0 4] {, }])"
-check {![llength $touchable]} "every spare gate and tie cell under dont_touch ([join [lrange $touchable 0 4] {, }])"
+check {![llength $touchable]} "every spare gate and tie cell under dont_touch ([llength $touchable] not: [join [lrange $touchable 0 4] {, }])"
 set domain_text [join [lmap {domain count} $domains { format "%s %d" $domain $count }] ", "]
 check {$flops > 0 && ![llength $clock_faults]} "every spare flop on a domain clock ($flops flops: $domain_text; [join [lrange $clock_faults 0 4] {, }])"
 check {[dict size $domains] == [llength $env(SPARE_DOMAINS)]} "spare flops in every domain ($env(SPARE_DOMAINS))"
 check {![llength $enable_faults]} "every spare flop on $env(SCAN_ENABLE) ([join [lrange $enable_faults 0 4] {, }])"
-check {![llength $chain_breaks]} "every spare flop stitched into a chain ([join [lrange $chain_breaks 0 2] {; }])"
+check {![llength $chain_breaks]} "every spare flop stitched into a chain ([join [lrange $chain_breaks 0 4] {; }])"
 
 # Revision bits: a tie-high and a tie-low cell abutting for each bit, exactly one of them connected
 set revision_faults {}
@@ -269,15 +302,18 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set free [expr {$free - ([um [$box dx]] + $halo) * ([um [$box dy]] + $halo)}]
 }
-puts [format "spares %s: utilization %.1f%% with the spares, %.1f%% without; spares %d of %d cells (%.2f%%), %.1f um2" \
-  $level [expr {100 * ($logic_area + $spare_area) / $free}] [expr {100 * $logic_area / $free}] $spare_count \
-  [expr {$logic + $spare_count}] [expr {100.0 * $spare_count / ($logic + $spare_count)}] $spare_area]
+check {$free > 0} [format "core area left beside the blocks and their halos (%.1f um2)" $free]
+if {$free > 0} {
+  puts [format "spares %s: utilization %.1f%% with the spares, %.1f%% without; spares %d of %d cells (%.2f%%), %.1f um2" \
+    $level [expr {100 * ($logic_area + $spare_area) / $free}] [expr {100 * $logic_area / $free}] $spare_count \
+    [expr {$logic + $spare_count}] [expr {100.0 * $spare_count / ($logic + $spare_count)}] $spare_area]
+}
 
 # List of the spares for the hand-off
 if {[info exists env(SPARE_LIST)]} {
   set out [open $env(SPARE_LIST) w]
   puts $out "# Spare cells of $level, generated by scripts/spare_check.tcl from [file tail $env(SPARE_DB)]"
-  puts $out "name,cell,x_um,y_um,orientation,clock"
+  puts $out "name,cell,x_um,y_um,orientation,clock,used"
   foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} [$block getInsts]] {
     set name [plain [$inst getName]]
     if {![string match spare_* $name]} continue
@@ -285,7 +321,8 @@ if {[info exists env(SPARE_LIST)]} {
     set clock ""
     set pin [$inst findITerm CLK]
     if {$pin ne "NULL"} { set clock [clock_root [$pin getNet]] }
-    puts $out [format "%s,%s,%.3f,%.3f,%s,%s" $name [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient] $clock]
+    puts $out [format "%s,%s,%.3f,%.3f,%s,%s,%s" $name [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient] \
+      $clock [expr {[in_use $name] ? "yes" : "no"}]]
   }
   close $out
   puts "spares $level: list written to $env(SPARE_LIST)"
