@@ -108,6 +108,7 @@ METAL_MASKS := M1 V1 M2 V2 M3 V3 M4
 METAL_XOR := build/eco/xor
 METAL_XOR_THREADS := 4
 METAL_CLUSTER_VIEWS_BASE := build/cluster/views/$(CLUSTER_DESIGN).lef
+METAL_CLUSTER_GDS := $(METAL_CLUSTER_BUILD)/results/$(CLUSTER_DESIGN).gds
 
 # Compare one level's GDS: name, design, before, after
 define metal_xor
@@ -121,8 +122,7 @@ endef
 .PHONY: metal-xor metal-xor-fault
 metal-xor:
 	$(call metal_xor,tile,$(DESIGN),build/tile/results/$(DESIGN).gds,$(METAL_TILE_BUILD)/results/$(DESIGN).gds)
-	$(call metal_xor,cluster,$(CLUSTER_DESIGN),build/cluster/results/$(CLUSTER_DESIGN).gds,\
-	  $(METAL_CLUSTER_BUILD)/results/$(CLUSTER_DESIGN).gds)
+	$(call metal_xor,cluster,$(CLUSTER_DESIGN),build/cluster/results/$(CLUSTER_DESIGN).gds,$(METAL_CLUSTER_GDS))
 	@python3 scripts/lef_compare.py --before build/tile/results/$(DESIGN).lef \
 	  --after $(METAL_TILE_BUILD)/results/$(DESIGN).lef --macro $(DESIGN)
 	@python3 scripts/lef_compare.py --before $(METAL_CLUSTER_VIEWS_BASE) \
@@ -147,3 +147,15 @@ metal-xor-fault:
 .PHONY: metal-xor-one
 metal-xor-one:
 	$(call metal_xor,cluster,$(CLUSTER_DESIGN),build/cluster/results/$(CLUSTER_DESIGN).gds,$(METAL_XOR_AFTER))
+
+# The same check on a copy of the base with one cell of the tile's DEF moved by a site, which it must fail
+METAL_BASE_FAULT := build/eco/base_fault
+.PHONY: base-check-fault
+base-check-fault: $(METAL_BASE_FILES)
+	@for file in $(METAL_BASE_FILES); do mkdir -p $(METAL_BASE_FAULT)/$$(dirname $$file); \
+	  cp $$file $(METAL_BASE_FAULT)/$$file; done
+	@perl -0777 -i -pe 's/(\+ PLACED \( )(\d+)/$$1 . ($$2 + 54)/e or die "base fault: no placed cell\n"' \
+	  $(METAL_BASE_FAULT)/build/tile/results/7_final.def
+	@if $(MAKE) --no-print-directory base-check METAL_BASE_ROOT=$(METAL_BASE_FAULT); then \
+	  echo "base: the check passed a moved cell"; exit 1; fi
+	@echo "base: the copy with a moved cell failed, as it must"
