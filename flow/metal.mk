@@ -159,3 +159,43 @@ base-check-fault: $(METAL_BASE_FILES)
 	@if $(MAKE) --no-print-directory base-check METAL_BASE_ROOT=$(METAL_BASE_FAULT); then \
 	  echo "base: the check passed a moved cell"; exit 1; fi
 	@echo "base: the copy with a moved cell failed, as it must"
+
+# Slack of every path through the change: each output of a used spare, in the tile alone and in the flat cluster,
+# worst setup at SS and worst hold at FF in func
+METAL_PATHS := build/eco/paths
+define metal_paths
+	@mkdir -p $(METAL_PATHS)
+	@$(if $(filter cluster,$(1)),$(flat_env)) FLAT_OUT=$(METAL_PATHS) FLAT_MODE=func FLAT_CORNER=$(2) \
+	  FLAT_SDC=$(if $(filter tile,$(1)),$(SDC_FILE),$(CLUSTER_SDC)) \
+	  $(if $(filter tile,$(1)),FLAT_TILE_NETLIST=$(TILE_RESULTS)/$(FINAL_STAGE).v FLAT_TILE_SPEF=$(TILE_RESULTS)/$(FINAL_STAGE).spef) \
+	  FLAT_LIBS="$(if $(filter slow,$(2)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES)) $(MACRO_LIBS) \
+	  $(if $(filter cluster,$(1)),$(CLUSTER_MACRO_LIBS))" METAL_SPARES="$(METAL_SPARES_tile)" \
+	  $(PNR_TOOL) scripts/metal_paths.tcl > $(METAL_PATHS)/$(1)_$(2).log 2>&1 || { tail -5 $(METAL_PATHS)/$(1)_$(2).log; exit 1; }
+	@grep -h "^metal paths:" $(METAL_PATHS)/$(1)_$(2).log
+	@mv $(METAL_PATHS)/metal_paths_func_$(2).tsv $(METAL_PATHS)/$(1)_$(2).tsv
+endef
+
+.PHONY: metal-paths
+metal-paths: PNR_THREADS := $(CLUSTER_THREADS)
+metal-paths:
+	$(call metal_paths,tile,slow)
+	$(call metal_paths,tile,fast)
+	$(call metal_paths,cluster,slow)
+	$(call metal_paths,cluster,fast)
+
+# The same report with clk_core 150 ps faster, which must fail on the new path
+.PHONY: metal-paths-fault
+metal-paths-fault: PNR_THREADS := $(CLUSTER_THREADS)
+metal-paths-fault:
+	@mkdir -p $(METAL_PATHS)/fault
+	@sed 's/^create_clock -name clk_core -period 1176.5 /create_clock -name clk_core -period 1026.5 /' $(SDC_FILE) \
+	  > $(METAL_PATHS)/fault/tile_func.sdc
+	@! cmp -s $(SDC_FILE) $(METAL_PATHS)/fault/tile_func.sdc || { echo "metal paths: the clock was not changed"; exit 1; }
+	@if $(MAKE) --no-print-directory metal-paths-one METAL_PATHS=$(METAL_PATHS)/fault SDC_FILE=$(METAL_PATHS)/fault/tile_func.sdc; \
+	  then echo "metal paths: the report passed a failing path"; exit 1; fi
+	@grep -h "outputs of the change untimed or failing" $(METAL_PATHS)/fault/tile_slow.log
+	@echo "metal paths: the faster clock failed, as it must"
+
+.PHONY: metal-paths-one
+metal-paths-one:
+	$(call metal_paths,tile,slow)
