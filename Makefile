@@ -221,5 +221,6 @@ include tests/divider_phase/divider_phase.mk
 include tests/reset_x/reset_x.mk
 include scripts/regmap.mk
 include scripts/spares.mk
+include eco/eco.mk
 include flow/metal.mk
 include release.mk

@@ -388,6 +388,14 @@ memory request queue (4 requests). The free entries are counted after the
 entries of the step that executes in the same cycle, so two steps in a row can
 never overfill a queue. A stalled step never loses a send.
 
+The tile sets its ``WAITED`` error bit in every ``clk_core`` cycle in which it
+holds a step because an awaited token is missing, whether the value comes from
+a tile, a memory or a link, and also when the first step after a start waits.
+A step held only for a full send queue, a full memory request queue or the
+barrier does not set it, and a stopped tile never sets it. A step whose token
+is missing while a queue is also full does set it, because the token is still
+missing.
+
 Sends
 -----
 
@@ -780,13 +788,14 @@ answers busy. Instruction memories are not cleared by reset.
    * - 0 to 7
      - 2
      - ``ERRORS``
-     - 2
+     - 3
      - W1C
      - 0
-     - bit 0 ``OVERRUN``, bit 1 ``LOAD_BUSY``
+     - bit 0 ``OVERRUN``, bit 1 ``LOAD_BUSY``, bit 2 ``WAITED``
      - ``OVERRUN`` is set when a received value meets a set token,
        ``LOAD_BUSY`` when a write of ``CONTROL`` or ``INSTR_ADDR`` is
-       refused.
+       refused, and ``WAITED`` when the tile holds a step for a missing
+       token.
    * - 0 to 7
      - 3
      - ``INSTR_ADDR``
@@ -808,7 +817,7 @@ answers busy. Instruction memories are not cleared by reset.
      - ``TILE_INFO``
      - 16
      - RO
-     - 0x1140 + node
+     - 0x1240 + node
      - bits 2:0 ``TILE``, bits 7:4 ``PROCESSORS``, bits 15:8 ``REVISION``
      - ``TILE`` is ``tile_id``, ``PROCESSORS`` the number of processors
        and ``REVISION`` the design revision.
@@ -843,7 +852,7 @@ answers busy. Instruction memories are not cleared by reset.
      - ``INFO``
      - 32
      - RO
-     - 0x1EC0_1108
+     - 0x1EC0_1208
      - bits 7:0 ``TILES``, bits 15:8 ``REVISION``, bits 31:16 ``ID``
      - ``TILES`` is the number of tiles, ``REVISION`` the design revision
        and ``ID`` reads ``0x1EC0``.
@@ -857,9 +866,10 @@ answers busy. Instruction memories are not cleared by reset.
      - Reads 0, and a write is answered done and ignored.
 
 ``REVISION`` holds the major number of the design's release in its high four
-bits and the minor number in its low four, so release 1.1 reads 0x11 in every
-tile and in the top. Each bit is set by a tie cell, which a metal-only change
-can swap, and every release sets the field.
+bits and the minor number in its low four, so release 1.2 reads 0x12 in every
+tile and in the top. A release 1.1 chip reads 0x11, and bit 2 of its tiles'
+``ERRORS`` always reads 0. Each bit is set by a tie cell, which a metal-only
+change can swap, and every release sets the field.
 
 Writing ``RUN`` to 1 starts a stopped tile at step 0 of its next design
 cycle. Writing it to 0 stops the tile after it executes step 255. Until then
@@ -891,6 +901,14 @@ likewise does nothing and sets ``LOAD_BUSY``.
 Change ``BARRIER_MASK`` only while every tile is stopped.
 
 A tile that awaits a token that never comes waits until a core reset.
+
+``WAITED`` tells you, without counting cycles, that a design cycle of a tile
+ran past 256 ``clk_core`` cycles because a value came later than the
+schedule's figure (see Compiler rules). Tiles started by one broadcast write
+do not start in the same cycle, so a tile can wait in its first design cycles
+even with a correct schedule. Clear the bit once the tiles run in step, for
+example with a broadcast write of 0x4 to ``ERRORS``, and read each tile's
+``ERRORS`` later to learn which tiles waited.
 
 Compiler rules
 --------------
