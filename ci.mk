@@ -7,8 +7,8 @@ CI_THREADS ?= 4
 CI_FUNCTION_THREADS ?= 9
 CI_PARTS := ci-signoff-cluster ci-signoff-tile ci-flow ci-equiv ci-early-tile ci-early-cluster
 
-# Checks of function: the bench passes and the RTL is frozen, so mutants and coverage run too.
-# The tile's bench is the cluster's, so it runs once.
+# Checks of function on release 1.2's sources, the patched copies of rtl/ and tb/: the bench passes and the RTL is
+# frozen, so mutants and coverage run too. The tile's bench is the cluster's, so it runs once.
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 CI_TILE_FUNCTION ?= lock,design
 
@@ -48,13 +48,14 @@ ci:
 # Sign-off checks of function
 ci-signoff: ci-signoff-cluster ci-signoff-tile
 
-ci-signoff-cluster:
+ci-signoff-cluster: eco-src
 	@echo "ci: sign-off $(CI_FUNCTION) of the cluster"
-	@$(SIGNOFF) run signoff/cluster.toml --only $(CI_FUNCTION) --out $(CI_REPORTS)/ci.cluster -j $(CI_FUNCTION_THREADS)
+	@$(SIGNOFF) run signoff/cluster_rev12.toml --only $(CI_FUNCTION) --out $(CI_REPORTS)/ci.cluster \
+	  -j $(CI_FUNCTION_THREADS)
 
-ci-signoff-tile:
+ci-signoff-tile: eco-src
 	@echo "ci: sign-off $(CI_TILE_FUNCTION) of the tile"
-	@$(SIGNOFF) run signoff/tile.toml --only $(CI_TILE_FUNCTION) --out $(CI_REPORTS)/ci.tile -j $(CI_THREADS)
+	@$(SIGNOFF) run signoff/tile_rev12.toml --only $(CI_TILE_FUNCTION) --out $(CI_REPORTS)/ci.tile -j $(CI_THREADS)
 
 # Netlist and DEF of the placed tile
 CI_TILE := $(CI_BUILD)/tile
@@ -66,7 +67,8 @@ CI_TILE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 ci-equiv: $(CI_TILE)/4_1_gplace.v
 	$(call equiv_check,$(CI_BUILD)/equiv/tile,tile,$(DESIGN),$<,$(CI_TILE_RTL),$(SYNTH_LIB_FILES),$(TILE_SYNTH)/stages)
 
-# Early sign-off of the tile on its placed DEF
+# Early sign-off of the tile on its placed DEF. The layout flow builds the release 1.1 base, so the early runs and the
+# equivalence check take release 1.1's configurations and RTL.
 ci-early: ci-early-tile ci-early-cluster
 
 ci-early-tile: $(CI_TILE)/4_1_gplace.def

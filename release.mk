@@ -164,22 +164,42 @@ cluster-picture:
 # apply the release bars, so an item left open on the pending lists fails them too.
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_THREADS ?= 12
+SIGNOFF_TILE ?= signoff/tile.toml
+SIGNOFF_CLUSTER ?= signoff/cluster.toml
+OWN_CHECKS ?= check-tile tile-slack-table scan-shift divider-phase reset-x cluster-flat-timing cluster-model-timing \
+  cluster-clock-checks spare-check
 signoff: signoff-tile signoff-cluster own-checks
 
-signoff-tile: tile
-	@echo "signoff: tile"
-	@$(SIGNOFF) run signoff/tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
+signoff-tile: tile synth-tile
+	@echo "signoff: tile, $(SIGNOFF_TILE)"
+	@$(SIGNOFF) run $(SIGNOFF_TILE) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 
-signoff-cluster: signoff-tile cluster-tile-views cluster
-	@echo "signoff: cluster"
-	@$(SIGNOFF) run signoff/cluster.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
+signoff-cluster: signoff-tile cluster-tile-views cluster synth-cluster
+	@echo "signoff: cluster, $(SIGNOFF_CLUSTER)"
+	@$(SIGNOFF) run $(SIGNOFF_CLUSTER) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 
-# A release: the whole sign-off, then the hand-off views built from its layouts and read back
-.PHONY: release
-release: signoff
+own-checks: $(OWN_CHECKS)
+	@echo "own checks: PASS"
+
+# Release 1.1: the whole sign-off, then the hand-off views built from its layouts and read back
+.PHONY: release release-base release-changed
+release-base: signoff
 	@$(MAKE) --no-print-directory handoff HANDOFF_BUILD=cluster-views
 	@$(MAKE) --no-print-directory handoff-readback
 
-own-checks: check-tile tile-slack-table scan-shift divider-phase reset-x cluster-flat-timing cluster-model-timing cluster-clock-checks \
-  spare-check
-	@echo "own checks: PASS"
+# Release 1.2: the release 1.1 layouts rebuilt and held to their recorded digests, the metal-only change at both
+# levels, then the sign-off, own checks, hand-off and read-back of the changed levels in a make call of their own
+REV12 := TILE_BUILD=$(METAL_TILE_BUILD) FINAL_STAGE=$(METAL_TILE_STAGE) CLUSTER_BUILD=$(METAL_CLUSTER_BUILD) \
+  CLUSTER_FINAL=$(METAL_CLUSTER_STAGE) RTL_DIR=$(ECO_RTL_DIR) SIGNOFF_TILE=signoff/tile_rev12.toml \
+  SIGNOFF_CLUSTER=signoff/cluster_rev12.toml SPARE_USED_tile="$(METAL_SPARES_tile)" \
+  SPARE_USED_cluster="$(METAL_SPARES_cluster)"
+REV12_OWN_CHECKS := tile-slack-table scan-shift divider-phase reset-x cluster-flat-timing cluster-model-timing \
+  cluster-clock-checks spare-check metal-xor metal-xor-fault metal-paths metal-paths-fault
+release:
+	@$(MAKE) --no-print-directory tile cluster cluster-views
+	@$(MAKE) --no-print-directory base-check base-check-fault check-tile eco-src metal-tile
+	@$(MAKE) --no-print-directory $(REV12) OWN_CHECKS="$(REV12_OWN_CHECKS)" release-changed
+
+release-changed: signoff
+	@$(MAKE) --no-print-directory handoff HANDOFF_BUILD=cluster-views
+	@$(MAKE) --no-print-directory handoff-readback

@@ -120,7 +120,7 @@ define metal_xor
 endef
 
 .PHONY: metal-xor metal-xor-fault
-metal-xor:
+metal-xor: cluster-views
 	$(call metal_xor,tile,$(DESIGN),build/tile/results/$(DESIGN).gds,$(METAL_TILE_BUILD)/results/$(DESIGN).gds)
 	$(call metal_xor,cluster,$(CLUSTER_DESIGN),build/cluster/results/$(CLUSTER_DESIGN).gds,$(METAL_CLUSTER_GDS))
 	@python3 scripts/lef_compare.py --before build/tile/results/$(DESIGN).lef \
