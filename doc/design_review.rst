@@ -431,3 +431,45 @@ apart from its base by software.
        arrival and return are measured, and the in-order rule.
      - ``credits`` (fails on a copy of the east gearbox with one cycle of credit delay, and on one that
        credits a two-flit word after its first flit)
+   * - R37
+     - Tiles started by one broadcast write start in different cycles, so a tile can hold its first steps for
+       a token from a tile that has not started. ``WAITED`` is then set in the first design cycles of every
+       run, and software that reads it at the stop cannot tell a late value from a late start.
+     - medium
+     - The interface tells software to clear the flags, with a broadcast write, once the tiles run in step,
+       and gives the reason. The flag is set by any held step with a token missing, at a start too, so it is
+       never hidden.
+     - ``token_waits`` (its last phase: a tile held at its start, then cleared in step and held again, sets
+       its flag alone); ``workload`` (cleared after its first design cycles, 0 in every tile at the stop)
+   * - R38
+     - The router's incremental pass on a routed tile also moves neighbouring nets and clock trunks, and
+       neither a fixed wire type nor ``dont_touch`` holds them, so a metal-only change would reroute nets
+       that it does not touch.
+     - high
+     - The stage routes in a session read from the patched DEF, with every unchanged net made special and its
+       wires turned into special wires, and splices the new routes into the patched DEF.
+     - sign-off ``frozen`` (only the changed nets differ: 23 in the tile, 2 in the cluster, no clock net);
+       ``make metal-xor``
+   * - R39
+     - A base built from the moved RTL would carry the 1.2 logic in its base layers, and the release would no
+       longer be a metal-only change on 1.1.
+     - high
+     - ``rtl/`` and the layout flow stay those of release 1.1, and the 1.2 RTL and bench are a patch that
+       ``make eco-src`` applies to a copy. The rebuilt 1.1 DEF and time-stamp-free GDS of each level are held
+       to the digests recorded from a build of 43034eb.
+     - ``make base-check`` (fails on a copy with one moved cell, ``base-check-fault``); sign-off ``frozen``
+   * - R40
+     - A used spare flip-flop has only ``QN``, which also feeds the next scan input, so the spare check's
+       chain rule (one load, the next scan input) fails the change, or the change cuts the chain.
+     - medium
+     - The new loads join ``QN`` beside the chain, and the check passes a used flop when one of its loads is
+       still the next scan input or a scan output.
+     - ``make spare-check`` (passes on the changed tile); ``spare-check-fault`` (a used flop cut out of its
+       chain fails); ``make scan-shift``
+   * - R41
+     - The cluster's ``frozen`` check reads the cluster DEF, where each tile is a macro, so the top's own list of
+       changed layers leaves out the tile's new wires, and a mask list built from it alone misses them.
+     - medium
+     - The cluster's mask list is the union of both levels' lists, and the 1.1 and 1.2 cluster GDS files are
+       compared layer by layer with the tiles inside.
+     - ``make metal-xor`` (fails on a cluster GDS with one cell moved, ``metal-xor-fault``)

@@ -676,7 +676,63 @@ its own tie cell, and the other tie cell stands abutting it, unconnected, as
 connection from its tie cell to ``spare_revision_N`` on M1 and M2.
 
 ``make spare-check`` holds the spares of each level's final layout to these
-rules and writes the two lists. Name the spares that your change takes into use
-in ``SPARE_USED_tile`` and ``SPARE_USED_cluster`` (``scripts/spares.mk``).
-Those keep only the clock and chain rules, and each revision bit must have
-exactly one of its two tie cells connected.
+rules and writes the two lists, with a column that marks each spare in use.
+The make call of a metal-only release names the spares that its change takes
+(``METAL_SPARES_tile`` and ``METAL_SPARES_cluster`` in ``flow/metal.mk``).
+Those keep only the clock and chain rules, a used flip-flop passes when one of
+the loads of its ``QN`` is still the next scan input, and each revision bit must
+have exactly one of its two tie cells connected. The check also gives the
+farthest logic cell from a group that the change left whole.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is a metal-only change on release 1.1. It adds the ``WAITED`` flag,
+bit 2 of each tile's ``ERRORS`` register, and sets the revision field to 0x12
+at both levels. The base layers, the outlines, the pins and the clock trees are
+those of 1.1, so a 1.1 wafer at the metal stage can be finished as 1.2.
+
+.. list-table:: What software reads
+   :header-rows: 1
+
+   * - Register
+     - 1.1 chip
+     - 1.2 chip
+   * - ``TILE_INFO`` bits 15:8, every tile
+     - 0x11
+     - 0x12
+   * - ``INFO`` bits 15:8, the top
+     - 0x11
+     - 0x12
+   * - ``ERRORS`` bit 2, every tile
+     - always 0, a write of 1 has no effect
+     - ``WAITED``
+
+Software that must run on both reads the revision first and ignores bit 2 of
+``ERRORS`` on 0x11.
+
+Of the hand-off views, each level's GDS, netlist, DEF, parasitics and timing
+models change. The abstracts keep their outlines and every pin's shapes, and
+the constraints and the resolved constraints are those of 1.1. ``make
+metal-xor`` compares the 1.1 and 1.2 abstracts pin by pin. The tile's
+abstract lists the supply pins ahead of the signal pins, because the changed
+layout is read from DEF, and holds the same shapes.
+
+.. list-table:: Masks of the metal-only change
+   :header-rows: 1
+
+   * - Level
+     - Layers that ``frozen`` admits
+     - Layers that differ in the GDS
+   * - tile
+     - M1, V1, M2, V2, M3, V3, M4
+     - V1, M2, V2, M3, V3, M4
+   * - cluster, with the tile inside
+     - M1, V1, M2, V2, M3, V3, M4 (the union of the tile's and the top's)
+     - V1, M2, V2, M3, V3, M4
+
+The new wires run on M2 to M4. The via landings on M1 lie inside the cells'
+pins, so the M1 shapes are unchanged and the M1 mask can be reused, which the
+GDS comparison shows. Every other layer, V0 and M5 to M9 with their vias, is
+held unchanged by the sign-off command's ``frozen`` check at each level, and
+the GDS comparison of the 1.1 and 1.2 cluster finds no difference there.

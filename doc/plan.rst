@@ -1008,6 +1008,137 @@ names the spares that it takes into use in ``SPARE_USED_tile`` and
 ``SPARE_USED_cluster`` (``scripts/spares.mk``), and those keep only the clock
 and chain rules.
 
+Metal-only change of release 1.2
+--------------------------------
+
+Release 1.2 adds the ``WAITED`` flag to the tile's ``ERRORS`` register and
+sets the revision field to 0x12 at both levels (see *Yampah-LEC interface*).
+It is made on the base layers of release 1.1 by metals alone. The RTL in
+``rtl/`` and the layout flow stay those of release 1.1, so ``make`` rebuilds
+its databases. The function change is a patch in ``eco/rev12/`` that
+``make eco-src`` applies to a copy, and the layout change is a scripted stage
+on each level's 1.1 database.
+
+The change was designed from the 1.1 netlist. The new logic needs the
+token-missing terms of the sequencer's stall, the next state of the
+instruction register's valid flag, the write strobe and select of ``ERRORS``,
+write-data bit 2, the capture enable of the ring read data and the core
+reset. Synthesis merged most of them. The nets that still carry one were
+found by simulating the netlist and the RTL from the same random register
+and input values and comparing each net with each RTL term, and each was then
+held by the equivalence check of the changed layout.
+
+.. list-table:: Terms of the 1.1 tile netlist
+   :header-rows: 1
+
+   * - RTL term
+     - Net
+   * - ``token_missing[0] | token_missing[1]``
+     - ``_07926_``
+   * - ``token_missing[2]``
+     - ``_03239_``, inverted
+   * - ``token_missing[3]``
+     - ``_08059_``
+   * - ``ir_valid_next`` with the reset
+     - ``_08093_`` (data input of ``ir_valid_q``)
+   * - ``reg_valid && reg_write``
+     - ``_07336_``, inverted
+   * - ``reg_index == ERRORS``
+     - ``_03679_``, inverted
+   * - ``reg_wdata[2]``
+     - ``_07344_``
+   * - core reset, registered
+     - ``net1181``, one of 37 equal buffered nets, the one with the shortest
+       wire near the group
+   * - capture of the read data
+     - ``net1417``
+   * - next state of ``rdata_q[2]``
+     - ``_08496_``
+
+Synthesis kept no net for ``token_missing[1]`` alone nor for the OR of the
+four terms, so the change builds that OR from three nets, with two gates. The
+write strobe of ``ERRORS`` has a net of its own, but it runs on M5 and M6, and
+a new branch on it would have the router lay the whole net again, so the
+change builds the strobe again from two terms with one gate. The flag is kept
+in a spare flip-flop, which stores the next state as written and gives its
+inverse on ``QN``.
+
+.. list-table:: Cells and connections of the tile's change (``eco/rev12/tile.tcl``)
+   :header-rows: 1
+
+   * - Spare
+     - Inputs
+     - Output
+   * - ``spare_04_nor2x1_0``
+     - ``_07926_``, ``_08059_``
+     - ``eco12_token_present``
+   * - ``spare_04_nand2x1_0``
+     - ``eco12_token_present``, ``_03239_``
+     - ``eco12_token_missing``
+   * - ``spare_09_nor2x1_0``
+     - ``_07336_``, ``_03679_``
+     - ``eco12_errors_write``
+   * - ``spare_09_aoi21x1_0``
+     - ``eco12_errors_write`` and ``_07344_``, or the flag's ``QN``
+     - ``eco12_waited_kept``
+   * - ``spare_09_ao22x1_0``
+     - ``_08093_`` and ``eco12_token_missing``, or ``net1181`` and
+       ``eco12_waited_kept``
+     - ``eco12_waited_next``
+   * - ``spare_09_sdfhx1_0``
+     - ``eco12_waited_next`` on ``D`` (the tie is taken off), clock and chain
+       as placed
+     - ``QN``, still the next scan input, now also the flag's read and hold
+   * - ``spare_09_nor2x1_1``
+     - ``_03679_``, the flag's ``QN``
+     - ``eco12_waited_read``
+   * - ``spare_09_aoi22x1_0``
+     - ``eco12_waited_read`` and ``net1417``, or ``_08496_`` on both inputs
+     - ``eco12_read_data_n``
+   * - ``spare_09_invx2_0``
+     - ``eco12_read_data_n``
+     - ``eco12_read_data``, now the data input of ``u_ring_node/rdata_q[2]``
+       in place of ``_08496_``
+   * - ``spare_revision_0``, ``spare_revision_1``
+     - none
+     - revision bits 0 and 1, taken from the 1.1 tie cells
+
+Group 4 stands beside the sequencer's token check and group 9 beside the
+register read path, about 75 um apart, so ``eco12_token_missing`` is the one
+long wire. The cluster's change moves revision bits 0 and 1 of
+``u_ring_master`` to their spare tie cells and takes no other spare.
+
+Each level's stage (``make metal-tile``, and ``metal-cluster`` in the make call
+of the changed levels) runs in three sessions. The first reads the level's 1.1
+database, makes the connections of ``eco/rev12/LEVEL.tcl``, refuses any added,
+removed or untied spare and any clock net, removes the wires of each net that
+lost a pin and writes a patched DEF. The router's incremental pass also moves
+neighbouring nets and clock trunks, whatever their wire type, so the second
+session reads that DEF, turns the wires of every unchanged net into special
+wires of a special net, and routes the changed nets alone on M2 to M4. A net
+that only gains pins keeps its wires, to which the router adds branches. The
+third session splices the new routes into the patched DEF and writes the stage
+(``8_metal`` for the tile, ``9_metal`` for the cluster), with the core area and
+``dont_touch`` marks of the 1.1 database, which DEF does not carry.
+
+The tile's stage changes 23 nets and the cluster's 2, and no clock net. The
+new wires use M2 to M4 with their vias, and the via landings on M1 lie inside
+the cells' pins. M4 is needed because three of the tapped nets already run on
+it, and the router lays a net again if its kept wires lie above the top layer
+that it may use. ``frozen`` holds every other wire and via layer unchanged at
+both levels, and a comparison of the 1.1 and 1.2 GDS files layer by layer
+(``make metal-xor``) confirms it.
+
+The spares served this change within the timing. The plan's distance still
+holds for every group, but once a group is used the farthest logic cell from a
+whole group is 16.41 um in the tile (``u_sequencer/cycles_done_q[9]``), over
+the 15 um limit. The next base-layer release should either count a used group
+as gone and place a second group in the sequencer's square, or take the
+pitch to 12 um where the logic is densest. That release should also give each
+group a second ``AO22x1``, since this change needed one and an ``AOI22x1`` in
+its place, and should keep nets that a change may tap off M5 and M6 where it
+can.
+
 Test
 ----
 
