@@ -38,6 +38,8 @@ ci:
 	@rm -f $(CI_BUILD)/summary.txt
 	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(SIGNOFF) python3 perl; do \
 	  command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; exit 1; }; done
+	@# The release 1.2 sources, made once before the lanes that read them
+	@$(MAKE) --no-print-directory eco-src
 	@start=$$(date +%s); $(MAKE) --no-print-directory -j 3 $(CI_LANES); \
 	  printf '%-20s %-5s %5d s\n' total - $$(( $$(date +%s) - start )) >> $(CI_BUILD)/summary.txt
 	@echo "ci: summary"
@@ -48,12 +50,12 @@ ci:
 # Sign-off checks of function
 ci-signoff: ci-signoff-cluster ci-signoff-tile
 
-ci-signoff-cluster: eco-src
+ci-signoff-cluster:
 	@echo "ci: sign-off $(CI_FUNCTION) of the cluster"
 	@$(SIGNOFF) run signoff/cluster_rev12.toml --only $(CI_FUNCTION) --out $(CI_REPORTS)/ci.cluster \
 	  -j $(CI_FUNCTION_THREADS)
 
-ci-signoff-tile: eco-src
+ci-signoff-tile:
 	@echo "ci: sign-off $(CI_TILE_FUNCTION) of the tile"
 	@$(SIGNOFF) run signoff/tile_rev12.toml --only $(CI_TILE_FUNCTION) --out $(CI_REPORTS)/ci.tile -j $(CI_THREADS)
 
