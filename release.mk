@@ -189,8 +189,10 @@ release-base: signoff
 
 # Release 1.2: the release 1.1 layouts rebuilt and held to their recorded digests, the metal-only change at both
 # levels, then the sign-off, own checks, hand-off and read-back of the changed levels in a make call of their own
+# RTL_FILES is named too, because the first call exports the release 1.1 list, which a default would not replace
 REV12 := TILE_BUILD=$(METAL_TILE_BUILD) FINAL_STAGE=$(METAL_TILE_STAGE) CLUSTER_BUILD=$(METAL_CLUSTER_BUILD) \
-  CLUSTER_FINAL=$(METAL_CLUSTER_STAGE) RTL_DIR=$(ECO_RTL_DIR) SIGNOFF_TILE=signoff/tile_rev12.toml \
+  CLUSTER_FINAL=$(METAL_CLUSTER_STAGE) RTL_DIR=$(ECO_RTL_DIR) \
+  RTL_FILES="$(addprefix $(ECO_RTL_DIR)/,$(addsuffix .sv,$(TILE_MODULES)))" SIGNOFF_TILE=signoff/tile_rev12.toml \
   SIGNOFF_CLUSTER=signoff/cluster_rev12.toml SPARE_USED_tile="$(METAL_SPARES_tile)" \
   SPARE_USED_cluster="$(METAL_SPARES_cluster)"
 REV12_OWN_CHECKS := tile-slack-table scan-shift divider-phase reset-x cluster-flat-timing cluster-model-timing \
