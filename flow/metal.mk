@@ -199,3 +199,15 @@ metal-paths-fault:
 .PHONY: metal-paths-one
 metal-paths-one:
 	$(call metal_paths,tile,slow)
+
+# Nets of the release 1.1 tile netlist that carry the terms which the change needs, found by simulating the netlist
+# and the RTL from the same random values; the table that eco/rev12/tile.tcl was written from
+METAL_TERMS := build/eco/terms
+.PHONY: metal-terms
+metal-terms: $(METAL_TILE_BASE)
+	@mkdir -p $(METAL_TERMS)
+	@sed -e 's|{LIB_DIR}|$(LIB_DIR)|g' -e 's|{RTL_FILES}|$(RTL_FILES)|' -e 's|{OUT}|$(METAL_TERMS)/rtl.json|' \
+	  scripts/net_terms.ys > $(METAL_TERMS)/rtl.ys
+	@yosys -q -s $(METAL_TERMS)/rtl.ys -l $(METAL_TERMS)/rtl.log > /dev/null
+	@python3 scripts/net_terms.py --netlist build/tile/results/7_final.v --rtl-json $(METAL_TERMS)/rtl.json \
+	  --libs $(filter-out %SRAM%,$(TYPICAL_LIB_FILES)) --out $(METAL_TERMS)/terms.tsv
