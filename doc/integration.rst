@@ -12,11 +12,13 @@ the board controller's ring.
 
 The ports, registers and the behavior of each reset are specified in
 *Yampah-LEC interface*. The implementation, its budgets and the floorplan are
-in *Yampah-LEC plan*. Both outlines are frozen. The figures below are those
-of release 1.1, taken from the layouts tile-13 and cluster-13 by the make
-target or from the file that each names. The sign-off figures come from
-signoff-04, the clean ``make release`` of these layouts. A figure that names
-another run comes from that run.
+in *Yampah-LEC plan*. Both outlines are frozen. Release 1.2 is a metal-only
+change on release 1.1, so its base layers, pins, clock trees and outlines are
+those of 1.1 (see *Release 1.2*). The figures below are those of release 1.1,
+taken from the layouts tile-13 and cluster-13 by the make target or from the
+file that each names, and its sign-off figures come from signoff-04, the clean
+``make release`` of these layouts. A figure that names another run, such as
+signoff-05 for release 1.2, comes from that run.
 
 Hand-off views
 --------------
@@ -718,7 +720,7 @@ metal-xor`` compares the 1.1 and 1.2 abstracts pin by pin. The tile's
 abstract lists the supply pins ahead of the signal pins, because the changed
 layout is read from DEF, and holds the same shapes.
 
-.. list-table:: Masks of the metal-only change
+.. list-table:: Masks of the metal-only change (signoff-05)
    :header-rows: 1
 
    * - Level

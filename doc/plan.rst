@@ -1025,8 +1025,9 @@ instruction register's valid flag, the write strobe and select of ``ERRORS``,
 write-data bit 2, the capture enable of the ring read data and the core
 reset. Synthesis merged most of them. The nets that still carry one were
 found by simulating the netlist and the RTL from the same random register
-and input values and comparing each net with each RTL term, and each was then
-held by the equivalence check of the changed layout.
+and input values and comparing each net with each RTL term (``make
+metal-terms`` writes the table), and each was then held by the equivalence
+check of the changed layout.
 
 .. list-table:: Terms of the 1.1 tile netlist
    :header-rows: 1
@@ -1121,7 +1122,8 @@ third session splices the new routes into the patched DEF and writes the stage
 (``8_metal`` for the tile, ``9_metal`` for the cluster), with the core area and
 ``dont_touch`` marks of the 1.1 database, which DEF does not carry.
 
-The tile's stage changes 23 nets and the cluster's 2, and no clock net. The
+The tile's stage changes 23 nets and the cluster's 2, and no clock net
+(signoff-05). The
 new wires use M2 to M4 with their vias, and the via landings on M1 lie inside
 the cells' pins. M4 is needed because three of the tapped nets already run on
 it, and the router lays a net again if its kept wires lie above the top layer
@@ -1129,15 +1131,16 @@ that it may use. ``frozen`` holds every other wire and via layer unchanged at
 both levels, and a comparison of the 1.1 and 1.2 GDS files layer by layer
 (``make metal-xor``) confirms it.
 
-The spares served this change within the timing. The plan's distance still
-holds for every group, but once a group is used the farthest logic cell from a
-whole group is 16.41 um in the tile (``u_sequencer/cycles_done_q[9]``), over
-the 15 um limit. The next base-layer release should either count a used group
-as gone and place a second group in the sequencer's square, or take the
-pitch to 12 um where the logic is densest. That release should also give each
-group a second ``AO22x1``, since this change needed one and an ``AOI22x1`` in
-its place, and should keep nets that a change may tap off M5 and M6 where it
-can.
+The spares served this change within the timing, with +95.9 ps of setup and
++27.8 ps of hold on the paths through it (``make metal-paths`` in signoff-05). The plan's
+distance still holds for every group, but once groups 4 and 9 are used the
+farthest logic cell from a whole group is 16.41 um in the tile
+(``u_sequencer/cycles_done_q[9]``), over the 15 um limit. The next base-layer
+release should place a second group in each grid square that holds the
+sequencer or the register read path, or take the pitch to 12 um there, so
+that a change leaves every logic cell within the limit of a whole group. It
+should also give each group a second ``AO22x1``: this change used the group's
+only ``AO22x1`` and its ``AOI22x1`` for two multiplexers in one group.
 
 Test
 ----

@@ -38,3 +38,5 @@ signoff-04-tile,tile,signoff,171.5,0.0,11.4,0,0,4967
 signoff-04-cluster,cluster,signoff,96.5,0.0,11.1,0,0,3512
 tile-14,tile,8_metal,95.9,0.0,10.2,0,0,4967
 cluster-14,cluster,9_metal,95.2,0.0,13.1,0,0,3512
+signoff-05-tile,tile,signoff,110.5,0.0,11.4,0,0,4967
+signoff-05-cluster,cluster,signoff,96.5,0.0,11.1,0,0,3512
