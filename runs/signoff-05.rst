@@ -87,7 +87,7 @@ Before and after
      - 29 / 17, 29 / 18
    * - CI, whole of ``.ci/run``
      - 18.6 minutes, alone (``runs/ci-02.rst``)
-     - 23.4 minutes beside this run (``runs/ci-03.rst``)
+     - 23.4 minutes beside this run (``runs/ci-03.rst``), 22.8 minutes alone (``runs/ci-04.rst``)
 
 The tile's worst setup path at sign-off is now the change's: from the instruction memory's read data through
 the token check and ``eco12_token_missing``, about 75 um of wire from group 4 to group 9, into the ``WAITED``
@@ -138,4 +138,4 @@ Not checked
 DRC is judged on the command's sample of windows, as for every block. ``WAITED``'s set over a clear in the
 same cycle is tested only with a held tile, whose bit would read 1 even if the clear won; the equivalence
 checks hold the layout to the RTL's set-over-clear form. Where the model cannot decide whether a tile waits,
-the bench leaves its bit unjudged and lists it. The time of CI alone on the machine was not measured.
+the bench leaves its bit unjudged and lists it. CI takes 22.8 minutes alone (ci-04), over its 20-minute aim.
