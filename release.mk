@@ -202,6 +202,14 @@ release:
 	@$(MAKE) --no-print-directory base-check base-check-fault check-tile eco-src metal-tile
 	@$(MAKE) --no-print-directory $(REV12) OWN_CHECKS="$(REV12_OWN_CHECKS)" release-changed
 
+# Release 1.2's layouts alone, rebuilt and held to the digests recorded from builds of its commits
+.PHONY: rev12-layouts
+rev12-layouts:
+	@$(MAKE) --no-print-directory tile cluster
+	@$(MAKE) --no-print-directory base-check base-check-fault eco-src metal-tile
+	@$(MAKE) --no-print-directory $(REV12) tile cluster-tile-views cluster
+	@$(MAKE) --no-print-directory final-check final-check-fault
+
 release-changed: signoff
 	@$(MAKE) --no-print-directory handoff HANDOFF_BUILD=cluster-views
 	@$(MAKE) --no-print-directory handoff-readback

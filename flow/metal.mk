@@ -77,7 +77,7 @@ METAL_BASE_FILES := build/tile/results/7_final.def build/tile/results/lec_tile.g
 METAL_BASE_ROOT ?= .
 
 define metal_digests
-	@for file in $(METAL_BASE_FILES); do \
+	@for file in $(or $(2),$(METAL_BASE_FILES)); do \
 	  [ -f $(METAL_BASE_ROOT)/$$file ] || { echo "base: no $(METAL_BASE_ROOT)/$$file"; exit 1; }; \
 	  case $$file in \
 	    *.gds) $(KLAYOUT) -zz -r scripts/gds_digest.py -rd gds=$(METAL_BASE_ROOT)/$$file | grep -v "^ *$$" ;; \
@@ -100,6 +100,38 @@ base-check: $(METAL_BASE_FILES)
 	  echo "base: the rebuilt release 1.1 layouts equal the recorded ones ($(words $(METAL_BASE_FILES)) files)"; \
 	else diff <(grep -v "^#" $(METAL_BASE_DIGESTS)) build/eco/base_digests.txt; \
 	  echo "base: FAIL, the rebuilt release 1.1 layouts differ from the recorded ones"; exit 1; fi
+
+# The same for the release 1.2 layouts, against the digests recorded from a build of its commit aae3ec1
+METAL_FINAL_DIGESTS := $(METAL_DIR)/final.sha256
+METAL_FINAL_FILES := $(METAL_TILE_BUILD)/results/$(METAL_TILE_STAGE).def $(METAL_TILE_BUILD)/results/$(DESIGN).gds \
+  $(METAL_CLUSTER_BUILD)/results/$(METAL_CLUSTER_STAGE).def $(METAL_CLUSTER_BUILD)/results/$(CLUSTER_DESIGN).gds
+
+.PHONY: final-digest final-check final-check-fault
+final-digest:
+	@mkdir -p build/eco
+	$(call metal_digests,build/eco/final_digests.txt,$(METAL_FINAL_FILES))
+	@{ echo "# Digests of the release 1.2 layouts, written by make final-digest METAL_BASE_ROOT=<a build of aae3ec1>"; \
+	  cat build/eco/final_digests.txt; } > $(METAL_FINAL_DIGESTS)
+	@cat $(METAL_FINAL_DIGESTS)
+
+final-check:
+	@mkdir -p build/eco
+	$(call metal_digests,build/eco/final_digests.txt,$(METAL_FINAL_FILES))
+	@if grep -v "^#" $(METAL_FINAL_DIGESTS) | cmp -s - build/eco/final_digests.txt; then \
+	  echo "final: the rebuilt release 1.2 layouts equal the recorded ones ($(words $(METAL_FINAL_FILES)) files)"; \
+	else diff <(grep -v "^#" $(METAL_FINAL_DIGESTS)) build/eco/final_digests.txt; \
+	  echo "final: FAIL, the rebuilt release 1.2 layouts differ from the recorded ones"; exit 1; fi
+
+# The same check on a copy with one cell of the cluster's DEF moved by a site, which it must fail
+METAL_FINAL_FAULT := build/eco/final_fault
+final-check-fault:
+	@for file in $(METAL_FINAL_FILES); do mkdir -p $(METAL_FINAL_FAULT)/$$(dirname $$file); \
+	  cp $$file $(METAL_FINAL_FAULT)/$$file; done
+	@perl -0777 -i -pe 's/(\+ PLACED \( )(\d+)/$$1 . ($$2 + 54)/e or die "final fault: no placed cell\n"' \
+	  $(METAL_FINAL_FAULT)/$(METAL_CLUSTER_BUILD)/results/$(METAL_CLUSTER_STAGE).def
+	@if $(MAKE) --no-print-directory final-check METAL_BASE_ROOT=$(METAL_FINAL_FAULT); then \
+	  echo "final: the check passed a moved cell"; exit 1; fi
+	@echo "final: the copy with a moved cell failed, as it must"
 
 # The changed levels against release 1.1: each GDS may differ only on the mask list, which is every wire and via
 # layer that the frozen sections leave out, and each abstract keeps its outline and pins
