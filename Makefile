@@ -12,6 +12,12 @@ KLAYOUT ?= klayout
 include tools/tools.mk
 include flow/tile/settings.mk
 
+# Speed grade, empty for release 1.2 at 850 MHz
+GRADE ?=
+ifneq ($(GRADE),)
+include flow/$(GRADE)/settings.mk
+endif
+
 # Tile build folders
 RTL_DIR ?= rtl
 RTL_FILES ?= $(addprefix $(RTL_DIR)/,$(addsuffix .sv,$(TILE_MODULES)))
@@ -224,3 +230,4 @@ include scripts/spares.mk
 include eco/eco.mk
 include flow/metal.mk
 include release.mk
+include flow/1ghz/grade.mk
