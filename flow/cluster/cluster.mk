@@ -118,9 +118,11 @@ $(CLUSTER_RESULTS)/7_final.odb: $(CLUSTER_RESULTS)/6_2_route.odb $(FLOW_LIB)/fin
 
 # Hold repair in scan shift on the routed design
 eco-cluster: $(CLUSTER_RESULTS)/8_eco.odb
-$(CLUSTER_RESULTS)/8_eco.odb: $(CLUSTER_RESULTS)/7_final.odb $(FLOW_LIB)/eco.tcl flow/cluster/eco.tcl \
+CLUSTER_ECO_FROM ?= 7_final
+CLUSTER_ECO_SCRIPT ?= flow/cluster/eco.tcl
+$(CLUSTER_RESULTS)/8_eco.odb: $(CLUSTER_RESULTS)/$(CLUSTER_ECO_FROM).odb $(FLOW_LIB)/eco.tcl $(CLUSTER_ECO_SCRIPT) \
     $(CLUSTER_SHIFT_SDC) flow/cluster/setup.tcl
-	$(call cluster_stage,8_eco,flow/cluster/eco.tcl)
+	$(call cluster_stage,8_eco,$(CLUSTER_ECO_SCRIPT))
 
 # GDS: cells and the tile's own GDS merged into the routed DEF, with paths made absolute because the reader
 # takes LEF files relative to the DEF; the memories keep their abstracts
@@ -270,3 +272,9 @@ cluster-ir:
 cluster-script: PNR_THREADS := $(CLUSTER_THREADS)
 cluster-script:
 	@$(cluster_env) $(PNR_TOOL) $(SCRIPT)
+
+# Any script in a cluster stage's surroundings, for reports and trials
+.PHONY: cluster-run
+cluster-run:
+	@mkdir -p $(CLUSTER_LOGS)
+	$(cluster_env) $(PNR_TOOL) -log $(CLUSTER_LOGS)/run_$(notdir $(basename $(SCRIPT))).log $(SCRIPT)
