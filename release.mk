@@ -1,6 +1,7 @@
 # Hand-off views and the whole sign-off
 
 HANDOFF := build/handoff
+HANDOFF_SDC_DIR ?= constraints
 SIGNOFF := signoff
 
 .PHONY: handoff handoff-readback handoff-readback-fault tile-picture cluster-picture signoff signoff-tile \
@@ -28,10 +29,10 @@ handoff: $(HANDOFF_BUILD)
 	@cp $(CLUSTER_RESULTS)/$(CLUSTER_DESIGN).gds $(CLUSTER_VIEW_DIR)/$(CLUSTER_DESIGN).lef $(HANDOFF)/cluster/
 	@for corner in $(CLUSTER_VIEW_CORNERS); do cp $(CLUSTER_VIEW_DIR)/$(CLUSTER_DESIGN)_$$corner.lib $(HANDOFF)/cluster/; done
 	@for view in v def spef; do cp $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).$$view $(HANDOFF)/cluster/$(CLUSTER_DESIGN).$$view; done
-	@cp constraints/*.sdc $(HANDOFF)/constraints/
-	$(call tile_stage,handoff_sdc_func,handoff_sdc,HANDOFF_MODE_SDC=constraints/tile_func.sdc \
+	@cp $(sort $(wildcard $(HANDOFF_SDC_DIR)/*.sdc) constraints/cluster_integration.sdc) $(HANDOFF)/constraints/
+	$(call tile_stage,handoff_sdc_func,handoff_sdc,HANDOFF_MODE_SDC=$(HANDOFF_SDC_DIR)/tile_func.sdc \
 	  HANDOFF_SDC=$(HANDOFF)/constraints/resolved/tile_func.sdc)
-	$(call tile_stage,handoff_sdc_shift,handoff_sdc,HANDOFF_MODE_SDC=constraints/tile_shift.sdc \
+	$(call tile_stage,handoff_sdc_shift,handoff_sdc,HANDOFF_MODE_SDC=$(HANDOFF_SDC_DIR)/tile_shift.sdc \
 	  HANDOFF_SDC=$(HANDOFF)/constraints/resolved/tile_shift.sdc)
 	$(call cluster_sdc,func,$(CLUSTER_SDC))
 	$(call cluster_sdc,shift,$(CLUSTER_SHIFT_SDC))
@@ -51,6 +52,7 @@ handoff: $(HANDOFF_BUILD)
 # against the abstracts and the plan's outlines, and each timing model against the netlist and parasitics at
 # each corner, a session each
 READBACK := build/readback
+READBACK_TIMING ?= scripts/readback_timing.tcl
 READBACK_CORNERS := slow fast
 READBACK_LEVELS := tile:$(DESIGN) cluster:$(CLUSTER_DESIGN)
 # Frozen outlines, at the origin
@@ -73,7 +75,7 @@ define readback_timing
 	  READBACK_SPEF=$(HANDOFF)/$(1)/$(2).spef READBACK_MODEL=$(HANDOFF)/$(1)/$(2)_$(3).lib \
 	  READBACK_LIBS="$(call readback_libs,$(3),$(1))" READBACK_SDC=$(HANDOFF)/constraints/$(1)_func.sdc \
 	  READBACK_INTEGRATION_SDC=$(if $(filter cluster,$(1)),constraints/cluster_integration.sdc) \
-	  $(PNR_TOOL) scripts/readback_timing.tcl > $(READBACK)/$(1)_$(4)_$(3).log 2>&1 \
+	  $(PNR_TOOL) $(READBACK_TIMING) > $(READBACK)/$(1)_$(4)_$(3).log 2>&1 \
 	  || { tail -20 $(READBACK)/$(1)_$(4)_$(3).log; exit 1; }
 	@grep -h "^readback:" $(READBACK)/$(1)_$(4)_$(3).log | tail -1
 endef
@@ -207,7 +209,7 @@ release:
 rev12-layouts:
 	@$(MAKE) --no-print-directory tile cluster
 	@$(MAKE) --no-print-directory base-check base-check-fault eco-src metal-tile
-	@$(MAKE) --no-print-directory $(REV12) tile cluster-tile-views cluster
+	@$(MAKE) --no-print-directory $(REV12) tile cluster-tile-views cluster cluster-views
 	@$(MAKE) --no-print-directory final-check final-check-fault
 
 release-changed: signoff

@@ -20,7 +20,7 @@ model = ["tb/models/fakeram_256x64.v"]
 
 [files]
 synth = "build/1ghz/tile/synth/lec_tile.v"
-def = "build/1ghz/tile/results/7_final.def"
+def = "build/1ghz/tile/results/7_trim.def"
 gds = "build/1ghz/tile/results/lec_tile.gds"
 
 # Tile port budgets, from the cluster's paths at 1 GHz (doc/plan.rst)

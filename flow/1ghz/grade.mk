@@ -1,13 +1,22 @@
 # 1 GHz grade: its own stages and the grade's release
 
-# West input hold cells between the final cluster stage and its ECO
+# Input hold cells in SLVT on the final layouts: the tile's scan input, and the cluster's west inputs ahead of its
+# ECO
 TRIM_GUARD := 8
 TRIM_HOLD_CELL := BUFx4f_ASAP7_75t_SL
 TRIM_HOLD_MAX := 8
+TILE_TRIM_PORTS := scan_in[0]
+CLUSTER_TRIM_PORTS := west_*
 export TRIM_GUARD TRIM_HOLD_CELL TRIM_HOLD_MAX
+$(eval $(call stage_stamp,trim,TRIM_GUARD TRIM_HOLD_CELL TRIM_HOLD_MAX TILE_TRIM_PORTS,flow/1ghz/trim.tcl $(FLOW_LIB)/eco.tcl))
+$(TILE_RESULTS)/7_trim.odb: $(TILE_RESULTS)/7_final.odb $(TILE_STAMPS)/trim
+	$(call tile_stage,7_trim,trim,TRIM_FROM=7_final TRIM_PORTS="$(TILE_TRIM_PORTS)",flow/1ghz)
+
 $(CLUSTER_RESULTS)/7_trim.odb: PNR_THREADS := $(CLUSTER_THREADS)
-$(CLUSTER_RESULTS)/7_trim.odb: $(CLUSTER_RESULTS)/7_final.odb $(FLOW_LIB)/eco.tcl flow/1ghz/cluster_trim.tcl
-	$(call cluster_stage,7_trim,flow/1ghz/cluster_trim.tcl)
+$(CLUSTER_RESULTS)/7_trim.odb: export TRIM_FROM := 7_final
+$(CLUSTER_RESULTS)/7_trim.odb: export TRIM_PORTS := $(CLUSTER_TRIM_PORTS)
+$(CLUSTER_RESULTS)/7_trim.odb: $(CLUSTER_RESULTS)/7_final.odb $(FLOW_LIB)/eco.tcl flow/1ghz/trim.tcl
+	$(call cluster_stage,7_trim,flow/1ghz/trim.tcl)
 
 # Slack by path class at 1 GHz, the tile alone and the flat cluster, worst setup at SS and worst hold at FF. The
 # classes are matched in order against launch clock:startpoint and capture clock:endpoint.
@@ -55,3 +64,24 @@ tile-budget:
 	  BUDGET_PORTS='[nmc]*' BUDGET_SKIP='clk_*' $(PNR_TOOL) scripts/tile_budget.tcl > $(GRADE_PATHS)/budget/budget.log 2>&1 \
 	  || { tail -5 $(GRADE_PATHS)/budget/budget.log; exit 1; }
 	@grep -h "^budget: worst" $(GRADE_PATHS)/budget/budget.log
+
+# The read-back times each model at the 850 MHz period written into its script, so the grade reads a copy at its
+# own period
+$(dir $(TILE_BUILD))readback_timing.tcl: scripts/readback_timing.tcl
+	@mkdir -p $(@D)
+	@sed 's/\b1176\.5\b/1000/g' $< > $@
+	@[ $$(grep -c '\b1000\b' $@) -eq $$(grep -c '\b1176\.5\b' $<) ] && ! grep -q '1176' $@ \
+	  || { echo "readback: the period was not replaced in $@"; rm -f $@; exit 1; }
+handoff-readback: $(READBACK_TIMING)
+
+# The table of release 1.2's cluster pins that the grade's floorplan reads, from the 1.2 final DEF
+.PHONY: cluster-pins
+cluster-pins: $(METAL_CLUSTER_BUILD)/results/$(METAL_CLUSTER_STAGE).def
+	@python3 scripts/def_pins.py --def $< --out flow/1ghz/cluster/pins.tsv \
+	  --title "Signal pins of the release 1.2 cluster, written by make cluster-pins from its final DEF (build of aae3ec1)"
+
+# Setup margin of the cluster's repairs. The flat cluster counts port budgets from the mean arrival over every
+# register, the tiles' own included, which is about 45 ps later at SS than the mean over the top's registers that
+# the cluster's own timing uses, so a port path needs that much more slack at the cluster to meet it flat.
+CLUSTER_SETUP_MARGIN := 50
+$(CLUSTER_STAGES) $(CLUSTER_RESULTS)/7_trim.odb: SETUP_MARGIN := $(CLUSTER_SETUP_MARGIN)

@@ -5,7 +5,7 @@
 override RTL_DIR := build/eco/src/rtl
 override RTL_FILES := $(addprefix $(RTL_DIR)/,$(addsuffix .sv,$(TILE_MODULES)))
 override TILE_BUILD := build/1ghz/tile
-override FINAL_STAGE := 7_final
+override FINAL_STAGE := 7_trim
 override CLUSTER_BUILD := build/1ghz/cluster
 override CLUSTER_FINAL := 8_eco
 override HANDOFF := build/1ghz/handoff
@@ -13,9 +13,9 @@ override READBACK := build/1ghz/readback
 override SIGNOFF_TILE := signoff/tile_1ghz.toml
 override SIGNOFF_CLUSTER := signoff/cluster_1ghz.toml
 
-# Threads, pinned so that a run beside the release 1.2 rebuild repeats exactly
-override PNR_THREADS := 7
-override SYNTH_THREADS := 7
+# Threads, pinned so that a run beside the release 1.2 rebuild repeats exactly; a command line may set others
+PNR_THREADS := 7
+SYNTH_THREADS := 7
 override CLUSTER_THREADS := 7
 
 # Constraints and limits
@@ -36,3 +36,10 @@ override SPARE_PITCH := 12
 override CLUSTER_ECO_FROM := 7_trim
 override CLUSTER_ECO_SCRIPT := flow/1ghz/cluster_eco.tcl
 
+
+# Read-back of the hand-off views at the grade's period
+override READBACK_TIMING := build/1ghz/readback_timing.tcl
+
+# Cluster design scripts: release 1.2's, with the pins placed where release 1.2 has them
+override CLUSTER_DESIGN_DIR := flow/1ghz/cluster
+export CLUSTER_PINS := flow/1ghz/cluster/pins.tsv
