@@ -18,6 +18,11 @@ ifneq ($(GRADE),)
 include flow/$(GRADE)/settings.mk
 endif
 
+# CI builds its tile in a folder of its own, so that it never rebuilds a grade's tile with its own thread counts
+ifneq ($(CI_TILE_BUILD),)
+override TILE_BUILD := $(CI_TILE_BUILD)
+endif
+
 # Tile build folders
 RTL_DIR ?= rtl
 RTL_FILES ?= $(addprefix $(RTL_DIR)/,$(addsuffix .sv,$(TILE_MODULES)))
@@ -206,9 +211,11 @@ check-tile-fault: $(TILE_RESULTS)/$(CHECK_STAGE).odb
 	grep '^check: FAIL' $(TILE_LOGS)/check_fault.log
 
 # CI: the tile through global placement, held to its constraints and floorplan, the spares of its legal
-# placement held to their plan, and each check seen to fail
+# placement held to their plan, and each check seen to fail. The spare checks' make call takes both thread counts,
+# because the synthesis stamp holds one and would otherwise rebuild the tile.
 ci-flow: place-tile check-tile check-tile-fault
-	@$(MAKE) --no-print-directory spare-check-tile spare-check-fault SPARE_TILE_STAGE=4_2_place PNR_THREADS=$(PNR_THREADS)
+	@$(MAKE) --no-print-directory spare-check-tile spare-check-fault SPARE_TILE_STAGE=4_2_place PNR_THREADS=$(PNR_THREADS) \
+	  SYNTH_THREADS=$(SYNTH_THREADS)
 
 # Any script in a stage's surroundings, for reports and trials
 tile-run:
@@ -225,6 +232,7 @@ include ci.mk
 include tests/scan_shift/scan_shift.mk
 include tests/divider_phase/divider_phase.mk
 include tests/reset_x/reset_x.mk
+include tests/waited/waited.mk
 include scripts/regmap.mk
 include scripts/spares.mk
 include eco/eco.mk

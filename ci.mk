@@ -3,26 +3,46 @@
 SIGNOFF ?= signoff
 CI_BUILD := build/ci
 CI_REPORTS := build/signoff
-CI_THREADS ?= 4
-CI_FUNCTION_THREADS ?= 9
-CI_PARTS := ci-signoff-cluster ci-signoff-tile ci-flow ci-equiv ci-early-tile ci-early-cluster
+CI_PARTS := ci-signoff-cluster ci-signoff-tile ci-flow ci-equiv ci-early-tile ci-early-cluster ci-inputs
+
+# CI takes the 1 GHz grade of the release 1.2 sources. The grade's settings are read before this file, so a part
+# run alone must name them on the command line, with the tile folder that keeps CI off the grade's own build.
+CI_GRADE := 1ghz
+CI_GRADE_BUILD := $(CI_BUILD)/$(CI_GRADE)
+CI_GRADE_ARGS := GRADE=$(CI_GRADE) CI_TILE_BUILD=$(CI_GRADE_BUILD)/tile
+CI_TILE_CONFIG := signoff/tile_$(CI_GRADE).toml
+CI_CLUSTER_CONFIG := signoff/cluster_$(CI_GRADE).toml
+CI_TILE_DESIGN := designs/tile_$(CI_GRADE).json
+
+# Threads, from ci-04's part times. The function lane took 1367 s at 9 threads, nearly all of it in the mutants,
+# which are 50 separate runs of the bench and so scale with cores. The other parts ended after 6 minutes in two
+# lanes of 4 threads, and then 6 of the 15 cores stood idle. The function checks now take 14 cores, and the other
+# parts run one after another on the last one, which takes them about 8 minutes.
+CI_FUNCTION_THREADS ?= 14
+CI_THREADS ?= 1
 
 # Checks of function on release 1.2's sources, the patched copies of rtl/ and tb/: the bench passes and the RTL is
 # frozen, so mutants and coverage run too. The tile's bench is the cluster's, so it runs once.
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 CI_TILE_FUNCTION ?= lock,design
 
-.PHONY: ci ci-signoff ci-signoff-cluster ci-signoff-tile ci-equiv ci-early ci-early-tile ci-early-cluster
+.PHONY: ci ci-signoff ci-signoff-cluster ci-signoff-tile ci-equiv ci-early ci-early-tile ci-early-cluster ci-inputs
 $(CI_PARTS): PNR_THREADS := $(CI_THREADS)
 $(CI_PARTS): SYNTH_THREADS := $(CI_THREADS)
+$(CI_PARTS): EQUIV_THREADS := $(CI_THREADS)
 
-# Three lanes side by side, each running its parts in order: the function checks, which take most of the time and
-# most of the cores, the tile flow with its equivalence and early sign-off, and the cluster's early sign-off.
-# Every part runs even after another has failed, and the summary gives each its result and time.
-CI_LANES := ci-lane-function ci-lane-flow ci-lane-levels
+# Two lanes side by side, each running its parts in order: the function checks of the cluster, and every other
+# part, the short ones first. Every part runs even after another has failed, and the summary gives each its
+# result and time.
+CI_LANES := ci-lane-function ci-lane-other
 ci-lane-function: CI_LANE_PARTS := ci-signoff-cluster
-ci-lane-flow: CI_LANE_PARTS := ci-flow ci-equiv ci-early-tile
-ci-lane-levels: CI_LANE_PARTS := ci-signoff-tile ci-early-cluster
+ci-lane-other: CI_LANE_PARTS := ci-inputs ci-signoff-tile ci-flow ci-equiv ci-early-tile ci-early-cluster
+
+ifneq ($(filter $(CI_PARTS) $(CI_LANES),$(MAKECMDGOALS)),)
+ifneq ($(GRADE) $(CI_TILE_BUILD),$(CI_GRADE) $(CI_GRADE_BUILD)/tile)
+$(error ci: run a part as make $(CI_GRADE_ARGS) $(firstword $(filter $(CI_PARTS) $(CI_LANES),$(MAKECMDGOALS))))
+endif
+endif
 
 .PHONY: $(CI_LANES)
 $(CI_LANES):
@@ -40,7 +60,7 @@ ci:
 	  command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; exit 1; }; done
 	@# The release 1.2 sources, made once before the lanes that read them
 	@$(MAKE) --no-print-directory eco-src
-	@start=$$(date +%s); $(MAKE) --no-print-directory -j 3 $(CI_LANES); \
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j $(words $(CI_LANES)) $(CI_GRADE_ARGS) $(CI_LANES); \
 	  printf '%-20s %-5s %5d s\n' total - $$(( $$(date +%s) - start )) >> $(CI_BUILD)/summary.txt
 	@echo "ci: summary"
 	@cat $(CI_BUILD)/summary.txt
@@ -51,37 +71,37 @@ ci:
 ci-signoff: ci-signoff-cluster ci-signoff-tile
 
 ci-signoff-cluster:
-	@echo "ci: sign-off $(CI_FUNCTION) of the cluster"
-	@$(SIGNOFF) run signoff/cluster_rev12.toml --only $(CI_FUNCTION) --out $(CI_REPORTS)/ci.cluster \
+	@echo "ci: sign-off $(CI_FUNCTION) of the cluster, $(CI_CLUSTER_CONFIG)"
+	@$(SIGNOFF) run $(CI_CLUSTER_CONFIG) --only $(CI_FUNCTION) --out $(CI_REPORTS)/ci.cluster \
 	  -j $(CI_FUNCTION_THREADS)
 
 ci-signoff-tile:
-	@echo "ci: sign-off $(CI_TILE_FUNCTION) of the tile"
-	@$(SIGNOFF) run signoff/tile_rev12.toml --only $(CI_TILE_FUNCTION) --out $(CI_REPORTS)/ci.tile -j $(CI_THREADS)
+	@echo "ci: sign-off $(CI_TILE_FUNCTION) of the tile, $(CI_TILE_CONFIG)"
+	@$(SIGNOFF) run $(CI_TILE_CONFIG) --only $(CI_TILE_FUNCTION) --out $(CI_REPORTS)/ci.tile -j $(CI_THREADS)
 
 # Netlist and DEF of the placed tile
-CI_TILE := $(CI_BUILD)/tile
+CI_TILE := $(CI_GRADE_BUILD)/placed
 $(CI_TILE)/4_1_gplace.v $(CI_TILE)/4_1_gplace.def &: $(TILE_RESULTS)/4_1_gplace.odb $(FLOW_LIB)/export.tcl
 	$(call tile_stage,export_4_1_gplace,export,EXPORT_STAGE=4_1_gplace EXPORT_DIR=$(CI_TILE))
 
 # Equivalence of the placed tile to the RTL that sign-off reads
-CI_TILE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tile.json"))["files"]))')
+CI_TILE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CI_TILE_DESIGN)"))["files"]))')
 ci-equiv: $(CI_TILE)/4_1_gplace.v
-	$(call equiv_check,$(CI_BUILD)/equiv/tile,tile,$(DESIGN),$<,$(CI_TILE_RTL),$(SYNTH_LIB_FILES),$(TILE_SYNTH)/stages)
+	$(call equiv_check,$(CI_GRADE_BUILD)/equiv/tile,tile,$(DESIGN),$<,$(CI_TILE_RTL),$(SYNTH_LIB_FILES),\
+	  $(TILE_SYNTH)/stages)
 
-# Early sign-off of the tile on its placed DEF. The layout flow builds the release 1.1 base, so the early runs and the
-# equivalence check take release 1.1's configurations and RTL.
+# Early sign-off of the tile on its placed DEF
 ci-early: ci-early-tile ci-early-cluster
 
 ci-early-tile: $(CI_TILE)/4_1_gplace.def
-	@echo "ci: early sign-off of the tile on $<"
-	@$(SIGNOFF) run signoff/tile.toml --early $< --out $(CI_REPORTS)/ci.tile.early -j $(CI_THREADS)
+	@echo "ci: early sign-off of the tile on $<, $(CI_TILE_CONFIG)"
+	@$(SIGNOFF) run $(CI_TILE_CONFIG) --early $< --out $(CI_REPORTS)/ci.tile.early -j $(CI_THREADS)
 
 # Cluster synthesis with the tile as a black box, because CI builds no timing view of the tile
-CI_CLUSTER := $(CI_BUILD)/cluster
+CI_CLUSTER := $(CI_GRADE_BUILD)/cluster
 $(CI_CLUSTER)/$(CLUSTER_DESIGN).v: $(CLUSTER_RTL_FILES) tools/synth.tcl $(CLUSTER_SDC)
 	@mkdir -p $(@D)
-	@echo "ci: cluster synthesis, $(DESIGN) as a black box"
+	@echo "ci: cluster synthesis on $(CLUSTER_SDC), $(DESIGN) as a black box"
 	@DESIGN=$(CLUSTER_DESIGN) RTL_FILES="$(CLUSTER_RTL_FILES)" SYNTH_DIR=$(@D) SYNTH_SDC=$(CLUSTER_SDC) \
 	  SYNTH_BLACKBOXES=$(DESIGN) SYNTH_LIB_FILES="$(SLOW_LIB_FILES) $(CLUSTER_MACRO_LIBS)" \
 	  SYNTH_LEF_FILES="$(TECH_LEF) $(SC_LEFS) $(filter-out $(TILE_LEF),$(CLUSTER_MACRO_LEFS))" \
@@ -89,5 +109,46 @@ $(CI_CLUSTER)/$(CLUSTER_DESIGN).v: $(CLUSTER_RTL_FILES) tools/synth.tcl $(CLUSTE
 
 # Early sign-off of the cluster on that netlist
 ci-early-cluster: $(CI_CLUSTER)/$(CLUSTER_DESIGN).v
-	@echo "ci: early sign-off of the cluster on $<"
-	@$(SIGNOFF) run signoff/cluster.toml --early $< --out $(CI_REPORTS)/ci.cluster.early -j $(CI_THREADS)
+	@echo "ci: early sign-off of the cluster on $<, $(CI_CLUSTER_CONFIG)"
+	@$(SIGNOFF) run $(CI_CLUSTER_CONFIG) --early $< --out $(CI_REPORTS)/ci.cluster.early -j $(CI_THREADS)
+
+# Release 1.2's inputs: every file that its build reads for layouts and sign-off, held to its digest at the
+# build commit. The digests are taken from the commit itself, never from the working tree.
+INPUTS_COMMIT := aae3ec1
+INPUTS_DIGESTS := eco/rev12/inputs.sha256
+INPUTS_TOOL_DIGESTS := tools/rev12_inputs.sha256
+INPUTS_SCRIPT := scripts/input_digests.sh
+
+.PHONY: inputs-digest inputs-check inputs-check-fault
+inputs-digest:
+	@bash $(INPUTS_SCRIPT) record $(INPUTS_COMMIT) $(INPUTS_DIGESTS) other
+	@bash $(INPUTS_SCRIPT) record $(INPUTS_COMMIT) $(INPUTS_TOOL_DIGESTS) tools
+
+inputs-check:
+	@bash $(INPUTS_SCRIPT) check . $(INPUTS_DIGESTS) $(INPUTS_TOOL_DIGESTS)
+
+# The check on a copy of the held files with the release tile's core period edited, one file taken out and one
+# added to rtl/, which it must fail with each of them named
+INPUTS_FAULT := $(CI_BUILD)/inputs/fault
+INPUTS_FAULT_SED := tests/cases/inputs/core_period.sed
+INPUTS_FAULT_EDITED := constraints/tile_func.sdc
+INPUTS_FAULT_REMOVED := eco/rev12/tile.tcl
+INPUTS_FAULT_ADDED := rtl/spare_unit.sv
+inputs-check-fault:
+	@rm -rf $(INPUTS_FAULT) && mkdir -p $(INPUTS_FAULT)
+	@grep -hv '^#' $(INPUTS_DIGESTS) $(INPUTS_TOOL_DIGESTS) | cut -c 67- | xargs -d '\n' cp --parents -t $(INPUTS_FAULT)
+	@sed -f $(INPUTS_FAULT_SED) $(INPUTS_FAULT_EDITED) > $(INPUTS_FAULT)/$(INPUTS_FAULT_EDITED)
+	@! cmp -s $(INPUTS_FAULT_EDITED) $(INPUTS_FAULT)/$(INPUTS_FAULT_EDITED) \
+	  || { echo "inputs fault: $(INPUTS_FAULT_SED) left $(INPUTS_FAULT_EDITED) as it was"; exit 1; }
+	@rm $(INPUTS_FAULT)/$(INPUTS_FAULT_REMOVED)
+	@echo "module spare_unit; endmodule" > $(INPUTS_FAULT)/$(INPUTS_FAULT_ADDED)
+	@echo "inputs fault: $(INPUTS_FAULT_EDITED) edited, $(INPUTS_FAULT_REMOVED) taken out, $(INPUTS_FAULT_ADDED) added"
+	@if bash $(INPUTS_SCRIPT) check $(INPUTS_FAULT) $(INPUTS_DIGESTS) $(INPUTS_TOOL_DIGESTS) > $(INPUTS_FAULT).log; then \
+	  cat $(INPUTS_FAULT).log; echo "inputs fault: the check passed a changed copy"; exit 1; fi
+	@cat $(INPUTS_FAULT).log
+	@for message in "changed $(INPUTS_FAULT_EDITED)" "missing $(INPUTS_FAULT_REMOVED)" "added $(INPUTS_FAULT_ADDED)" \
+	    "FAIL, 3 files differ "; do grep -q "^inputs: $$message" $(INPUTS_FAULT).log \
+	  || { echo "inputs fault: no line for $$message"; exit 1; }; done
+	@echo "inputs fault: the changed copy failed with each change named, as it must"
+
+ci-inputs: inputs-check inputs-check-fault

@@ -85,3 +85,43 @@ cluster-pins: $(METAL_CLUSTER_BUILD)/results/$(METAL_CLUSTER_STAGE).def
 # the cluster's own timing uses, so a port path needs that much more slack at the cluster to meet it flat.
 CLUSTER_SETUP_MARGIN := 50
 $(CLUSTER_STAGES) $(CLUSTER_RESULTS)/7_trim.odb: SETUP_MARGIN := $(CLUSTER_SETUP_MARGIN)
+
+# The drop-in: the grade's abstracts against release 1.2's, outline and every pin, and the same comparison on a
+# cluster abstract with one pin shape moved, which it must fail
+GRADE_BASE_TILE_LEF := $(METAL_TILE_BUILD)/results/$(DESIGN).lef
+GRADE_BASE_CLUSTER_LEF := $(METAL_CLUSTER_BUILD)/views/$(CLUSTER_DESIGN).lef
+.PHONY: grade-abstract grade-abstract-fault
+grade-abstract:
+	@python3 scripts/lef_compare.py --before $(GRADE_BASE_TILE_LEF) --after $(TILE_RESULTS)/$(DESIGN).lef --macro $(DESIGN)
+	@python3 scripts/lef_compare.py --before $(GRADE_BASE_CLUSTER_LEF) --after $(CLUSTER_VIEW_DIR)/$(CLUSTER_DESIGN).lef \
+	  --macro $(CLUSTER_DESIGN)
+
+grade-abstract-fault:
+	@mkdir -p $(GRADE_PATHS)/fault
+	@sed -f tests/cases/lef_compare/moved_pin.sed $(CLUSTER_VIEW_DIR)/$(CLUSTER_DESIGN).lef > $(GRADE_PATHS)/fault/moved_pin.lef
+	@! cmp -s $(CLUSTER_VIEW_DIR)/$(CLUSTER_DESIGN).lef $(GRADE_PATHS)/fault/moved_pin.lef \
+	  || { echo "abstract: the case left the cluster abstract as it was"; exit 1; }
+	@if python3 scripts/lef_compare.py --before $(GRADE_BASE_CLUSTER_LEF) --after $(GRADE_PATHS)/fault/moved_pin.lef \
+	    --macro $(CLUSTER_DESIGN); then echo "abstract: the comparison passed a moved pin"; exit 1; fi
+	@echo "abstract: the cluster abstract with a moved pin failed, as it must"
+
+# The 1 GHz grade from a clean checkout: the release 1.2 layouts rebuilt and held to their digests beside the grade's
+# layouts, then the grade's sign-off at both levels with the release bars, its own checks, hand-off and read-back
+GRADE_OWN_CHECKS := check-tile tile-slack-table scan-shift divider-phase reset-x cluster-flat-timing \
+  cluster-model-timing cluster-clock-checks spare-check grade-abstract grade-abstract-fault grade-paths tile-budget \
+  waited waited-fault vt-table
+.PHONY: release-1ghz grade-layouts
+release-1ghz:
+	@$(MAKE) --no-print-directory eco-src
+	@$(MAKE) --no-print-directory -j 2 rev12-layouts grade-layouts
+	@$(MAKE) --no-print-directory GRADE=1ghz OWN_CHECKS="$(GRADE_OWN_CHECKS)" release-changed
+
+grade-layouts:
+	@$(MAKE) --no-print-directory GRADE=1ghz tile cluster-tile-views cluster cluster-views
+
+# Cells and area by threshold-voltage class, tile and cluster, from the final netlists
+.PHONY: vt-table
+vt-table:
+	@mkdir -p $(GRADE_PATHS)
+	@python3 scripts/vt_table.py --lefs $(SC_LEFS) --tile $(TILE_RESULTS)/$(FINAL_STAGE).v \
+	  --cluster $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).v --out $(GRADE_PATHS)/vt_table.tsv
