@@ -138,6 +138,7 @@ handoff-readback-fault:
 # Layout pictures with the cells colored by unit
 OPENROAD ?= openroad
 PICTURE_BUILD := build/pictures
+PICTURE_DIR ?= doc/figures
 TILE_PICTURE_UNITS := u_window/* g_processor* u_sequencer/* u_tile_regs/* u_mem_port/* u_ring_node/* u_net_port/*
 CLUSTER_PICTURE_UNITS := u_xbar/* u_emem/* u_west_gearbox/* u_east_gearbox/* u_ring_master/* u_clock_reset/* \
   u_cycle_barrier/*
@@ -156,11 +157,11 @@ endef
 
 tile-picture:
 	$(call layout_picture,tile,$(TILE_RESULTS)/$(FINAL_STAGE).def,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS),\
-	  $(TILE_PICTURE_UNITS),fakeram_256x128 SRAM,doc/figures/tile.png 400)
+	  $(TILE_PICTURE_UNITS),fakeram_256x128 SRAM,$(PICTURE_DIR)/tile.png 400)
 
 cluster-picture:
 	$(call layout_picture,cluster,$(CLUSTER_RESULTS)/$(CLUSTER_FINAL).def,$(TECH_LEF) $(SC_LEFS) $(CLUSTER_MACRO_LEFS),\
-	  $(CLUSTER_PICTURE_UNITS),fakeram_256x64 SRAM,doc/figures/cluster.png 300 doc/figures/cluster_units.png 700)
+	  $(CLUSTER_PICTURE_UNITS),fakeram_256x64 SRAM,$(PICTURE_DIR)/cluster.png 300 $(PICTURE_DIR)/cluster_units.png 700)
 
 # Every level from its sources to GDS, then the sign-off command and the project's own checks. The sign-off runs
 # apply the release bars, so an item left open on the pending lists fails them too.
@@ -183,11 +184,7 @@ signoff-cluster: signoff-tile cluster-tile-views cluster synth-cluster
 own-checks: $(OWN_CHECKS)
 	@echo "own checks: PASS"
 
-# Release 1.1: the whole sign-off, then the hand-off views built from its layouts and read back
-.PHONY: release release-base release-changed
-release-base: signoff
-	@$(MAKE) --no-print-directory handoff HANDOFF_BUILD=cluster-views
-	@$(MAKE) --no-print-directory handoff-readback
+.PHONY: release release-changed
 
 # Release 1.2: the release 1.1 layouts rebuilt and held to their recorded digests, the metal-only change at both
 # levels, then the sign-off, own checks, hand-off and read-back of the changed levels in a make call of their own

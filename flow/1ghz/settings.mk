@@ -43,3 +43,4 @@ override READBACK_TIMING := build/1ghz/readback_timing.tcl
 # Cluster design scripts: release 1.2's, with the pins placed where release 1.2 has them
 override CLUSTER_DESIGN_DIR := flow/1ghz/cluster
 export CLUSTER_PINS := flow/1ghz/cluster/pins.tsv
+override PICTURE_DIR := doc/figures/1ghz
