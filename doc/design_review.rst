@@ -473,3 +473,75 @@ apart from its base by software.
      - The cluster's mask list is the union of both levels' lists, and the 1.1 and 1.2 cluster GDS files are
        compared layer by layer with the tiles inside.
      - ``make metal-xor`` (fails on a cluster GDS with one cell moved, ``metal-xor-fault``)
+   * - R42
+     - At 1 GHz the west partner is a cluster of the same grade, and only the spine keeps its 850 MHz time of
+       388.8 ps. Each cluster then keeps (970 - 388.8) / 2 = 290.6 ps, so the port's outside delay is 679.4 ps.
+       A cluster that kept its 850 MHz 376.2 ps would leave the spine 303.8 ps.
+     - high
+     - The 1 GHz limits set 680 ps in and out, the grade's constraints use it, and the integration notes give
+       the chip the split.
+     - sign-off ``timing`` and ``sdc`` (``cluster_1ghz``); ``make cluster-flat-timing``
+   * - R43
+     - A file of release 1.2's build changed for the 1 GHz grade would change release 1.2, and its ``make
+       release`` would no longer rebuild the signed-off base and layouts.
+     - high
+     - Everything of the grade is in files of its own (``flow/1ghz``, ``constraints/1ghz``, the ``_1ghz``
+       configurations and design files), read by ``make GRADE=1ghz`` after the release settings. The 142 files
+       that release 1.2's build reads are held to their digests at aae3ec1, and the 1.2 layouts are rebuilt
+       beside the grade's and held to the digests of their final DEF and GDS.
+     - ``make inputs-check`` in CI (fails on a copy with one file edited, one removed and one added,
+       ``inputs-check-fault``); ``make rev12-layouts`` (``final-check``, fails on a DEF with one moved cell,
+       ``final-check-fault``)
+   * - R44
+     - The outline is fixed, so a netlist that grows with the faster clock cannot be placed at the 48% start,
+       and the speed has to come from cells that keep their footprints.
+     - medium
+     - Synthesis runs at the 1 GHz period with release 1.2's settings and stays within 1.2's area. The speed
+       comes from Vt swaps and sizing after placement, since the SLVT and LVT cells share the RVT footprints.
+       The plan gives the area budget and its ceiling after layout, and the RTL lever or a listed miss if the
+       netlist does not fit.
+     - ``make check-tile`` (utilization 47 to 52% at placement); ``make spare-check`` (utilization after layout)
+   * - R45
+     - The bench lands the ring's frame and the workload's stop in ``clk_core`` cycles from the ratio of the
+       ring and core periods, and at 1.0 ns with a 10 ns ring that ratio is 10 rather than 8.5.
+     - medium
+     - The locked bench was run at 1.0 ns, the workload with a 10 ns ring included, before it was locked, and the
+       grade's design files give the 1.0 ns period.
+     - sign-off ``bench`` and ``gatesim`` (``tile_1ghz``, ``cluster_1ghz``)
+   * - R46
+     - A failure of the function at 1 GHz listed as pending would ship a grade whose function differs from
+       release 1.2's.
+     - high
+     - Only a timing or physical target may be pending, after three recorded attempts. ``signoff/pending`` is
+       empty and the runs apply the release bars.
+     - sign-off ``--release`` (``tile_1ghz``, ``cluster_1ghz``)
+   * - R47
+     - The pin placer follows the netlist, so the grade's first cluster floorplan moved 174 of the 184 pins
+       of release 1.2's abstract, and the grade would not drop in.
+     - high
+     - The grade's floorplan places every signal pin from a table written from the 1.2 final DEF (``make
+       cluster-pins``), and fails on a port the table lacks or a count that differs.
+     - sign-off ``frozen`` (``cluster_1ghz``: pins, pin order, outline and ports against the 1.2 DEF); ``make
+       grade-abstract`` (fails on an abstract with one pin shape moved, ``grade-abstract-fault``)
+   * - R48
+     - Hold repair after the tree leaves three or four RVT cells on each west input, about 170 ps at SS where
+       hold needs about 40 ps at FF. With the 680 ps budget two inputs missed setup flat by up to 19.3 ps.
+     - high
+     - The ``7_trim`` stage replaces them with the fewest SLVT cells that hold needs at FF, and does the same on
+       the tile's scan input. The shift stage's hold repair resized and rebuffered the new cells though they met
+       hold, so their cells and nets are held against it.
+     - ``make cluster-flat-timing``, ``make grade-paths``
+   * - R49
+     - The flat cluster counts port budgets from the mean arrival over every register, the tiles' included,
+       which is about 45 ps later at SS than the mean over the top's own registers. A port path that meets
+       timing at the cluster on the tile's model can therefore miss flat.
+     - medium
+     - The cluster's repairs keep 50 ps of setup margin in the grade.
+     - ``make cluster-flat-timing``
+   * - R50
+     - ``WAITED``'s set over a clear in the same cycle was tested only with a held tile, which reads 1 whether
+       the set or the clear wins.
+     - medium
+     - A unit bench of the 1.2 register block drives the set and a write of 1 to bit 2 in one cycle, from 0 and
+       from 1, beside bits 0 and 1.
+     - ``make waited`` (fails on a copy of the register block in which the clear wins, ``waited-fault``)

@@ -738,3 +738,53 @@ pins, so the M1 shapes are unchanged and the M1 mask can be reused, which the
 GDS comparison shows. Every other layer, V0 and M5 to M9 with their vias, is
 held unchanged by the sign-off command's ``frozen`` check at each level, and
 the GDS comparison of the 1.1 and 1.2 cluster finds no difference there.
+
+1 GHz grade
+~~~~~~~~~~~
+
+The 1 GHz grade of release 1.2 is a drop-in for the 850 MHz part. Its
+function, register map, ports and cycle behaviour are those of release 1.2, and
+its outline, pins, pin order and pin shapes are those of the 1.2 abstract, so
+the floorplan, the pin table above and the supply pins stay as they are. It is
+a separate layout on new base layers, and both grades read ``REVISION`` 0x12.
+The chip tells its grade by its own part number, outside the cluster.
+
+What you change for the 1 GHz grade:
+
+- Run ``clk_core`` at 1 GHz. The cluster then makes ``clk_net`` at 500 MHz and
+  ``clk_link_out`` at 250 MHz. ``clk_ring`` stays at 100 MHz, and scan shift at
+  200 MHz.
+- Take the grade's hand-off views: both timing models per corner, the
+  netlists, parasitics, GDS and the constraints in its ``constraints/``
+  folder. ``cluster_integration.sdc`` is the same for both grades.
+- Give the west link between two 1 GHz clusters 388.8 ps for the spine and the
+  skew between their ``clk_core`` pins, as at 850 MHz. Each cluster keeps
+  290.6 ps of the 970 ps between the two registers, and its constraints set
+  680 ps outside. Pair a 1 GHz cluster only with another 1 GHz cluster.
+- The east port keeps 2.1 ns in and out against ``clk_link_out``, so the
+  cluster keeps 4000 - 2100 - 120 = 1780 ps. The ring keeps 4.0 ns.
+
+.. list-table:: Clocks inside the 1 GHz cluster at SS (``make cluster-clock-checks`` on cluster-20)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - ``func``
+   * - ``clk_core`` pin to the latest register, tile registers included
+     - 710 ps
+     - 398.9 ps
+   * - ``clk_core`` pin to the latest tile clock pin
+     - 300 ps
+     - 189.5 ps
+   * - skew within ``clk_core`` / ``clk_net`` / ``clk_link``
+     - 100 ps
+     - 60.9 / 46.6 / 11.4 ps
+   * - ``clk_ring`` at its registers, middle of early and late arrival
+     -
+     - 279.2 to 303.8 ps (skew 24.6 ps)
+   * - worst skew at a crossing of ``clk_core``, ``clk_net`` and ``clk_link``
+     - 100 ps
+     - 42.0 ps
+
+The hand-off of the grade lands in ``build/1ghz/handoff`` with the same files
+as release 1.2's.

@@ -19,24 +19,35 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Frequency
+     - 850 MHz grade
+     - 1 GHz grade
      - Source
    * - ``clk_core``
      - 850 MHz (1.1765 ns)
+     - 1 GHz (1.0 ns)
      - port, chip PLL
    * - ``clk_net``
      - 425 MHz
+     - 500 MHz
      - ``clk_core`` divided by 2, one divider in each tile and one at the crossbar
    * - ``clk_link``
      - 212.5 MHz
+     - 250 MHz
      - ``clk_core`` divided by 4 at the cluster top, forwarded on ``clk_link_out``
    * - ``clk_ring``
+     - 100 MHz
      - 100 MHz
      - port, board controller, asynchronous to the others
 
 Each divider passes one high phase of ``clk_core`` in every two (``clk_net``)
 or four (``clk_link``) cycles, so ``clk_net`` is high for 25% of its period and
-``clk_link`` and ``clk_link_out`` for 12.5%, about 590 ps.
+``clk_link`` and ``clk_link_out`` for 12.5%, about 590 ps in the 850 MHz grade
+and 500 ps in the 1 GHz grade.
+
+The two speed grades have the same function, register map and ports, and the
+same behaviour counted in clock cycles at every port. Everything in this
+document that is given in cycles holds for both, and a time in nanoseconds
+belongs to the 850 MHz grade unless the grade is named.
 
 ``clk_core``, ``clk_net`` and ``clk_link`` form one synchronous family. Every
 rising edge of ``clk_link`` falls on a rising edge of ``clk_net``, and every
@@ -870,6 +881,11 @@ bits and the minor number in its low four, so release 1.2 reads 0x12 in every
 tile and in the top. A release 1.1 chip reads 0x11, and bit 2 of its tiles'
 ``ERRORS`` always reads 0. Each bit is set by a tie cell, which a metal-only
 change can swap, and every release sets the field.
+
+``REVISION`` names the function and register map that software programs, not
+the speed. Both speed grades of release 1.2 read 0x12, and software must not
+use the field to tell them apart. A chip tells its grade by its own part
+number, which lies outside the cluster.
 
 Writing ``RUN`` to 1 starts a stopped tile at step 0 of its next design
 cycle. Writing it to 0 stops the tile after it executes step 255. Until then

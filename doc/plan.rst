@@ -1142,6 +1142,222 @@ that a change leaves every logic cell within the limit of a whole group. It
 should also give each group a second ``AO22x1``: this change used the group's
 only ``AO22x1`` and its ``AOI22x1`` for two multiplexers in one group.
 
+1 GHz grade
+-----------
+
+The 1 GHz grade is release 1.2 built again on new base layers with ``clk_core``
+at 1.0 ns. It has the function, register map and cycle behaviour of release
+1.2 at every port, and the cluster keeps 1.2's outline, pins, pin order and
+ports, so that it drops into the place of the 850 MHz part. It builds from the
+1.2 sources (``rtl/`` with ``eco/rev12/rtl.patch``) with ``make GRADE=1ghz``,
+which reads ``flow/1ghz/settings.mk`` after the release settings. Every file
+that release 1.2's build reads stays as it is at aae3ec1, and ``make
+inputs-check`` holds the 142 of them to their digests.
+
+Budgets at 1 GHz
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ps)
+     - Setup uncertainty (ps)
+     - Register to register (ps)
+   * - ``clk_core``
+     - 1000
+     - 30
+     - 970
+   * - ``clk_net``
+     - 2000
+     - 60
+     - 1940
+   * - ``clk_link``, ``clk_link_out``
+     - 4000
+     - 120
+     - 3880
+   * - ``clk_ring``
+     - 10000
+     - 300
+     - 9700
+
+Hold has 8 ps of uncertainty on every clock. Scan shift keeps 5 ns with the
+dividers bypassed.
+
+The west partner is a cluster of the same grade. At 850 MHz each cluster kept
+1176.5 - 35.3 - 765 = 376.2 ps, so the spine between the two took
+1141.2 - 2 x 376.2 = 388.8 ps. The spine keeps that time at 1 GHz, and the two
+clusters share the rest, (970 - 388.8) / 2 = 290.6 ps each. The outside delay
+is then 679.4 ps, which the limits round up to 680 ps. East keeps 2.1 ns, so
+the cluster keeps 4000 - 2100 - 120 = 1780 ps there, and the ring keeps 4.0 ns.
+
+The tile's port budget is derived from the cluster's paths. ``make
+tile-budget`` times the flat cluster and takes, on the worst path through each
+core port of each tile copy, the time spent outside the tile, counted from that
+copy's mean ``clk_core`` arrival. The worst is 402.1 ps on an input
+(``cycle_go``) and 551.4 ps on an output (``cycle_parity``, the barrier's
+parity into the top), on cluster-20. The tile's budget is 600 ps in and out,
+which leaves 370 ps inside the tile after the 30 ps uncertainty and 49 ps of
+margin over the worst output.
+
+Area on the fixed outline
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's outline and its 48% starting utilization stay those of release
+1.2. Synthesis therefore keeps release 1.2's settings at the new period, and
+the speed comes from Vt swaps and sizing after placement, since the SLVT and
+LVT cells share the RVT footprints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Budget
+     - 1 GHz grade (tile-16)
+     - Release 1.2 (tile-13)
+   * - Synthesis, at the floorplan
+     - 48% of the free core area
+     - 1,924.9 um2, 47.1%
+     - 1,942.0 um2, 47.6%
+   * - Spares and port buffers, at placement
+     - up to 4 points more
+     - 50.8%
+     - 50.9%
+   * - Spares alone
+     - about 1.6 points
+     - 503 cells, 64.8 um2
+     - 288 cells
+   * - After layout, with the spares
+     - at most 55%
+     - 52.5%
+     - 52.1%
+
+If the netlist had not fitted, the RTL would have been the lever, and
+otherwise the miss would have been listed. Neither was needed.
+
+Release 1.2 at 1 GHz
+~~~~~~~~~~~~~~~~~~~~
+
+Before any new layout, tile-14 and cluster-14 were timed at 1 GHz by static
+timing alone, with the grade's constraints (``make grade-paths-rev12``). The
+table gives the worst setup slack at SS of each path class and its failing
+endpoints. Hold at FF met everywhere, with +10.2 ps in the tile and +11.8 ps
+flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Tile alone
+     - Flat cluster
+     - Worst path
+   * - the metal-only change's new logic
+     - -75.3 ps, 1
+     - -75.3 ps, 8
+     - SRAM read into the ``WAITED`` spare flop
+   * - window read, evaluation and write-back
+     - -14.1 ps, 20
+     - -14.1 ps, 160
+     - window register into the memory request and send queue
+   * - operand select
+     - +24.2 ps
+     - met
+     - sequencer into the window
+   * - west ports
+     - (none)
+     - -41.5 ps, 3
+     - ``west_in_valid`` into the west gearbox
+   * - crossbar and band
+     - (none)
+     - met
+     -
+   * - crossings to ``clk_net``
+     - (not split)
+     - -39.2 ps, 17
+     - ring master mask into the memory block's first stage
+   * - scan input in ``func``
+     - met
+     - -37.0 ps, 1
+     - ``scan_in[0]`` into tile 0's first scan flop
+   * - model boundary (cluster on the tile's model)
+     - (none)
+     - +13.5 ps
+     - ``scan_in[0]`` into tile 0
+
+The change's path and the crossings come from layouts that were placed for
+850 MHz, and a new placement at the new period closes them. The west ports and
+the scan input are port paths, which the tile's and the top's hold cells
+lengthen.
+
+Closing the grade
+~~~~~~~~~~~~~~~~~
+
+Synthesis and placement at the new period came first. The tile closed at once
+(tile-15, +45.3 ps setup and +12.4 ps hold at ``7_final``), and so did every
+clock pair of the cluster on the tile's model (cluster-15, +19.6 ps). Flat, two west
+inputs missed by up to 19.3 ps. Each routed west input carried three or four
+RVT hold cells, about 170 ps at SS, where hold needs about 40 ps at FF. The
+west registers' clock arrives 79 ps ahead of the flat mean at SS and 18 ps
+behind it at FF, because the top's clock tree is LVT and the tiles' trees
+are RVT, which slow down more at SS.
+
+The second attempt built the top's tree in RVT as well (cluster-16). The west
+registers stayed 61 ps ahead of the flat mean at SS, each input took six hold
+cells, and the flat worst fell to -33.3 ps, so the tree went back to LVT.
+
+The third attempt changed the hold cells. A stage on the routed layout
+(``7_trim``) takes the hold cells off the worst path of each west input and
+puts back the fewest SLVT cells (``BUFx4f_ASAP7_75t_SL``) that give hold 18 ps
+at FF, the flow's 10 ps margin and 8 ps for the shift mode. SLVT cells grow
+less from FF to SS. The shift stage's hold repair then resized the new cells
+and buffered their nets again, though they met hold there by 15 to 23 ps, so
+the stage holds the cells and the nets of each trimmed path. The flat worst
+went to +13.7 ps (cluster-17).
+
+The pin placer had moved 174 of the cluster's 184 pins against release 1.2,
+because it follows the netlist. The grade's floorplan now places every signal
+pin from a table written from the 1.2 final DEF (``make cluster-pins``). With
+the pins back, the scan input's path into tile 0 missed by 17.3 ps (cluster-18).
+Two measures closed it. The flat cluster counts the port budgets from the mean
+arrival over every register, which is about 45 ps later at SS than the mean over
+the top's own registers, so the cluster's repairs keep 50 ps of setup margin
+(cluster-19, -13.6 ps). Most of the scan input's delay is inside the tile, so
+the tile's trim stage does the same on its scan input (tile-16). On cluster-20,
+the flat cluster meets setup by +5.0 ps and hold by +8.8 ps.
+
+.. list-table:: Slack at 1 GHz, worst setup at SS and worst hold at FF
+   :header-rows: 1
+
+   * - Level
+     - Setup (ps)
+     - Hold (ps)
+     - Source
+   * - tile alone, every clock pair
+     - +44.8
+     - +12.4
+     - ``make tile-slack-table``, tile-16
+   * - cluster on the tile's model, every clock pair
+     - +60.2
+     - +13.1
+     - ``make cluster-model-timing``, cluster-20
+   * - flat cluster, every clock pair
+     - +5.0
+     - +8.8
+     - ``make cluster-flat-timing``, cluster-20
+
+No RTL change was needed, the clock tree keeps the release settings, and no
+useful skew was added. The SLVT share stays small: 1.4% of the cluster's
+147,719 cells (``make vt-table`` on cluster-20).
+
+Spares of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade takes the changes that release 1.2 asked of the next base layers.
+Every group holds a second AO22, and the groups stand 12 um apart. The tile has
+33 groups of 15 cells and its farthest logic cell lies 8.36 um from a whole
+group, within the 15 um plan. The top has 61 groups and its farthest logic cell
+lies 23.18 um from one, within its 25 um plan. The revision spares stay.
+
 Test
 ----
 
