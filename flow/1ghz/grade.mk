@@ -111,9 +111,14 @@ GRADE_OWN_CHECKS := check-tile tile-slack-table scan-shift divider-phase reset-x
   cluster-model-timing cluster-clock-checks spare-check grade-abstract grade-abstract-fault grade-paths tile-budget \
   waited waited-fault vt-table
 .PHONY: release-1ghz grade-layouts
+# The two layout builds run side by side as two make calls, each in order, since a parallel make would start a
+# cluster before its tile's views exist. The release 1.2 build's report follows the grade's.
 release-1ghz:
 	@$(MAKE) --no-print-directory eco-src
-	@$(MAKE) --no-print-directory -j 2 rev12-layouts grade-layouts
+	@mkdir -p build
+	@$(MAKE) --no-print-directory rev12-layouts > build/rev12_layouts.log 2>&1 & \
+	  $(MAKE) --no-print-directory grade-layouts || status=$$?; \
+	  wait $$! || status=$$?; echo "release 1.2 layouts:"; cat build/rev12_layouts.log; exit $${status:-0}
 	@$(MAKE) --no-print-directory GRADE=1ghz OWN_CHECKS="$(GRADE_OWN_CHECKS)" release-changed
 
 grade-layouts:
