@@ -83,8 +83,11 @@ cluster-pins: $(METAL_CLUSTER_BUILD)/results/$(METAL_CLUSTER_STAGE).def
 # Setup margin of the cluster's repairs. The flat cluster counts port budgets from the mean arrival over every
 # register, the tiles' own included, which is about 45 ps later at SS than the mean over the top's registers that
 # the cluster's own timing uses, so a port path needs that much more slack at the cluster to meet it flat.
+# Only the grade's make call takes it: the release 1.2 cluster must rebuild to its digests.
 CLUSTER_SETUP_MARGIN := 50
+ifeq ($(GRADE),1ghz)
 $(CLUSTER_STAGES) $(CLUSTER_RESULTS)/7_trim.odb: SETUP_MARGIN := $(CLUSTER_SETUP_MARGIN)
+endif
 
 # The drop-in: the grade's abstracts against release 1.2's, outline and every pin, and the same comparison on a
 # cluster abstract with one pin shape moved, which it must fail
