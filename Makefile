@@ -233,6 +233,7 @@ include tests/scan_shift/scan_shift.mk
 include tests/divider_phase/divider_phase.mk
 include tests/reset_x/reset_x.mk
 include tests/waited/waited.mk
+include tests/survivors/survivors.mk
 include scripts/regmap.mk
 include scripts/spares.mk
 include eco/eco.mk
