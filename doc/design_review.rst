@@ -545,3 +545,11 @@ apart from its base by software.
      - A unit bench of the 1.2 register block drives the set and a write of 1 to bit 2 in one cycle, from 0 and
        from 1, beside bits 0 and 1.
      - ``make waited`` (fails on a copy of the register block in which the clear wins, ``waited-fault``)
+   * - R51
+     - Three mutant survivors (tile 108, cluster 93 and 106) were called equivalent from a reading of the RTL
+       alone, so a real gap in the bench could hide behind them.
+     - medium
+     - Each is proved equivalent to the original from reset under the condition that the design holds (tile
+       108 with ``node_id`` tied, the cluster's two in functional mode), with a fault task that must find the
+       difference when the condition is dropped or the design is damaged.
+     - ``make survivors`` (each fault task finds a difference)

@@ -1194,11 +1194,12 @@ the cluster keeps 4000 - 2100 - 120 = 1780 ps there, and the ring keeps 4.0 ns.
 The tile's port budget is derived from the cluster's paths. ``make
 tile-budget`` times the flat cluster and takes, on the worst path through each
 core port of each tile copy, the time spent outside the tile, counted from that
-copy's mean ``clk_core`` arrival. The worst is 402.1 ps on an input
-(``cycle_go``) and 551.4 ps on an output (``cycle_parity``, the barrier's
-parity into the top), on cluster-20. The tile's budget is 600 ps in and out,
-which leaves 370 ps inside the tile after the 30 ps uncertainty and 49 ps of
-margin over the worst output.
+copy's mean ``clk_core`` arrival. On cluster-15, the first cluster at 1 GHz,
+the worst was 402.1 ps on an input (``cycle_go``) and 551.4 ps on an output
+(``cycle_parity``, the barrier's parity into the top). The tile's budget is
+600 ps in and out, which leaves 370 ps inside the tile after the 30 ps
+uncertainty and 49 ps of margin over that output. On cluster-20 the worst are
+381.8 ps and 467.9 ps (signoff-06).
 
 Area on the fixed outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1481,8 +1482,16 @@ The project's own checks add the rest:
        with a slack table per clock pair
    * - ``make cluster-clock-checks``
      - insertion, skew, SLVT share and utilization of the flat cluster
+   * - ``make waited``
+     - a unit bench of the 1.2 register block: ``WAITED`` set and cleared
+       in the same cycle reads 1, beside bits 0 and 1
+   * - ``make survivors``
+     - proofs that three mutants which survive the bench are equivalent to
+       the original under the conditions the design holds
 
-``make scan-shift-fault``, ``make divider-phase-fault``,
+``make waited-fault`` runs the unit bench on a register block in which the
+clear wins, and ``make survivors`` runs a fault task with each proof; each
+must fail. ``make scan-shift-fault``, ``make divider-phase-fault``,
 ``make reset-x-fault`` and ``make check-tile-fault`` run the first four on a
 damaged copy, which each must fail. Both levels are also timed at the slow and
 fast corners by sign-off. Each finding of the design review names the run or

@@ -40,3 +40,13 @@ tile-14,tile,8_metal,95.9,0.0,10.2,0,0,4967
 cluster-14,cluster,9_metal,95.2,0.0,13.1,0,0,3512
 signoff-05-tile,tile,signoff,110.5,0.0,11.4,0,0,4967
 signoff-05-cluster,cluster,signoff,96.5,0.0,11.1,0,0,3512
+tile-15,tile-1ghz,7_final,45.3,0.0,12.4,0,0,4981
+cluster-15,cluster-1ghz,7_final,52.6,0.0,11.5,0,0,
+cluster-16,cluster-1ghz,7_final,30.0,0.0,12.4,0,0,
+cluster-17,cluster-1ghz,7_trim,52.6,0.0,11.5,0,0,
+cluster-18,cluster-1ghz,7_trim,34.7,0.0,12.6,0,0,
+cluster-19,cluster-1ghz,7_trim,61.6,0.0,12.6,0,0,
+tile-16,tile-1ghz,7_trim,45.3,0.0,12.4,0,0,4981
+cluster-20,cluster-1ghz,7_trim,67.9,0.0,13.1,0,0,
+signoff-06-tile,tile-1ghz,signoff,50.1,0.0,12.0,0,0,4981
+signoff-06-cluster,cluster-1ghz,signoff,64.3,0.0,12.4,0,0,3562

@@ -45,7 +45,7 @@ adds the grade's hold-cell stage (``7_trim``) on ``scan_in[0]``:
      - 15,498, 0.4%
      - 15,572, 0.6%
    * - Spares: groups, cells, farthest logic cell from a whole group
-     - 24 groups, 288 cells (with 11 used, 16.41 um)
+     - 20 groups, 288 cells (16.41 um once 11 are used)
      - 33 groups, 503 cells, 8.36 um
    * - Utilization at placement, after layout with the spares
      - 50.9%, 52.1%
