@@ -151,4 +151,42 @@ inputs-check-fault:
 	  || { echo "inputs fault: no line for $$message"; exit 1; }; done
 	@echo "inputs fault: the changed copy failed with each change named, as it must"
 
-ci-inputs: inputs-check inputs-check-fault
+# The 1 GHz grade's own inputs, held the same way to their digests at the grade's build commit
+GRADE_INPUTS_COMMIT := 3a87f18
+GRADE_INPUTS_DIGESTS := flow/1ghz/inputs.sha256
+GRADE_INPUTS_SCRIPT := scripts/grade_input_digests.sh
+
+.PHONY: grade-inputs-digest grade-inputs-check grade-inputs-check-fault
+grade-inputs-digest:
+	@bash $(GRADE_INPUTS_SCRIPT) record $(GRADE_INPUTS_COMMIT) $(GRADE_INPUTS_DIGESTS)
+
+grade-inputs-check:
+	@bash $(GRADE_INPUTS_SCRIPT) check . $(GRADE_INPUTS_DIGESTS)
+
+# The check on a copy of the held files with the grade tile's core period edited, the trim script taken out and
+# a script added to the grade's cluster folder, which it must fail with each of them named
+GRADE_INPUTS_FAULT := $(CI_BUILD)/grade_inputs/fault
+GRADE_INPUTS_FAULT_SED := tests/cases/grade_inputs/core_period.sed
+GRADE_INPUTS_FAULT_EDITED := constraints/1ghz/tile_func.sdc
+GRADE_INPUTS_FAULT_REMOVED := flow/1ghz/trim.tcl
+GRADE_INPUTS_FAULT_ADDED := flow/1ghz/cluster/spare_rows.tcl
+grade-inputs-check-fault:
+	@rm -rf $(GRADE_INPUTS_FAULT) && mkdir -p $(GRADE_INPUTS_FAULT)
+	@grep -v '^#' $(GRADE_INPUTS_DIGESTS) | cut -c 67- | xargs -d '\n' cp --parents -t $(GRADE_INPUTS_FAULT)
+	@sed -f $(GRADE_INPUTS_FAULT_SED) $(GRADE_INPUTS_FAULT_EDITED) > $(GRADE_INPUTS_FAULT)/$(GRADE_INPUTS_FAULT_EDITED)
+	@! cmp -s $(GRADE_INPUTS_FAULT_EDITED) $(GRADE_INPUTS_FAULT)/$(GRADE_INPUTS_FAULT_EDITED) \
+	  || { echo "grade inputs fault: $(GRADE_INPUTS_FAULT_SED) left $(GRADE_INPUTS_FAULT_EDITED) as it was"; exit 1; }
+	@rm $(GRADE_INPUTS_FAULT)/$(GRADE_INPUTS_FAULT_REMOVED)
+	@echo "# Spare rows" > $(GRADE_INPUTS_FAULT)/$(GRADE_INPUTS_FAULT_ADDED)
+	@echo "grade inputs fault: $(GRADE_INPUTS_FAULT_EDITED) edited, $(GRADE_INPUTS_FAULT_REMOVED) taken out," \
+	  "$(GRADE_INPUTS_FAULT_ADDED) added"
+	@if bash $(GRADE_INPUTS_SCRIPT) check $(GRADE_INPUTS_FAULT) $(GRADE_INPUTS_DIGESTS) > $(GRADE_INPUTS_FAULT).log; then \
+	  cat $(GRADE_INPUTS_FAULT).log; echo "grade inputs fault: the check passed a changed copy"; exit 1; fi
+	@cat $(GRADE_INPUTS_FAULT).log
+	@for message in "changed $(GRADE_INPUTS_FAULT_EDITED)" "missing $(GRADE_INPUTS_FAULT_REMOVED)" \
+	    "added $(GRADE_INPUTS_FAULT_ADDED)" "FAIL, 3 files differ "; do \
+	  grep -q "^grade inputs: $$message" $(GRADE_INPUTS_FAULT).log \
+	  || { echo "grade inputs fault: no line for $$message"; exit 1; }; done
+	@echo "grade inputs fault: the changed copy failed with each change named, as it must"
+
+ci-inputs: inputs-check inputs-check-fault grade-inputs-check grade-inputs-check-fault
