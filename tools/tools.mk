@@ -4,7 +4,8 @@
 GATESYN := gatesyn
 SYNTH_THREADS := 8
 SYNTH_EFFORT := high
-synth_tool = $(GATESYN) --run-record $(1)/run.json tools/synth.tcl
+SYNTH_SCRIPT ?= tools/synth.tcl
+synth_tool = $(GATESYN) --run-record $(1)/run.json $(SYNTH_SCRIPT)
 
 # Place and route
 LAYPNR := laypnr
