@@ -32,9 +32,10 @@ TILE_RESULTS := $(TILE_BUILD)/results
 TILE_REPORTS := $(TILE_BUILD)/reports
 TILE_LOGS := $(TILE_BUILD)/logs
 FINAL_STAGE ?= 7_final
+TILE_DESIGN_DIR ?= flow/tile
 
 export RTL_FILES FLOW_LIB SIGNOFF_DIR
-tile_env = DESIGN_DIR=flow/tile RESULTS_DIR=$(TILE_RESULTS) REPORTS_DIR=$(TILE_REPORTS) LOGS_DIR=$(TILE_LOGS) \
+tile_env = DESIGN_DIR=$(TILE_DESIGN_DIR) RESULTS_DIR=$(TILE_RESULTS) REPORTS_DIR=$(TILE_REPORTS) LOGS_DIR=$(TILE_LOGS) \
   SYNTH_NETLIST=$(TILE_SYNTH)/$(DESIGN).v FINAL_STAGE=$(FINAL_STAGE)
 
 # Run one layout stage of the tile: stage name, script, further settings, script folder
@@ -57,16 +58,17 @@ $(TILE_STAMPS)/$(1): FORCE
 	@{ printf '%s\n' $$(foreach var,$(2),'$$(var)=$$($$(var))'); sha256sum $(3); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "tile: inputs of $(1) changed"; fi
 endef
-STAGE_COMMON := $(FLOW_LIB)/setup.tcl flow/tile/setup.tcl $(FLOW_HOOKS) $(SDC_FILE) $(SIGNOFF_DIR)/sdc.tcl
+STAGE_COMMON := $(FLOW_LIB)/setup.tcl flow/tile/setup.tcl $(FLOW_HOOKS) $(SDC_FILE) $(SIGNOFF_DIR)/sdc.tcl \
+  $(TILE_DESIGN_FILES)
 $(eval $(call stage_stamp,synth,$(DESIGN_VARS) $(SYNTH_VARS) TILE_MODULES SYNTH_EFFORT SYNTH_THREADS,\
-  $(RTL_FILES) tools/synth.tcl $(SDC_FILE) $(SIGNOFF_DIR)/sdc.tcl))
+  $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE) $(SIGNOFF_DIR)/sdc.tcl))
 $(eval $(call stage_stamp,floorplan,$(FLOORPLAN_VARS) $(SCAN_VARS),\
   $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/scan.tcl flow/tile/floorplan.tcl $(STAGE_COMMON)))
 $(eval $(call stage_stamp,pdn,$(PDN_VARS),$(FLOW_LIB)/pdn.tcl))
 $(eval $(call stage_stamp,place,$(PLACE_VARS) $(SCAN_VARS),$(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan.tcl \
   $(FLOW_LIB)/spares.tcl))
 $(eval $(call stage_stamp,detail_place,PORT_BUFFER SLEW_MARGIN CAP_MARGIN,$(FLOW_LIB)/detail_place.tcl))
-$(eval $(call stage_stamp,cts,$(CTS_VARS),$(FLOW_LIB)/cts.tcl flow/tile/clock.tcl))
+$(eval $(call stage_stamp,cts,$(CTS_VARS),$(FLOW_LIB)/cts.tcl flow/tile/clock.tcl $(TILE_CLOCK_FILES)))
 $(eval $(call stage_stamp,route,$(ROUTE_VARS),$(FLOW_LIB)/route.tcl))
 $(eval $(call stage_stamp,detail_route,ROUTE_ITERATIONS ROUTE_WITH_OVERFLOW,$(FLOW_LIB)/detail_route.tcl))
 $(eval $(call stage_stamp,finish,$(FINISH_VARS),$(FLOW_LIB)/finish.tcl))

@@ -99,7 +99,7 @@ ci-early-tile: $(CI_TILE)/4_1_gplace.def
 
 # Cluster synthesis with the tile as a black box, because CI builds no timing view of the tile
 CI_CLUSTER := $(CI_GRADE_BUILD)/cluster
-$(CI_CLUSTER)/$(CLUSTER_DESIGN).v: $(CLUSTER_RTL_FILES) tools/synth.tcl $(CLUSTER_SDC)
+$(CI_CLUSTER)/$(CLUSTER_DESIGN).v: $(CLUSTER_RTL_FILES) $(SYNTH_SCRIPT) $(CLUSTER_SDC)
 	@mkdir -p $(@D)
 	@echo "ci: cluster synthesis on $(CLUSTER_SDC), $(DESIGN) as a black box"
 	@DESIGN=$(CLUSTER_DESIGN) RTL_FILES="$(CLUSTER_RTL_FILES)" SYNTH_DIR=$(@D) SYNTH_SDC=$(CLUSTER_SDC) \

@@ -76,7 +76,7 @@ $(CLUSTER_VIEWS) $(TILE_VIEW_DIR)/lec_tile.gds:
 
 # Synthesis, with the tile taken from its timing view
 synth-cluster: $(CLUSTER_NETLIST)
-$(CLUSTER_NETLIST): $(CLUSTER_RTL_FILES) tools/synth.tcl $(CLUSTER_SDC) $(TILE_SLOW_LIB)
+$(CLUSTER_NETLIST): $(CLUSTER_RTL_FILES) $(SYNTH_SCRIPT) $(CLUSTER_SDC) $(TILE_SLOW_LIB)
 	@mkdir -p $(CLUSTER_SYNTH)
 	@echo "cluster: synthesis"
 	@DESIGN=$(CLUSTER_DESIGN) RTL_FILES="$(CLUSTER_RTL_FILES)" SYNTH_DIR=$(CLUSTER_SYNTH) SIGNOFF_DIR=/opt/signoff \
