@@ -234,6 +234,7 @@ include ci.mk
 include tests/scan_shift/scan_shift.mk
 include tests/divider_phase/divider_phase.mk
 include tests/reset_x/reset_x.mk
+include tests/reset_x_gates/reset_x_gates.mk
 include tests/waited/waited.mk
 include tests/survivors/survivors.mk
 include scripts/regmap.mk
@@ -242,3 +243,4 @@ include eco/eco.mk
 include flow/metal.mk
 include release.mk
 include flow/1ghz/grade.mk
+include flow/lp/lp.mk

@@ -1,0 +1,51 @@
+# Low-power build settings, over the release settings of both levels
+# Every value here is an override, so the later defaults of the make files and the cluster settings keep it.
+
+# Sources and builds
+override RTL_DIR := build/eco/src/rtl
+override RTL_FILES := $(addprefix $(RTL_DIR)/,$(addsuffix .sv,$(TILE_MODULES)))
+override TILE_BUILD := build/lp/tile
+override TILE_DESIGN_DIR := flow/lp/tile
+override TILE_DESIGN_FILES := $(addprefix flow/lp/tile/,floorplan.tcl scan.tcl setup.tcl) flow/lp/gates.tcl
+override TILE_CLOCK_FILES := flow/lp/tile/clock.tcl flow/lp/gates.tcl
+override CLUSTER_BUILD := build/lp/cluster
+override CLUSTER_DESIGN_DIR := flow/lp/cluster
+export CLUSTER_PINS := flow/1ghz/cluster/pins.tsv
+override HANDOFF := build/lp/handoff
+override READBACK := build/lp/readback
+override SIGNOFF_TILE := signoff/tile_lp.toml
+override SIGNOFF_CLUSTER := signoff/cluster_lp.toml
+override TILE_LIMITS := signoff/tile_lp.limits.toml
+override PICTURE_DIR := doc/figures/lp
+
+# Threads, pinned so that a run beside another build repeats exactly; a command line may set others
+PNR_THREADS := 7
+SYNTH_THREADS := 7
+override CLUSTER_THREADS := 7
+
+# Synthesis with clock gates from the library on register enables. The dividers, the reset and ring synchronizers
+# and the registers at the ports' reset and ring inputs keep their own structure.
+override SYNTH_SCRIPT := tools/synth_lp.tcl
+# Gates in regular threshold and of the plain kinds alone, which the layout sizes for their loads
+override DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* ICGx*DC_* ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL
+override SYNTH_DONT_USE := $(DONT_USE_CELLS)
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+SYNTH_GATE_CELL := $(CLOCK_GATE_CELL)
+SYNTH_GATE_MIN_BITS := 4
+TILE_GATE_EXCEPT := u_clock_div u_ring_node.u_ack_sync u_ring_node.u_core_up_sync u_ring_node.u_request_sync \
+  core_reset_n_q ring_reset_n_q cycle_go_q ring_in_q net_edge_q
+CLUSTER_GATE_EXCEPT := u_clock_reset u_ring_master.u_ring_node.u_ack_sync u_ring_master.u_ring_node.u_core_up_sync \
+  u_ring_master.u_ring_node.u_request_sync u_ring_master.ring_in_q
+SYNTH_GATE_EXCEPT := $(TILE_GATE_EXCEPT)
+# Gate sizes for the layout to choose from, and the slowest edge that a gate may give its registers at the slow corner
+CLOCK_GATE_SIZES := $(foreach size,1 2 3 4 5,ICGx$(size)_ASAP7_75t_R)
+CLOCK_GATE_SLEW := 60
+CTS_VARS += CLOCK_GATE_SIZES CLOCK_GATE_SLEW
+export CLOCK_GATE_SIZES CLOCK_GATE_SLEW
+SYNTH_VARS += SYNTH_GATE_CELL SYNTH_GATE_MIN_BITS SYNTH_GATE_EXCEPT SYNTH_SCRIPT
+export CLOCK_GATE_CELL SYNTH_GATE_CELL SYNTH_GATE_MIN_BITS SYNTH_GATE_EXCEPT
+
+# Spares as in the 1 GHz grade: a second AO22 in every group, and groups 12 um apart
+override SPARE_GATES := INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 \
+  AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 2 AOI22x1_ASAP7_75t_R 1
+override SPARE_PITCH := 12
