@@ -27,8 +27,11 @@ read_sdc -read_dir $env(SIGNOFF_DIR) $env(SYNTH_SDC)
 # Clock gates on register enables, except where the structure must stay as written
 set_clock_gating -cells $env(SYNTH_GATE_CELL) -min_bits $env(SYNTH_GATE_MIN_BITS) -except $env(SYNTH_GATE_EXCEPT)
 
-# Build
-synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
+# Activity of the workload, by which the gates that pay are chosen
+read_activity -scope $env(SYNTH_ACTIVITY_SCOPE) -clock clk_core $env(SYNTH_ACTIVITY)
+
+# Build, with a weight on power
+synthesize -effort $env(SYNTH_EFFORT) -power $env(SYNTH_POWER_WEIGHT) -stages $out/stages
 
 # Results
 report_results > $out/results.rpt
