@@ -61,7 +61,7 @@ endef
 STAGE_COMMON := $(FLOW_LIB)/setup.tcl flow/tile/setup.tcl $(FLOW_HOOKS) $(SDC_FILE) $(SIGNOFF_DIR)/sdc.tcl \
   $(TILE_DESIGN_FILES)
 $(eval $(call stage_stamp,synth,$(DESIGN_VARS) $(SYNTH_VARS) TILE_MODULES SYNTH_EFFORT SYNTH_THREADS,\
-  $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE) $(SIGNOFF_DIR)/sdc.tcl))
+  $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE) $(SIGNOFF_DIR)/sdc.tcl $(SYNTH_INPUTS)))
 $(eval $(call stage_stamp,floorplan,$(FLOORPLAN_VARS) $(SCAN_VARS),\
   $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/scan.tcl flow/tile/floorplan.tcl $(STAGE_COMMON)))
 $(eval $(call stage_stamp,pdn,$(PDN_VARS),$(FLOW_LIB)/pdn.tcl))

@@ -1,12 +1,45 @@
 # Low-power build: settings that only its make call takes, and its own targets
 ifeq ($(GRADE),lp)
 
-# The top's own exceptions from clock gating
+# The top's own exceptions from clock gating, and its activity
 $(CLUSTER_NETLIST): export SYNTH_GATE_EXCEPT := $(CLUSTER_GATE_EXCEPT)
+$(CLUSTER_NETLIST): export SYNTH_ACTIVITY := $(LP_ACTIVITY)/cluster.vcd
+$(CLUSTER_NETLIST): export SYNTH_ACTIVITY_SCOPE := activity_tb/bench/dut
+$(CLUSTER_NETLIST): $(LP_ACTIVITY)/cluster.vcd
+$(TILE_SYNTH)/$(DESIGN).v: $(LP_ACTIVITY)/tile.vcd
+
+# Workload dump of a level's ports from the RTL bench, which must pass
+LP_ACTIVITY_SOURCES = $(sort $(wildcard $(RTL_DIR)/*.sv)) $(addprefix $(ECO_TB_DIR)/,lec_model.sv lec_programs.sv \
+  lec_cluster_tb.sv) tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_R.v \
+  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v flow/lp/activity/activity_tb.sv
+$(LP_ACTIVITY)/%.vcd: $(LP_ACTIVITY_SOURCES)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(LP_ACTIVITY_SOURCES) +incdir+$(ECO_TB_DIR) > $(@D)/$*.f
+	@echo "activity: workload of the $* level, log $(@D)/$*.log"
+	@tools/rtl_sim.sh $(@D)/$*.f activity_tb +test=workload +ring_ns=10 +dump=$@.new +level=$* > $(@D)/$*.log 2>&1 \
+	  || { tail -5 $(@D)/$*.log; rm -f $@.new; exit 1; }
+	@grep -q '^BENCH PASS' $(@D)/$*.log || { echo "activity: the workload failed, see $(@D)/$*.log"; exit 1; }
+	@mv $@.new $@
 
 # Cluster stages follow the build's own design scripts too
 $(CLUSTER_RESULTS)/2_floorplan.odb: flow/lp/cluster/floorplan.tcl flow/lp/cluster/scan.tcl flow/lp/gates.tcl
 $(CLUSTER_RESULTS)/4_1_gplace.odb: flow/lp/cluster/scan.tcl flow/lp/gates.tcl
 $(CLUSTER_RESULTS)/5_cts.odb: flow/lp/cluster/clock.tcl flow/lp/gates.tcl
+
+
+# Scan shift on a tile whose first inserted clock gate in the window has its test enable tied low, which the check
+# must fail: every gate has to be open in shift
+SCAN_SHIFT_GATE_FAULT := u_window/clockgate$$_1
+.PHONY: scan-shift-gate-fault
+scan-shift-gate-fault:
+	@mkdir -p $(SCAN_SHIFT_FAULT)
+	@echo "scan shift: tile with the SE pin of the inserted gate $(SCAN_SHIFT_GATE_FAULT) tied low"
+	@GATE='$(SCAN_SHIFT_GATE_FAULT)' perl -0777 -pe 's{(\\\Q$$ENV{GATE}\E\s+\([^;]*?\.SE\()[^)]*\)}{$${1}1\x27b0)} or die "no gate\n"' \
+	  $(SCAN_SHIFT_TILE_NETLIST) > $(SCAN_SHIFT_FAULT)/inserted_gate.v
+	@if $(call scan_shift,tile,$(SCAN_SHIFT_FAULT)/inserted_gate.v,,tb/models/fakeram_256x128.v,\
+	    $(SCAN_SHIFT_FAULT)/inserted_gate) | tee $(SCAN_SHIFT_FAULT)/inserted_gate.log; then \
+	  echo "scan shift: the check passed a closed inserted gate"; exit 1; fi
+	@grep -q 'chain 0 FAIL at bit' $(SCAN_SHIFT_FAULT)/inserted_gate.log
+	@echo "scan shift: the tile with a closed inserted gate failed, as it must"
 
 endif

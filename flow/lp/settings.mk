@@ -42,8 +42,16 @@ CLOCK_GATE_SIZES := $(foreach size,1 2 3 4 5,ICGx$(size)_ASAP7_75t_R)
 CLOCK_GATE_SLEW := 60
 CTS_VARS += CLOCK_GATE_SIZES CLOCK_GATE_SLEW
 export CLOCK_GATE_SIZES CLOCK_GATE_SLEW
-SYNTH_VARS += SYNTH_GATE_CELL SYNTH_GATE_MIN_BITS SYNTH_GATE_EXCEPT SYNTH_SCRIPT
-export CLOCK_GATE_CELL SYNTH_GATE_CELL SYNTH_GATE_MIN_BITS SYNTH_GATE_EXCEPT
+# The workload's activity at the ports of each level, from a simulation of the RTL bench, chooses the gates that pay:
+# an enable that is nearly always on gets none. Power weighs ten times its share against area.
+LP_ACTIVITY := build/lp/activity
+SYNTH_ACTIVITY := $(LP_ACTIVITY)/tile.vcd
+SYNTH_ACTIVITY_SCOPE := activity_tb/bench/dut/u_tile_0
+SYNTH_POWER_WEIGHT := 10
+SYNTH_INPUTS := $(SYNTH_ACTIVITY)
+SYNTH_VARS += SYNTH_GATE_CELL SYNTH_GATE_MIN_BITS SYNTH_GATE_EXCEPT SYNTH_SCRIPT SYNTH_ACTIVITY_SCOPE SYNTH_POWER_WEIGHT
+export CLOCK_GATE_CELL SYNTH_GATE_CELL SYNTH_GATE_MIN_BITS SYNTH_GATE_EXCEPT SYNTH_ACTIVITY SYNTH_ACTIVITY_SCOPE \
+  SYNTH_POWER_WEIGHT
 
 # Spares as in the 1 GHz grade: a second AO22 in every group, and groups 12 um apart
 override SPARE_GATES := INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 \
