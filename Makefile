@@ -235,10 +235,12 @@ include tests/scan_shift/scan_shift.mk
 include tests/divider_phase/divider_phase.mk
 include tests/reset_x/reset_x.mk
 include tests/reset_x_gates/reset_x_gates.mk
+include tests/lp_rtl/lp_rtl.mk
 include tests/waited/waited.mk
 include tests/survivors/survivors.mk
 include scripts/regmap.mk
 include scripts/spares.mk
+include scripts/gate_balance.mk
 include eco/eco.mk
 include flow/metal.mk
 include release.mk

@@ -1,20 +1,20 @@
 {
  "top": "lec_tile",
  "files": [
-  "build/eco/src/rtl/sync_2ff.sv",
-  "build/eco/src/rtl/clock_gate.sv",
-  "build/eco/src/rtl/clock_div.sv",
-  "build/eco/src/rtl/sram_256x128.sv",
-  "build/eco/src/rtl/instr_mem.sv",
-  "build/eco/src/rtl/sequencer.sv",
-  "build/eco/src/rtl/window.sv",
-  "build/eco/src/rtl/processor.sv",
-  "build/eco/src/rtl/net_port.sv",
-  "build/eco/src/rtl/mem_port.sv",
-  "build/eco/src/rtl/ring_node.sv",
-  "build/eco/src/rtl/revision.sv",
-  "build/eco/src/rtl/tile_regs.sv",
-  "build/eco/src/rtl/lec_tile.sv"
+  "build/lp/src/rtl/sync_2ff.sv",
+  "build/lp/src/rtl/clock_gate.sv",
+  "build/lp/src/rtl/clock_div.sv",
+  "build/lp/src/rtl/sram_256x128.sv",
+  "build/lp/src/rtl/instr_mem.sv",
+  "build/lp/src/rtl/sequencer.sv",
+  "build/lp/src/rtl/window.sv",
+  "build/lp/src/rtl/processor.sv",
+  "build/lp/src/rtl/net_port.sv",
+  "build/lp/src/rtl/mem_port.sv",
+  "build/lp/src/rtl/ring_node.sv",
+  "build/lp/src/rtl/revision.sv",
+  "build/lp/src/rtl/tile_regs.sv",
+  "build/lp/src/rtl/lec_tile.sv"
  ],
  "clocks": [
   {
@@ -43,18 +43,18 @@
  "bench": {
   "top": "lec_cluster_tb",
   "files": [
-   "build/eco/src/rtl/sram_256x64.sv",
-   "build/eco/src/rtl/rr_arbiter.sv",
-   "build/eco/src/rtl/flit_buffer.sv",
-   "build/eco/src/rtl/xbar_output.sv",
-   "build/eco/src/rtl/xbar.sv",
-   "build/eco/src/rtl/emem.sv",
-   "build/eco/src/rtl/west_gearbox.sv",
-   "build/eco/src/rtl/east_gearbox.sv",
-   "build/eco/src/rtl/ring_master.sv",
-   "build/eco/src/rtl/cycle_barrier.sv",
-   "build/eco/src/rtl/clock_reset.sv",
-   "build/eco/src/rtl/lec_cluster.sv",
+   "build/lp/src/rtl/sram_256x64.sv",
+   "build/lp/src/rtl/rr_arbiter.sv",
+   "build/lp/src/rtl/flit_buffer.sv",
+   "build/lp/src/rtl/xbar_output.sv",
+   "build/lp/src/rtl/xbar.sv",
+   "build/lp/src/rtl/emem.sv",
+   "build/lp/src/rtl/west_gearbox.sv",
+   "build/lp/src/rtl/east_gearbox.sv",
+   "build/lp/src/rtl/ring_master.sv",
+   "build/lp/src/rtl/cycle_barrier.sv",
+   "build/lp/src/rtl/clock_reset.sv",
+   "build/lp/src/rtl/lec_cluster.sv",
    "build/eco/src/tb/lec_model.sv",
    "build/eco/src/tb/lec_programs.sv",
    "build/eco/src/tb/lec_cluster_tb.sv"

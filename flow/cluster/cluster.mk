@@ -9,6 +9,8 @@ CLUSTER_LOGS := $(CLUSTER_BUILD)/logs
 CLUSTER_NETLIST := $(CLUSTER_SYNTH)/$(CLUSTER_DESIGN).v
 CLUSTER_VIEWS := $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
 CLUSTER_DESIGN_DIR ?= flow/cluster
+# Folder of the flat timing scripts, where a build may bring its own loader of the flat cluster
+FLAT_SCRIPTS ?= scripts
 
 # Settings that the stage scripts read, in place of the tile's
 cluster_env = DESIGN=$(CLUSTER_DESIGN) DESIGN_DIR=$(CLUSTER_DESIGN_DIR) \
@@ -203,10 +205,10 @@ endef
 cluster-flat-timing: PNR_THREADS := $(CLUSTER_THREADS)
 cluster-flat-timing:
 	@rm -f $(CLUSTER_FLAT)/failed $(CLUSTER_FLAT)/slack_*.tsv $(CLUSTER_FLAT)/slack_table.txt
-	$(call flat_run,func,slow,scripts/flat_timing.tcl)
-	$(call flat_run,func,fast,scripts/flat_timing.tcl)
-	$(call flat_run,shift,slow,scripts/flat_timing.tcl)
-	$(call flat_run,shift,fast,scripts/flat_timing.tcl)
+	$(call flat_run,func,slow,$(FLAT_SCRIPTS)/flat_timing.tcl)
+	$(call flat_run,func,fast,$(FLAT_SCRIPTS)/flat_timing.tcl)
+	$(call flat_run,shift,slow,$(FLAT_SCRIPTS)/flat_timing.tcl)
+	$(call flat_run,shift,fast,$(FLAT_SCRIPTS)/flat_timing.tcl)
 	@tclsh scripts/slack_table.tcl $(CLUSTER_FLAT)
 
 # The cluster over the tile's timing views, in the corner that each view was written for: the top's final netlist
@@ -221,7 +223,7 @@ model_libs = FLAT_LIBS="$(if $(filter slow,$(1)),$(SLOW_LIB_FILES) $(TILE_SLOW_L
 define model_run
 	@mkdir -p $(CLUSTER_MODEL)
 	@$(model_env) $(call model_libs,$(2)) $(call flat_sdc,$(1)) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
-	  $(PNR_TOOL) scripts/flat_timing.tcl > $(CLUSTER_MODEL)/model_timing_$(1)_$(2).log 2>&1 \
+	  $(PNR_TOOL) $(FLAT_SCRIPTS)/flat_timing.tcl > $(CLUSTER_MODEL)/model_timing_$(1)_$(2).log 2>&1 \
 	  || echo "flat_timing.tcl $(1) $(2)" >> $(CLUSTER_MODEL)/failed
 	@grep -h "^flat:\|^Error" $(CLUSTER_MODEL)/model_timing_$(1)_$(2).log || true
 endef
@@ -248,8 +250,8 @@ cluster-clock-checks: PNR_THREADS := $(CLUSTER_THREADS)
 cluster-clock-checks:
 	@mkdir -p $(CLUSTER_FLAT)
 	@rm -f $(CLUSTER_FLAT)/failed $(CLUSTER_FLAT)/area_*.tsv $(CLUSTER_FLAT)/crossing_pairs.tsv
-	$(call flat_run,func,slow,scripts/clock_checks.tcl,$(check_env))
-	$(call flat_run,shift,slow,scripts/clock_checks.tcl,$(check_env))
+	$(call flat_run,func,slow,$(FLAT_SCRIPTS)/clock_checks.tcl,$(check_env))
+	$(call flat_run,shift,slow,$(FLAT_SCRIPTS)/clock_checks.tcl,$(check_env))
 	$(call area_run,$(CLUSTER_RESULTS)/$(CLUSTER_FINAL).odb)
 	$(call area_run,$(TILE_DB))
 	@tclsh scripts/area_table.tcl $(CLUSTER_FLAT) 8

@@ -25,6 +25,32 @@ proc open_clock_gates {} {
   puts "scan: $count clock gates opened by $::env(SCAN_ENABLE)"
 }
 
+# Nets behind the gates that drive more registers than a gate can reach unbuffered, which need trees of their own
+proc clock_gate_trees {gates} {
+  set nets {}
+  foreach gate $gates {
+    set net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] > $::env(CLOCK_GATE_TREE_MIN)} {
+      lappend nets [get_full_name $net]
+    }
+  }
+  puts "clock: [llength $nets] clock gates with trees of their own"
+  return $nets
+}
+
+# The RTL's gates ahead of SRAM clock pins
+proc sram_clock_gates {} {
+  set found {}
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend found $gate; break }
+    }
+  }
+  puts "clock: [llength $found] clock gates ahead of SRAMs"
+  return $found
+}
+
 # Worst clock slew at the registers behind a gate
 proc clock_gate_slew {gate} {
   set worst 0.0

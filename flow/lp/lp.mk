@@ -24,7 +24,7 @@ $(LP_ACTIVITY)/%.vcd: $(LP_ACTIVITY_SOURCES)
 # Cluster stages follow the build's own design scripts too
 $(CLUSTER_RESULTS)/2_floorplan.odb: flow/lp/cluster/floorplan.tcl flow/lp/cluster/scan.tcl flow/lp/gates.tcl
 $(CLUSTER_RESULTS)/4_1_gplace.odb: flow/lp/cluster/scan.tcl flow/lp/gates.tcl
-$(CLUSTER_RESULTS)/5_cts.odb: flow/lp/cluster/clock.tcl flow/lp/gates.tcl
+$(CLUSTER_RESULTS)/5_cts.odb: flow/lp/cluster/clock.tcl flow/lp/gates.tcl flow/lp/power.tcl
 
 
 # Scan shift on a tile whose first inserted clock gate in the window has its test enable tied low, which the check
@@ -41,5 +41,28 @@ scan-shift-gate-fault:
 	  echo "scan shift: the check passed a closed inserted gate"; exit 1; fi
 	@grep -q 'chain 0 FAIL at bit' $(SCAN_SHIFT_FAULT)/inserted_gate.log
 	@echo "scan shift: the tile with a closed inserted gate failed, as it must"
+
+
+# Sources of the low-power build: release 1.2's, with the SRAM clock gates of flow/lp/rtl.patch
+LP_SRC := build/lp/src
+LP_PATCH := flow/lp/rtl.patch
+.PHONY: lp-src
+lp-src: $(LP_SRC)/patched
+
+# Hash the patch and the sources it applies to, and rewrite the stamp only when one changes in content
+$(LP_SRC)/inputs: FORCE
+	@mkdir -p $(@D)
+	@[ -e $(ECO_SRC)/patched ] || { echo "lp: run make eco-src first"; exit 1; }
+	@sha256sum $(LP_PATCH) $(sort $(wildcard $(ECO_RTL_DIR)/*)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "lp: patch or sources changed"; fi
+
+# Copy and patch; a hunk that does not match exactly fails the target and leaves no copy behind
+$(LP_SRC)/patched: $(LP_SRC)/inputs
+	@rm -rf $(LP_SRC)/rtl $@
+	@cp -r $(ECO_RTL_DIR) $(LP_SRC)/rtl
+	@echo "lp: applying $(LP_PATCH)"
+	@patch -d $(LP_SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(LP_PATCH) \
+	  || { echo "lp: FAIL $(LP_PATCH) does not apply to release 1.2's RTL"; rm -rf $(LP_SRC)/rtl; exit 1; }
+	@touch $@
 
 endif

@@ -2,12 +2,12 @@
 # Every value here is an override, so the later defaults of the make files and the cluster settings keep it.
 
 # Sources and builds
-override RTL_DIR := build/eco/src/rtl
+override RTL_DIR := build/lp/src/rtl
 override RTL_FILES := $(addprefix $(RTL_DIR)/,$(addsuffix .sv,$(TILE_MODULES)))
 override TILE_BUILD := build/lp/tile
 override TILE_DESIGN_DIR := flow/lp/tile
 override TILE_DESIGN_FILES := $(addprefix flow/lp/tile/,floorplan.tcl scan.tcl setup.tcl) flow/lp/gates.tcl
-override TILE_CLOCK_FILES := flow/lp/tile/clock.tcl flow/lp/gates.tcl
+override TILE_CLOCK_FILES := flow/lp/tile/clock.tcl flow/lp/gates.tcl flow/lp/power.tcl
 override CLUSTER_BUILD := build/lp/cluster
 override CLUSTER_DESIGN_DIR := flow/lp/cluster
 export CLUSTER_PINS := flow/1ghz/cluster/pins.tsv
@@ -17,6 +17,7 @@ override SIGNOFF_TILE := signoff/tile_lp.toml
 override SIGNOFF_CLUSTER := signoff/cluster_lp.toml
 override TILE_LIMITS := signoff/tile_lp.limits.toml
 override PICTURE_DIR := doc/figures/lp
+override FLAT_SCRIPTS := flow/lp/flat
 
 # Threads, pinned so that a run beside another build repeats exactly; a command line may set others
 PNR_THREADS := 7
@@ -40,8 +41,13 @@ SYNTH_GATE_EXCEPT := $(TILE_GATE_EXCEPT)
 # Gate sizes for the layout to choose from, and the slowest edge that a gate may give its registers at the slow corner
 CLOCK_GATE_SIZES := $(foreach size,1 2 3 4 5,ICGx$(size)_ASAP7_75t_R)
 CLOCK_GATE_SLEW := 60
-CTS_VARS += CLOCK_GATE_SIZES CLOCK_GATE_SLEW
-export CLOCK_GATE_SIZES CLOCK_GATE_SLEW
+# Gates with more registers get a tree of their own
+CLOCK_GATE_TREE_MIN := 8
+# Spare setup slack given to power behind the tree, with a margin kept for routing
+POWER_RECOVER_PCT := 100
+POWER_RECOVER_MARGIN := 40
+CTS_VARS += CLOCK_GATE_SIZES CLOCK_GATE_SLEW CLOCK_GATE_TREE_MIN POWER_RECOVER_PCT POWER_RECOVER_MARGIN
+export CLOCK_GATE_SIZES CLOCK_GATE_SLEW CLOCK_GATE_TREE_MIN POWER_RECOVER_PCT POWER_RECOVER_MARGIN
 # The workload's activity at the ports of each level, from a simulation of the RTL bench, chooses the gates that pay:
 # an enable that is nearly always on gets none. Power weighs ten times its share against area.
 LP_ACTIVITY := build/lp/activity

@@ -42,22 +42,31 @@ keep_at_root [insert_buffer -buffer_cell $env(CLOCK_ROOT_BUFFER) -load_pins $tre
   -location [list [expr {$root_x + 2.0}] $root_y] -buffer_name clk_core_root -net_name clk_core_tree]
 set tree_net [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells clk_core_root*] -filter "direction == output"]]]
 
-# Hold the inserted clock gates at their first size
+# Hold every clock gate at its size, the inserted ones at their first
 source flow/lp/gates.tcl
+source flow/lp/power.tcl
 set inserted [clock_gates]
-set_dont_touch $inserted
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 puts "clock: [llength $inserted] clock gates held at $env(CLOCK_GATE_CELL) for the tree"
 
 # Trees below the root buffer, below each divider's clock gate and on the ring clock port
 set clock_nets [list $tree_net [get_full_name [get_nets -of_objects [get_ports clk_ring]]]]
 foreach gate $gates { lappend clock_nets [get_full_name [get_nets -of_objects $gate]] }
 puts "clock: trees on $clock_nets"
+
+# Trees behind the gates with many registers first, so that the trees above see the time behind each gate
+set gate_trees [clock_gate_trees $inserted]
+if {[llength $gate_trees]} {
+  clock_tree_synthesis -clk_nets $gate_trees -buf_list $env(CTS_BUFFERS) -root_buf $env(CTS_ROOT_BUFFER) \
+    -max_skew $env(CTS_MAX_SKEW) -max_slew $env(CTS_MAX_SLEW) -sink_clustering_size $env(CTS_CLUSTER_SIZE)
+}
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $env(CTS_BUFFERS) -root_buf $env(CTS_ROOT_BUFFER) \
   -max_skew $env(CTS_MAX_SKEW) -max_slew $env(CTS_MAX_SLEW) -sink_clustering_size $env(CTS_CLUSTER_SIZE)
 
-# Size the gates for their loads. The tree builder has balanced them at their first size, and a larger gate is a few
-# picoseconds faster.
-size_clock_gates $inserted
+# Size the inserted gates and those ahead of SRAMs for their loads. The tree builder has balanced them at their first
+# size, and a larger size brings its registers up to about 40 ps earlier, which the balance check measures.
+unset_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+size_clock_gates [concat $inserted [sram_clock_gates]]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

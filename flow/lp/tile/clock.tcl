@@ -27,22 +27,30 @@ insert_buffer -buffer_cell $env(CLOCK_ROOT_BUFFER) -load_pins $tree_pins -locati
 set root_buffer [get_cells clk_core_root*]
 set trees [list [get_full_name [get_nets -of_objects [get_pins -of_objects $root_buffer -filter "direction == output"]]]]
 
-# Hold the inserted clock gates at their first size
+# Hold every clock gate at its size, the inserted ones at their first
 source flow/lp/gates.tcl
+source flow/lp/power.tcl
 set gates [clock_gates]
-set_dont_touch $gates
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 puts "clock: [llength $gates] clock gates held at $env(CLOCK_GATE_CELL) for the tree"
 
 # Trees below the root buffer, the clock gate and the ring clock port
 lappend trees [get_full_name [get_nets -of_objects [get_pins $env(CLOCK_GATE_PIN)]]]
 lappend trees [get_full_name [get_nets -of_objects [get_ports clk_ring]]]
+# Trees behind the gates with many registers first, so that the trees above see the time behind each gate
+set gate_trees [clock_gate_trees $gates]
+if {[llength $gate_trees]} {
+  clock_tree_synthesis -clk_nets $gate_trees -buf_list $env(CTS_BUFFERS) -root_buf $env(CTS_ROOT_BUFFER) \
+    -max_skew $env(CTS_MAX_SKEW) -max_slew $env(CTS_MAX_SLEW) -sink_clustering_size $env(CTS_CLUSTER_SIZE)
+}
 clock_tree_synthesis -clk_nets $trees \
   -buf_list $env(CTS_BUFFERS) -root_buf $env(CTS_ROOT_BUFFER) \
   -max_skew $env(CTS_MAX_SKEW) -max_slew $env(CTS_MAX_SLEW) -sink_clustering_size $env(CTS_CLUSTER_SIZE)
 
-# Size the gates for their loads. The tree builder has balanced them at their first size, and a larger gate is a few
-# picoseconds faster.
-size_clock_gates $gates
+# Size the inserted gates and those ahead of SRAMs for their loads. The tree builder has balanced them at their first
+# size, and a larger size brings its registers up to about 40 ps earlier, which the balance check measures.
+unset_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+size_clock_gates [concat $gates [sram_clock_gates]]
 
 # Delay the divided tree to the core tree's mean arrival at the slow corner. The tree builder balances each
 # tree alone, so the few registers behind the gate would run about 110 ps ahead of the core tree.
