@@ -115,19 +115,26 @@ judge_count "$session registers with no clock or several" $unclocked
 # Sort the clock gates
 set inserted {}
 set dividers 0
+set sram_gates 0
 set unknown 0
 foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   set name [get_full_name $cell]
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+    -filter "direction == input"]
+  set macros [llength [lsearch -all [lmap pin $loads { get_property [get_cells -of_objects $pin] ref_name }] fakeram*]]
   if {[string match {*clockgate$_*} $name]} {
     lappend inserted $name
   } elseif {[string match */u_gate/u_icg $name] || $name eq "u_gate/u_icg"} {
     incr dividers
+  } elseif {[string match *u_gate/u_icg $name] && [llength $loads] && $macros == [llength $loads]} {
+    # The RTL's gates ahead of SRAM clock pins hold no register
+    incr sram_gates
   } else {
     puts "gate balance: clock gate $name is neither inserted nor a divider's"
     incr unknown
   }
 }
-puts "gate balance: [llength $inserted] inserted clock gates, $dividers divider gates"
+puts "gate balance: [llength $inserted] inserted clock gates, $dividers divider gates, $sram_gates gates ahead of SRAMs"
 judge_count "$session clock gates of neither kind" $unknown
 if {![llength $inserted]} { error "gate balance: no inserted clock gate found" }
 

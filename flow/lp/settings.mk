@@ -24,8 +24,10 @@ PNR_THREADS := 7
 SYNTH_THREADS := 7
 override CLUSTER_THREADS := 7
 
-# Synthesis with clock gates from the library on register enables. The dividers, the reset and ring synchronizers
-# and the registers at the ports' reset and ring inputs keep their own structure.
+# Synthesis with clock gates from the library on register enables. The dividers, the reset synchronizers, the
+# registers at the reset and ring inputs and the ring nodes keep their own structure. A ring node runs on the 10 ns
+# ring clock, where a gate saves next to nothing, and its clock net has to stay the one that most of the ring's
+# flops sit on, because the ring's spare flops join that net.
 override SYNTH_SCRIPT := tools/synth_lp.tcl
 # Gates in regular threshold and of the plain kinds alone, which the layout sizes for their loads
 override DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* ICGx*DC_* ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL
@@ -33,21 +35,21 @@ override SYNTH_DONT_USE := $(DONT_USE_CELLS)
 CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
 SYNTH_GATE_CELL := $(CLOCK_GATE_CELL)
 SYNTH_GATE_MIN_BITS := 4
-TILE_GATE_EXCEPT := u_clock_div u_ring_node.u_ack_sync u_ring_node.u_core_up_sync u_ring_node.u_request_sync \
-  core_reset_n_q ring_reset_n_q cycle_go_q ring_in_q net_edge_q
-CLUSTER_GATE_EXCEPT := u_clock_reset u_ring_master.u_ring_node.u_ack_sync u_ring_master.u_ring_node.u_core_up_sync \
-  u_ring_master.u_ring_node.u_request_sync u_ring_master.ring_in_q
+TILE_GATE_EXCEPT := u_clock_div u_ring_node core_reset_n_q ring_reset_n_q cycle_go_q ring_in_q net_edge_q
+CLUSTER_GATE_EXCEPT := u_clock_reset u_ring_master
 SYNTH_GATE_EXCEPT := $(TILE_GATE_EXCEPT)
 # Gate sizes for the layout to choose from, and the slowest edge that a gate may give its registers at the slow corner
 CLOCK_GATE_SIZES := $(foreach size,1 2 3 4 5,ICGx$(size)_ASAP7_75t_R)
 CLOCK_GATE_SLEW := 60
 # Gates with more registers get a tree of their own
 CLOCK_GATE_TREE_MIN := 8
+CLOCK_GATE_TREE_BUFFERS := BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+CLOCK_GATE_TREE_CLUSTER := 32
 # Spare setup slack given to power behind the tree, with a margin kept for routing
 POWER_RECOVER_PCT := 100
 POWER_RECOVER_MARGIN := 40
-CTS_VARS += CLOCK_GATE_SIZES CLOCK_GATE_SLEW CLOCK_GATE_TREE_MIN POWER_RECOVER_PCT POWER_RECOVER_MARGIN
-export CLOCK_GATE_SIZES CLOCK_GATE_SLEW CLOCK_GATE_TREE_MIN POWER_RECOVER_PCT POWER_RECOVER_MARGIN
+CTS_VARS += CLOCK_GATE_SIZES CLOCK_GATE_SLEW CLOCK_GATE_TREE_MIN CLOCK_GATE_TREE_BUFFERS CLOCK_GATE_TREE_CLUSTER POWER_RECOVER_PCT POWER_RECOVER_MARGIN
+export CLOCK_GATE_SIZES CLOCK_GATE_SLEW CLOCK_GATE_TREE_MIN CLOCK_GATE_TREE_BUFFERS CLOCK_GATE_TREE_CLUSTER POWER_RECOVER_PCT POWER_RECOVER_MARGIN
 # The workload's activity at the ports of each level, from a simulation of the RTL bench, chooses the gates that pay:
 # an enable that is nearly always on gets none. Power weighs ten times its share against area.
 LP_ACTIVITY := build/lp/activity
