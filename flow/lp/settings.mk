@@ -43,13 +43,11 @@ CLOCK_GATE_SIZES := $(foreach size,1 2 3 4 5,ICGx$(size)_ASAP7_75t_R)
 CLOCK_GATE_SLEW := 60
 # Gates with more registers get a tree of their own
 CLOCK_GATE_TREE_MIN := 8
-CLOCK_GATE_TREE_BUFFERS := BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
-CLOCK_GATE_TREE_CLUSTER := 32
 # Spare setup slack given to power behind the tree, with a margin kept for routing
 POWER_RECOVER_PCT := 100
 POWER_RECOVER_MARGIN := 40
-CTS_VARS += CLOCK_GATE_SIZES CLOCK_GATE_SLEW CLOCK_GATE_TREE_MIN CLOCK_GATE_TREE_BUFFERS CLOCK_GATE_TREE_CLUSTER POWER_RECOVER_PCT POWER_RECOVER_MARGIN
-export CLOCK_GATE_SIZES CLOCK_GATE_SLEW CLOCK_GATE_TREE_MIN CLOCK_GATE_TREE_BUFFERS CLOCK_GATE_TREE_CLUSTER POWER_RECOVER_PCT POWER_RECOVER_MARGIN
+CTS_VARS += CLOCK_GATE_SIZES CLOCK_GATE_SLEW CLOCK_GATE_TREE_MIN POWER_RECOVER_PCT POWER_RECOVER_MARGIN
+export CLOCK_GATE_SIZES CLOCK_GATE_SLEW CLOCK_GATE_TREE_MIN POWER_RECOVER_PCT POWER_RECOVER_MARGIN
 # The workload's activity at the ports of each level, from a simulation of the RTL bench, chooses the gates that pay:
 # an enable that is nearly always on gets none. Power weighs ten times its share against area.
 LP_ACTIVITY := build/lp/activity

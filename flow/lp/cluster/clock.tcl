@@ -54,14 +54,11 @@ set clock_nets [list $tree_net [get_full_name [get_nets -of_objects [get_ports c
 foreach gate $gates { lappend clock_nets [get_full_name [get_nets -of_objects $gate]] }
 puts "clock: trees on $clock_nets"
 
-# Trees behind the gates with many registers first, so that the trees above see the time behind each gate. They
-# take small regular-threshold buffers, which are then held, since a tree behind a gate has a few dozen registers.
+# Trees behind the gates with many registers first, so that the trees above see the time behind each gate
 set gate_trees [clock_gate_trees $inserted]
 if {[llength $gate_trees]} {
-  clock_tree_synthesis -clk_nets $gate_trees -buf_list $env(CLOCK_GATE_TREE_BUFFERS) \
-    -root_buf [lindex $env(CLOCK_GATE_TREE_BUFFERS) end] -max_skew $env(CTS_MAX_SKEW) -max_slew $env(CTS_MAX_SLEW) \
-    -sink_clustering_size $env(CLOCK_GATE_TREE_CLUSTER)
-  set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets $gate_trees] -filter "direction == input"]]
+  clock_tree_synthesis -clk_nets $gate_trees -buf_list $env(CTS_BUFFERS) -root_buf $env(CTS_ROOT_BUFFER) \
+    -max_skew $env(CTS_MAX_SKEW) -max_slew $env(CTS_MAX_SLEW) -sink_clustering_size $env(CTS_CLUSTER_SIZE)
 }
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $env(CTS_BUFFERS) -root_buf $env(CTS_ROOT_BUFFER) \
   -max_skew $env(CTS_MAX_SKEW) -max_slew $env(CTS_MAX_SLEW) -sink_clustering_size $env(CTS_CLUSTER_SIZE)

@@ -37,14 +37,11 @@ puts "clock: [llength $gates] clock gates held at $env(CLOCK_GATE_CELL) for the 
 # Trees below the root buffer, the clock gate and the ring clock port
 lappend trees [get_full_name [get_nets -of_objects [get_pins $env(CLOCK_GATE_PIN)]]]
 lappend trees [get_full_name [get_nets -of_objects [get_ports clk_ring]]]
-# Trees behind the gates with many registers first, so that the trees above see the time behind each gate. They
-# take small regular-threshold buffers, which are then held, since a tree behind a gate has a few dozen registers.
+# Trees behind the gates with many registers first, so that the trees above see the time behind each gate
 set gate_trees [clock_gate_trees $gates]
 if {[llength $gate_trees]} {
-  clock_tree_synthesis -clk_nets $gate_trees -buf_list $env(CLOCK_GATE_TREE_BUFFERS) \
-    -root_buf [lindex $env(CLOCK_GATE_TREE_BUFFERS) end] -max_skew $env(CTS_MAX_SKEW) -max_slew $env(CTS_MAX_SLEW) \
-    -sink_clustering_size $env(CLOCK_GATE_TREE_CLUSTER)
-  set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets $gate_trees] -filter "direction == input"]]
+  clock_tree_synthesis -clk_nets $gate_trees -buf_list $env(CTS_BUFFERS) -root_buf $env(CTS_ROOT_BUFFER) \
+    -max_skew $env(CTS_MAX_SKEW) -max_slew $env(CTS_MAX_SLEW) -sink_clustering_size $env(CTS_CLUSTER_SIZE)
 }
 clock_tree_synthesis -clk_nets $trees \
   -buf_list $env(CTS_BUFFERS) -root_buf $env(CTS_ROOT_BUFFER) \
