@@ -1,11 +1,12 @@
 # Low-power build: settings that only its make call takes, and its own targets
 ifeq ($(GRADE),lp)
 
-# The top's own exceptions from clock gating, and its activity
-$(CLUSTER_NETLIST): export SYNTH_GATE_EXCEPT := $(CLUSTER_GATE_EXCEPT)
-$(CLUSTER_NETLIST): export SYNTH_ACTIVITY := $(LP_ACTIVITY)/cluster.vcd
-$(CLUSTER_NETLIST): export SYNTH_ACTIVITY_SCOPE := activity_tb/bench/dut
-$(CLUSTER_NETLIST): $(LP_ACTIVITY)/cluster.vcd
+# The top's own exceptions from clock gating, and its activity, for the cluster and for CI's cluster synthesis
+LP_CLUSTER_NETLISTS := $(CLUSTER_NETLIST) $(CI_CLUSTER)/$(CLUSTER_DESIGN).v
+$(LP_CLUSTER_NETLISTS): export SYNTH_GATE_EXCEPT := $(CLUSTER_GATE_EXCEPT)
+$(LP_CLUSTER_NETLISTS): export SYNTH_ACTIVITY := $(LP_ACTIVITY)/cluster.vcd
+$(LP_CLUSTER_NETLISTS): export SYNTH_ACTIVITY_SCOPE := activity_tb/bench/dut
+$(LP_CLUSTER_NETLISTS): $(LP_ACTIVITY)/cluster.vcd
 $(TILE_SYNTH)/$(DESIGN).v: $(LP_ACTIVITY)/tile.vcd
 
 # Workload dump of a level's ports from the RTL bench, which must pass
@@ -65,4 +66,48 @@ $(LP_SRC)/patched: $(LP_SRC)/inputs
 	  || { echo "lp: FAIL $(LP_PATCH) does not apply to release 1.2's RTL"; rm -rf $(LP_SRC)/rtl; exit 1; }
 	@touch $@
 
+
+# Synthesis of the tile with no enable wide enough for a gate, which the synthesis script must stop on
+LP_GATE_FAULT := build/lp/gate_fault
+.PHONY: synth-gate-fault
+synth-gate-fault: $(LP_ACTIVITY)/tile.vcd
+	@mkdir -p $(LP_GATE_FAULT)
+	@echo "synthesis: tile with no enable of $(SYNTH_GATE_MIN_BITS)000 bits or more"
+	@if SYNTH_DIR=$(LP_GATE_FAULT) SYNTH_SDC=$(SDC_FILE) SYNTH_GATE_MIN_BITS=$(SYNTH_GATE_MIN_BITS)000 \
+	    $(call synth_tool,$(LP_GATE_FAULT)) > $(LP_GATE_FAULT)/synth.log 2>&1; then \
+	  echo "synthesis: a netlist without gates passed"; exit 1; fi
+	@grep -h "synthesis: no $(SYNTH_GATE_CELL) inserted" $(LP_GATE_FAULT)/synth.log
+	@echo "synthesis: the build without gates stopped, as it must"
+
 endif
+
+# Power and enable tables of the low-power build's sign-off runs
+LP_SIGNOFF_TILE := build/signoff/tile_lp
+LP_SIGNOFF_CLUSTER := build/signoff/cluster_lp
+.PHONY: lp-power-table
+lp-power-table:
+	@python3 scripts/power_table.py --report $(LP_SIGNOFF_TILE)/report.json --instances $(LP_SIGNOFF_TILE)/power/instances.tsv
+	@python3 scripts/power_table.py --report $(LP_SIGNOFF_CLUSTER)/report.json \
+	  --instances $(LP_SIGNOFF_CLUSTER)/power/instances.tsv
+	@python3 scripts/enable_table.py --registers build/lp/tile/synth/registers.tsv \
+	  --activity $(LP_SIGNOFF_TILE)/activity/activity.tcl
+
+# The low-power build from a clean checkout: release 1.2's layouts rebuilt and held to their digests beside the
+# low-power layouts, then the low-power sign-off at both levels with the release bars, its own checks, hand-off and
+# read-back. The two layout builds run side by side as two make calls, each in order.
+LP_OWN_CHECKS := check-tile tile-slack-table scan-shift scan-shift-fault scan-shift-gate-fault divider-phase reset-x \
+  reset-x-gates reset-x-gates-fault cluster-flat-timing cluster-model-timing cluster-clock-checks spare-check \
+  grade-abstract grade-abstract-fault gate-balance gate-balance-fault lp-rtl-lockstep lp-rtl-lockstep-fault vt-table \
+  lp-power-table
+.PHONY: release-lp lp-layouts
+release-lp:
+	@$(MAKE) --no-print-directory eco-src
+	@$(MAKE) --no-print-directory GRADE=lp lp-src
+	@mkdir -p build
+	@$(MAKE) --no-print-directory rev12-layouts > build/rev12_layouts.log 2>&1 & \
+	  $(MAKE) --no-print-directory lp-layouts || status=$$?; \
+	  wait $$! || status=$$?; echo "release 1.2 layouts:"; cat build/rev12_layouts.log; exit $${status:-0}
+	@$(MAKE) --no-print-directory GRADE=lp OWN_CHECKS="$(LP_OWN_CHECKS)" release-changed
+
+lp-layouts:
+	@$(MAKE) --no-print-directory GRADE=lp tile cluster-tile-views cluster cluster-views

@@ -65,3 +65,6 @@ export CLOCK_GATE_CELL SYNTH_GATE_CELL SYNTH_GATE_MIN_BITS SYNTH_GATE_EXCEPT SYN
 override SPARE_GATES := INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 \
   AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 2 AOI22x1_ASAP7_75t_R 1
 override SPARE_PITCH := 12
+# The top's groups stand 24 um apart, not 30: at 30 um one clock buffer of the top's tree stood 27.63 um from the
+# nearest group
+override CLUSTER_SPARE_PITCH := 24
