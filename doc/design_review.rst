@@ -553,3 +553,101 @@ apart from its base by software.
        108 with ``node_id`` tied, the cluster's two in functional mode), with a fault task that must find the
        difference when the condition is dropped or the design is damaged.
      - ``make survivors`` (each fault task finds a difference)
+
+Low-power build review
+----------------------
+
+One reading of the plan of the low-power build found V1 to V4. The other rows came up while the build was
+made, each from a run named in ``runs/tile-17.rst`` or ``runs/cluster-21.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - Release 1.2's settings put ``ICG*`` on the dont-use list of synthesis and every layout stage, and its
+       synthesis script keeps every register as written, so with them nothing can be gated.
+     - high
+     - The build has its own synthesis script and settings, which name the gate cell (``ICGx1_ASAP7_75t_R``)
+       and the sizes the layout may take (``ICGx1`` to ``ICGx5`` in RVT), and keep out of gating only the
+       dividers, the synchronizers, the reset and ring input registers and the ring nodes. Registers still pair
+       by name with the RTL. The script stops on a netlist without an inserted gate.
+     - sign-off ``equiv`` and ``rtl`` (``tile_lp``, ``cluster_lp``); the synthesis script's own stop, seen once
+       on a build with every register excepted (``runs/tile-17.rst``)
+   * - V2
+     - A gate placed beside its registers and balanced as a sink adds its own delay (about 50 ps at SS into
+       eight flip-flops) on top of 1.2's 68.8 ps of skew, and costs hold on paths from ungated registers.
+     - high
+     - The tree builder sees every gated net: the nets behind gates with more than eight registers get trees of
+       their own, built before the rest, so that the trees above hang each gate early by the time behind it.
+       Gates are held at their first size while the trees are built and sized for their loads after.
+     - ``make gate-balance`` (tile alone and flat cluster, ``func`` and ``shift``, SS and FF; fails on a gate
+       delayed by four buffers and on a gate with no register, ``gate-balance-fault``); ``make
+       cluster-clock-checks``; the tile's ``8_clocks`` reports
+   * - V3
+     - The four-state simulation runs on the RTL, which holds no inserted gate.
+     - medium
+     - The same reset bench also runs on the synthesized and on the routed netlists with the kit's cell models,
+       and watches every gate's enable and output after reset. A scan output that ends a chain on a register
+       without reset is reported and not judged there, since the RTL ties it off.
+     - ``make reset-x-gates`` (fails on a copy whose gate enable comes from a flop without reset, in the tile
+       and in the top, ``reset-x-gates-fault``)
+   * - V4
+     - The tile's goal is 14.18 mW, 90% of 15.758 mW. With every tile at its goal, the top's own logic has to
+       fall from 9.08 to 7.16 mW. Leakage is a few percent of the logic, so the saving is dynamic and threshold
+       swaps come last.
+     - medium
+     - The baseline confirms it: the tile leaks 0.261 mW, 0.258 mW of it in the SRAM models, and its logic
+       0.003 mW. The plan takes threshold swaps third and the SRAM clocks last, as the largest and only RTL
+       lever.
+     - lp-base (``runs/lp-base.rst``); sign-off ``power`` (``tile_lp``, ``cluster_lp``)
+   * - R52
+     - A gate on every enable (tile-17) left the processors' 120 gates open 99.8% of the time, since their
+       instruction registers load on ``ir_load`` whether the sequencer runs or not. The tile then took 0.074 mW
+       more than release 1.2.
+     - medium
+     - Synthesis chooses the gates from the workload's activity with a weight on power, and drops those that do
+       not pay.
+     - ``scripts/enable_table.py`` on the sign-off's activity (``make lp-power-table``)
+   * - R53
+     - Under a weight on power a gate may hold more registers than its minimum size, up to 33 in the tile, and
+       with no tree behind it the tile's skew rose to 107.1 ps (tile-18). Built with the other trees, the trees
+       behind the gates left their registers 62.0 ps late (tile-19).
+     - high
+     - The fix of V2.
+     - ``make gate-balance``
+   * - R54
+     - The spare flops join the clock net that most of their domain's flops sit on. With the ring node gated, one
+       gate held 33 of the ring's 74 flops, so the ring's spares were clocked behind it, and ``equiv`` could not
+       decide their next state.
+     - medium
+     - The ring nodes and the ring master stay ungated. They run on the 10 ns ring clock, where a gate saves next
+       to nothing.
+     - sign-off ``equiv`` (``tile_lp``); ``make spare-check``
+   * - R55
+     - The gates ahead of the SRAMs left the SRAM clock pins a slew of 111.1 ps, over the 60 ps limit.
+     - medium
+     - They are sized for their loads with the inserted gates.
+     - the tile's ``8_clocks_slew`` report; sign-off ``clocks``
+   * - R56
+     - The flat timing loader of release 1.2 stops on any clock gate in a tile other than its divider's, so the
+       flat checks could not run on the low-power cluster.
+     - medium
+     - The build's own loader (``flow/lp/flat/flat_load.tcl``) finds each tile's divider gate by name. The flat
+       scripts are links to release 1.2's, which read the loader from their own folder.
+     - ``make cluster-flat-timing``, ``make cluster-clock-checks``
+   * - R57
+     - The SRAM models draw their energy on every clock edge, read or not, and hold their output while the clock
+       is stopped. A gated SRAM is equal to release 1.2's only while these hold, and the lockstep check rests on
+       the same models.
+     - medium
+     - The patch clocks an instruction SRAM on every edge at which its output could differ from a new read, and
+       a bank SRAM on every access. The integration notes say what the build assumes of the macros.
+     - ``make lp-rtl-lockstep`` (fails on a patch without the clock after a write, or without the first clock
+       after reset, and on a bank gate that opens for reads only, ``lp-rtl-lockstep-fault``); sign-off ``bench``
+       and ``rtl``

@@ -1359,6 +1359,272 @@ Every group holds a second AO22, and the groups stand 12 um apart. The tile has
 group, within the 15 um plan. The top has 61 groups and its farthest logic cell
 lies 23.18 um from one, within its 25 um plan. The revision spares stay.
 
+Low-power build
+---------------
+
+The low-power build is release 1.2 built again on new base layers at 850 MHz
+with at least 10% less power at the workload at each level. It keeps 1.2's
+function, register map, ``REVISION`` (0x12) and cycle behaviour at every port,
+and the cluster keeps 1.2's outline, pins, pin order and ports. It builds with
+``make GRADE=lp``, which reads ``flow/lp/settings.mk`` after the release
+settings, from the 1.2 sources with one more patch, ``flow/lp/rtl.patch``
+(``make lp-src``). Release 1.2 and the 1 GHz grade stay as they are: ``make
+inputs-check`` holds the 142 files of 1.2's build to their digests at aae3ec1,
+and ``make grade-inputs-check`` the 26 files of the grade's own to theirs at
+3a87f18.
+
+The locked limits take the figure of release 1.2 (signoff-05): 15.758 mW per
+tile and 145.143 mW per cluster, on the workload with ``clk_ring`` at 10 ns
+from ``workload_start_ns``, in mode ``func`` at the typical corner. The goals
+are 14.18 mW and 130.6 mW.
+
+Power of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+The baseline is the sign-off command's power check on release 1.2's layouts,
+rebuilt from ``make release``'s stages and equal to their recorded digests
+(run lp-base, ``runs/lp-base.rst``). The cluster's own check counts a tile only
+from a whole sign-off run of it, so the top is measured alone and the cluster
+is the top plus eight tiles: 19.077 + 8 x 15.758 = 145.14 mW, which is
+signoff-05's figure. ``scripts/power_table.py`` splits the check's table of
+instances by unit and by cell class.
+
+.. list-table:: Release 1.2 at the workload, typical corner (mW, lp-base)
+   :header-rows: 1
+
+   * - Component
+     - Tile
+     - Top alone
+   * - total
+     - 15.758
+     - 19.077
+   * - SRAM figures of the specification
+     - 8.000
+     - 10.000
+   * - internal
+     - 6.838
+     - 7.518
+   * - switching
+     - 0.659
+     - 1.031
+   * - leakage
+     - 0.261
+     - 0.528
+   * - clock (tree buffers and their nets)
+     - 0.861
+     - 1.414
+   * - sequential
+     - 2.012
+     - 2.432
+   * - combinational
+     - 0.050
+     - 0.138
+   * - macro (the SRAM figures included)
+     - 12.836
+     - 15.093
+
+.. list-table:: Release 1.2 by cell class, the SRAM figures aside (mW, lp-base)
+   :header-rows: 1
+
+   * - Class
+     - Tile
+     - Top alone
+   * - SRAM macros (clock pin and leakage)
+     - 4.836
+     - 5.093
+   * - registers
+     - 2.012
+     - 2.432
+   * - clock buffers (103 in the tile, 300 at the top)
+     - 0.860
+     - 1.411
+   * - other logic
+     - 0.050
+     - 0.139
+   * - all
+     - 7.758
+     - 9.077
+
+The SRAM models draw 1.345 units of energy on every edge of their clock pin,
+whether they are read or not, so the two instruction SRAMs of a tile take
+4.575 mW of internal power and the four bank SRAMs of the top 4.576 mW. That
+is 59% of the tile's power beyond the specification's SRAM figures and 50% of
+the top's. The workload runs the sequencer 16.8% of the time (the duty of
+``running_q``), and it reads the instruction SRAMs at a new address only then.
+The bank SRAMs' chip enable is high 1.0% of the time. Registers take 2.01 mW
+in the tile, almost all of it in their clock pins, and the clock tree's
+buffers and nets 0.86 mW. The rest of the logic takes 0.05 mW, since the
+processors' data rarely change at this workload.
+
+Leakage is 0.261 mW of the tile's 7.758 mW and 0.258 mW of it is in the SRAM
+models, so the logic leaks 0.003 mW (V4). The saving has to come from dynamic
+power in the clock pins, and threshold swaps can give next to nothing.
+
+Every register of the RTL loads through a multiplexer on its enable. tile-17
+(build of 3436ce6, ``runs/tile-17.rst``) put a gate on nearly every enable, and
+the activity at those gates shows which groups load how often:
+
+.. list-table:: Tile registers by unit and kind of enable (tile-17, ``scripts/enable_table.py``)
+   :header-rows: 1
+
+   * - Unit
+     - Kind
+     - Bits
+     - Gated in tile-17
+     - Gate open
+   * - processors (4)
+     - enable, plain
+     - 656
+     - 656
+     - 99.8%
+   * - window
+     - reset and enable
+     - 384
+     - 128
+     - 0.5%
+   * - window
+     - reset
+     - 256
+     - 0
+     - (loads every clock)
+   * - memory port
+     - enable
+     - 148
+     - 148
+     - 4.5%
+   * - net port
+     - enable
+     - 151
+     - 120
+     - 14.4 to 33.3%
+   * - ring node
+     - enable
+     - 90
+     - 76
+     - 19.2%
+   * - sequencer
+     - reset and enable
+     - 34
+     - 26
+     - 5.8%
+   * - register block
+     - reset and enable
+     - 138
+     - 0
+     - (no gate inserted)
+
+The processors' instruction registers load on ``ir_load``, which is high
+whenever the sequencer does not hold a step, running or not, so their gates
+would stay open. The window's token and receive registers are written every
+clock by a synchronous clear that has no enable. About 500 register bits of
+the tile's 2,020 sit behind enables that are nearly always off.
+
+The levers, in the order in which they are tried, with the saving estimated
+from these figures:
+
+.. list-table:: Levers
+   :header-rows: 1
+
+   * - Order
+     - Lever
+     - Estimate, tile
+     - Estimate, top
+   * - 1
+     - clock gates from synthesis on register enables, chosen from the
+       workload's activity
+     - -0.4 mW (a quarter of the registers' clock power, less the gates)
+     - -0.9 mW
+   * - 2
+     - a clock tree for power through the gates
+     - -0.1 mW (fewer leaf buffers for fewer sinks)
+     - -0.1 mW
+   * - 3
+     - cells off the critical paths sized down, LVT and SLVT back to RVT
+     - under -0.05 mW (all of the logic's leakage and switching)
+     - under -0.1 mW
+   * - 4
+     - RTL: SRAM clocks gated while an SRAM's output cannot change
+     - -3.8 mW (83% of 4.575 mW)
+     - -4.5 mW (99% of 4.576 mW)
+
+Levers 1 to 3 together are estimated at -0.5 mW in the tile, against the
+-1.58 mW that the goal asks for. They are still taken first and measured,
+because they change no RTL.
+
+Clock gates
+~~~~~~~~~~~
+
+Synthesis inserts the library's gate, ``ICGx1_ASAP7_75t_R``, on register
+enables of four bits or more (``tools/synth_lp.tcl``). It reads the workload
+dump of each level's ports from the RTL bench (``build/lp/activity``) and
+weighs power ten times its share against area, so it keeps a gate only where
+the gate saves more than it costs. The processors' instruction registers load
+on ``ir_load``, which is high whenever the sequencer does not hold a step,
+running or not, so they get none. Registers still pair by name with the RTL.
+
+These keep their own structure and get no gate: the dividers and their phase
+logic, the reset synchronizers and the registers at the reset, ``cycle_go``
+and ring inputs, and the ring nodes with their synchronizers. The ring nodes run
+on the 10 ns ring clock, where a gate saves next to nothing, and the ring's
+spare flops join the net that most ring flops sit on, which a gate would take
+over (R54).
+
+Every inserted gate's test enable is connected to ``scan_en`` in the floorplan
+stage, in place of the constant that synthesis gives it, so every gate is open
+in scan shift. The divider gates keep ``test_mode``, as in release 1.2.
+
+Clock tree
+~~~~~~~~~~
+
+A gate stands beside its registers, since the placer pulls it to them, and the
+tree builder balances it as a sink with the time behind it. A gate with more
+than eight registers gets a tree of its own, built before the rest, so that the
+trees above see the time behind each gate (R53). The tree builder would size
+the gates up to ``ICGx8DC`` in SLVT, so all gates are held at their size while
+the trees are built. After the trees, the inserted gates and the gates ahead of
+the SRAMs are sized in RVT, from ``ICGx1`` to ``ICGx5``, until their registers
+see at most 60 ps of slew at SS. A larger size brings its registers up to about
+40 ps earlier. ``make gate-balance`` measures each gate's registers against
+their clock's mean arrival, in ``func`` and ``shift`` at SS and FF, and fails a
+gate more than 50 ps off.
+
+The tree could not be made smaller. Each tree behind a gate brings its own leaf
+buffers, and the tree builder took ``BUFx12f`` in SLVT for them whatever list
+of buffers it was given (tile-23).
+
+Sizing and thresholds
+~~~~~~~~~~~~~~~~~~~~~
+
+Behind the tree, the spare setup slack of the placed design goes to power
+(``repair_timing -recover_power``), with 40 ps kept for routing. With 0.003 mW
+of leakage and 0.05 mW of switching in the tile's logic it changed nothing that
+the estimate could see (tile-21).
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAM models draw their energy on every clock edge, so the one change of
+the RTL gates the SRAM clocks (``flow/lp/rtl.patch``, from the figures of
+lp-base). Each gate is the RTL's ``clock_gate`` with its test enable on
+``scan_en``, so the SRAMs see every clock in scan shift as they did.
+
+- An instruction SRAM is clocked at the first clock after the core reset, on a
+  write, at the clock after a write, and when its address changes. At any
+  other clock it would read again the word that its output already holds. The
+  processors' instruction registers read the same word, and the sequencer reads
+  the SRAM while it runs, 16.8% of the time at the workload.
+- A bank SRAM of the emulated memories is clocked when it is accessed, which is
+  its chip enable. Its output is read only in the stage after an access. An
+  idle bank now holds its word, where the model reads X with the chip enable
+  low.
+
+``make lp-rtl-lockstep`` runs each changed module of release 1.2 beside the
+patched one on the same random, well-biased inputs for 400,000 to 500,000
+cycles and compares every output at every cycle, an X on the 1.2 side matching
+any value. It fails on a patch without the clock after a write. The locked
+bench, ``equiv`` and ``rtl`` pass on the patched sources, and ``REVISION`` stays
+0x12.
+
 Test
 ----
 
