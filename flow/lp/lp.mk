@@ -98,7 +98,7 @@ lp-power-table:
 LP_OWN_CHECKS := check-tile tile-slack-table scan-shift scan-shift-fault scan-shift-gate-fault divider-phase reset-x \
   reset-x-gates reset-x-gates-fault cluster-flat-timing cluster-model-timing cluster-clock-checks spare-check \
   grade-abstract grade-abstract-fault gate-balance gate-balance-fault lp-rtl-lockstep lp-rtl-lockstep-fault vt-table \
-  lp-power-table
+  lp-power-table synth-gate-fault
 .PHONY: release-lp lp-layouts
 release-lp:
 	@$(MAKE) --no-print-directory eco-src
