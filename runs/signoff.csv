@@ -31,6 +31,22 @@ cluster_1ghz,setup_slack_ns,0.064344
 cluster_1ghz,synth_cells,15486
 cluster_1ghz,timed_endpoints,19832
 cluster_1ghz,wire_length_um,323767
+cluster_lp,bench_cut_net_clocks,12
+cluster_lp,bench_design_cycle_clocks,256
+cluster_lp,bench_workload_start_ns,47700
+cluster_lp,cell_area_um2,3691.52
+cluster_lp,core_area_um2,47747.4
+cluster_lp,die_area_um2,118817
+cluster_lp,excepted_endpoints,268
+cluster_lp,exceptions,18
+cluster_lp,hold_slack_ns,0.011735
+cluster_lp,max_delays_ns,6.1765
+cluster_lp,period_ns,1.1765
+cluster_lp,power_mw,105.941
+cluster_lp,setup_slack_ns,0.111416
+cluster_lp,synth_cells,16102
+cluster_lp,timed_endpoints,20038
+cluster_lp,wire_length_um,316916
 cluster_rev12,bench_cut_net_clocks,12
 cluster_rev12,bench_design_cycle_clocks,256
 cluster_rev12,bench_workload_start_ns,47700
@@ -79,6 +95,22 @@ tile_1ghz,setup_slack_ns,0.050095
 tile_1ghz,synth_cells,13548
 tile_1ghz,timed_endpoints,8742
 tile_1ghz,wire_length_um,119302
+tile_lp,bench_cut_net_clocks,12
+tile_lp,bench_design_cycle_clocks,256
+tile_lp,bench_workload_start_ns,47700
+tile_lp,cell_area_um2,2167.71
+tile_lp,core_area_um2,7302.6
+tile_lp,die_area_um2,7698.94
+tile_lp,excepted_endpoints,896
+tile_lp,exceptions,12
+tile_lp,hold_slack_ns,0.012795
+tile_lp,max_delays_ns,6.1765
+tile_lp,period_ns,1.1765
+tile_lp,power_mw,11.5701
+tile_lp,setup_slack_ns,0.105747
+tile_lp,synth_cells,13440
+tile_lp,timed_endpoints,8906
+tile_lp,wire_length_um,118320
 tile_rev12,bench_cut_net_clocks,12
 tile_rev12,bench_design_cycle_clocks,256
 tile_rev12,bench_workload_start_ns,47700
