@@ -7,7 +7,7 @@ $(LP_CLUSTER_NETLISTS): export SYNTH_GATE_EXCEPT := $(CLUSTER_GATE_EXCEPT)
 $(LP_CLUSTER_NETLISTS): export SYNTH_ACTIVITY := $(LP_ACTIVITY)/cluster.vcd
 $(LP_CLUSTER_NETLISTS): export SYNTH_ACTIVITY_SCOPE := activity_tb/bench/dut
 $(LP_CLUSTER_NETLISTS): $(LP_ACTIVITY)/cluster.vcd
-$(TILE_SYNTH)/$(DESIGN).v: $(LP_ACTIVITY)/tile.vcd
+$(TILE_SYNTH)/$(DESIGN).v $(TILE_STAMPS)/synth: $(LP_ACTIVITY)/tile.vcd
 
 # Workload dump of a level's ports from the RTL bench, which must pass
 LP_ACTIVITY_SOURCES = $(sort $(wildcard $(RTL_DIR)/*.sv)) $(addprefix $(ECO_TB_DIR)/,lec_model.sv lec_programs.sv \
