@@ -1625,6 +1625,66 @@ any value. It fails on a patch without the clock after a write. The locked
 bench, ``equiv`` and ``rtl`` pass on the patched sources, and ``REVISION`` stays
 0x12.
 
+Result
+~~~~~~
+
+The sign-off command's power check on the build's layouts (tile-24 and
+cluster-24), against lp-base, in mW:
+
+.. list-table:: Power at the workload, typical corner (mW)
+   :header-rows: 1
+
+   * - Component
+     - Tile, release 1.2
+     - Tile, low-power
+     - Top alone, release 1.2
+     - Top alone, low-power
+   * - total
+     - 15.758
+     - 11.570
+     - 19.077
+     - 13.380
+   * - SRAM macros beyond the specification's figures
+     - 4.836
+     - 1.024
+     - 5.093
+     - 0.562
+   * - registers
+     - 2.012
+     - 1.649
+     - 2.432
+     - 1.554
+   * - clock buffers
+     - 0.860
+     - 0.843
+     - 1.411
+     - 1.116
+   * - clock gates
+     - 0.001
+     - 0.026
+     - 0.002
+     - 0.013
+   * - other logic
+     - 0.050
+     - 0.028
+     - 0.139
+     - 0.136
+   * - leakage, all
+     - 0.261
+     - 0.263
+     - 0.528
+     - 0.550
+
+The cluster is 13.380 + 8 x 11.570 = 105.94 mW, against 145.14 mW (-27.0%),
+and the tile 26.6% below release 1.2. The largest savings are the instruction
+SRAMs (-3.795 mW in each tile), the bank SRAMs (-4.566 mW in ``u_emem``), the
+crossbar's registers (-0.650 mW), the top's clock tree (-0.295 mW), and the
+memory port, window and net port of each tile (-0.141, -0.120 and
+-0.095 mW). Of the tile's 1,994 registers, 426 stand behind 52 inserted gates
+(21%), which are open at most 33.3% of the time (``make lp-power-table``), and
+of the top's 4,534, 1,638 stand behind 59 gates (36%). Lever 4 gave nearly all of the saving, as the
+plan foresaw, and levers 1 to 3 about a tenth of it.
+
 Test
 ----
 
