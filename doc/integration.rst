@@ -788,3 +788,54 @@ What you change for the 1 GHz grade:
 
 The hand-off of the grade lands in ``build/1ghz/handoff`` with the same files
 as release 1.2's.
+
+Low-power build
+~~~~~~~~~~~~~~~
+
+The low-power build of release 1.2 is a drop-in for the 850 MHz part at less
+power. Its function, register map, ports, cycle behaviour and clocks are those
+of release 1.2, and its outline, pins, pin order and pin shapes are those of
+the 1.2 abstract. It is a separate layout on new base layers. Its registers'
+clocks are gated where their enables are off, and the clock of each SRAM runs
+only when the SRAM's output can change.
+
+All three builds read ``REVISION`` 0x12, so software cannot tell them apart.
+The chip tells its build by its own part number, outside the cluster, and by
+the hand-off it takes: the low-power views land in ``build/lp/handoff``.
+
+What you change for the low-power build:
+
+- Take the build's hand-off views: the GDS, the netlists, the DEF, the
+  parasitics and both levels' timing models per corner. The constraints in
+  ``constraints/`` and ``cluster_integration.sdc`` are release 1.2's.
+- Take the power of the table below into the chip's budget.
+- Nothing else: the floorplan, the pin table and the supply pins stay as they
+  are, and the clocks keep release 1.2's periods.
+
+The build assumes of the SRAM macros what their models do: an SRAM holds its
+output while its clock is stopped. A macro that does not would need its chip
+enable's gate widened, in the RTL, to every cycle whose output is read. In scan
+shift every gate is open, as ``scan_en`` holds it.
+
+.. list-table:: Power at the workload, typical corner, 850 MHz (estimate: SRAMs by their typical views)
+   :header-rows: 1
+
+   * - Level
+     - Low-power build (signoff-07)
+     - Release 1.2 (signoff-05)
+     - Goal
+   * - tile
+     - 11.57 mW
+     - 15.758 mW
+     - 14.18 mW
+   * - cluster, whole
+     - 105.94 mW
+     - 145.143 mW
+     - 130.6 mW
+   * - 16 clusters
+     - about 1.7 W (16 x 105.94 mW)
+     - about 2.3 W
+     -
+
+The static drop at that power is 0.16% in the tile and 0.38% in the
+cluster (signoff-07), against 1.2% and 1.8%.
