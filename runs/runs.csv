@@ -50,3 +50,12 @@ tile-16,tile-1ghz,7_trim,45.3,0.0,12.4,0,0,4981
 cluster-20,cluster-1ghz,7_trim,67.9,0.0,13.1,0,0,
 signoff-06-tile,tile-1ghz,signoff,50.1,0.0,12.0,0,0,4981
 signoff-06-cluster,cluster-1ghz,signoff,64.3,0.0,12.4,0,0,3562
+tile-17,tile-lp,7_final,143.0,0.0,10.9,,,
+tile-20,tile-lp,7_final,100.9,0.0,10.9,,,
+tile-21,tile-lp,7_final,101.9,0.0,10.8,,,
+tile-22,tile-lp,7_final,70.3,0.0,15.1,,,
+tile-23,tile-lp,7_final,57.4,0.0,11.2,,,
+tile-24,tile-lp,7_final,87.9,0.0,13.3,0,0,
+cluster-21,cluster-lp,7_final,97.0,0.0,10.2,,,
+cluster-23,cluster-lp,7_final,94.4,0.0,11.2,,,
+cluster-24,cluster-lp,7_final,79.0,0.0,11.9,0,0,
