@@ -21,12 +21,13 @@ The top's logic fell from 9.077 to 8.208 mW with the gates alone. The bank SRAMs
 
 cluster-22 was built on tile-22 with the sources of ``flow/lp/rtl.patch``, synthesis choosing its gates from
 the workload's activity, and the trees behind the gates built first. cluster-23 (build of fadcfb7, on tile-24)
-leaves the ring master ungated (R54): 59 gates on 1,638 bits, 60 trees behind gates, and the four gates ahead
+leaves the ring master ungated (R54): 59 gates on 1,638 bits, and the four gates ahead
 of the bank SRAMs sized to ``ICGx5``. Its flat checks passed (flat setup +56.2 ps at SS, hold +11.2 ps at FF,
 ``clk_core`` skew 58.2 ps, insertion 476.4 ps), but ``make spare-check`` found one clock buffer of the top's
 tree, ``clkbuf_5_0__f__05365_``, 27.63 um from the nearest spare group, beyond the plan's 25 um.
 
-cluster-24 (build of a43ce29) places the top's spare groups 24 um apart instead of 30:
+cluster-24 (build of a43ce29) places the top's spare groups 24 um apart instead of 30. Of its 59 gates, 57 have
+trees of their own, and the gates are sized to ``ICGx1`` (40) and ``ICGx2`` (19):
 
 ::
 
