@@ -59,3 +59,5 @@ tile-24,tile-lp,7_final,87.9,0.0,13.3,0,0,
 cluster-21,cluster-lp,7_final,97.0,0.0,10.2,,,
 cluster-23,cluster-lp,7_final,94.4,0.0,11.2,,,
 cluster-24,cluster-lp,7_final,79.0,0.0,11.9,0,0,
+signoff-07-tile,tile-lp,signoff,105.7,0.0,12.8,0,0,
+signoff-07-cluster,cluster-lp,signoff,111.4,0.0,11.7,0,0,
