@@ -577,8 +577,8 @@ made, each from a run named in ``runs/tile-17.rst`` or ``runs/cluster-21.rst``.
        and the sizes the layout may take (``ICGx1`` to ``ICGx5`` in RVT), and keep out of gating only the
        dividers, the synchronizers, the reset and ring input registers and the ring nodes. Registers still pair
        by name with the RTL. The script stops on a netlist without an inserted gate.
-     - sign-off ``equiv`` and ``rtl`` (``tile_lp``, ``cluster_lp``); the synthesis script's own stop, seen once
-       on a build with every register excepted (``runs/tile-17.rst``)
+     - sign-off ``equiv`` and ``rtl`` (``tile_lp``, ``cluster_lp``); the synthesis script's own stop, seen on a
+       build whose minimum gate width exceeds every enable (``make synth-gate-fault``, signoff-07)
    * - V2
      - A gate placed beside its registers and balanced as a sink adds its own delay (about 50 ps at SS into
        eight flip-flops) on top of 1.2's 68.8 ps of skew, and costs hold on paths from ungated registers.
