@@ -190,4 +190,48 @@ grade-inputs-check-fault:
 	  || { echo "grade inputs fault: no line for $$message"; exit 1; }; done
 	@echo "grade inputs fault: the changed copy failed with each change named, as it must"
 
-ci-inputs: inputs-check inputs-check-fault grade-inputs-check grade-inputs-check-fault
+# The low-power build's own inputs, held the same way to their digests at its build commit. Its links to release
+# 1.2's timing scripts are held by release 1.2's list.
+LP_INPUTS_COMMIT := ae4d724
+LP_INPUTS_DIGESTS := flow/lp/inputs.sha256
+lp_inputs = BUILD_NAME="the low-power build" DIGEST_TARGET=lp-inputs-digest \
+  HELD='^(flow/lp/(activity/.+|cluster/.+|tile/.+|flat/flat_load\.tcl|gates\.tcl|lp\.mk|power\.tcl|rtl\.patch|settings\.mk)|designs/[^/]+_lp\.json|signoff/[^/]+_lp(\.limits)?\.toml|tools/synth_lp\.tcl|scripts/(enable_table\.py|gate_balance\.(mk|tcl)|gate_balance_damage\.py|power_table\.py)|tests/(cases/gate_balance|lp_rtl|reset_x_gates)/.+)$$' \
+  CLOSED='^(flow/lp/(activity|cluster|tile)|tests/cases/gate_balance|tests/lp_rtl|tests/reset_x_gates)/.+$$' \
+  FOLDERS='flow/lp designs signoff tools scripts tests/cases/gate_balance tests/lp_rtl tests/reset_x_gates' \
+  bash $(GRADE_INPUTS_SCRIPT)
+
+.PHONY: lp-inputs-digest lp-inputs-check lp-inputs-check-fault
+lp-inputs-digest:
+	@$(lp_inputs) record $(LP_INPUTS_COMMIT) $(LP_INPUTS_DIGESTS)
+
+lp-inputs-check:
+	@$(lp_inputs) check . $(LP_INPUTS_DIGESTS)
+
+# The check on a copy of the held files with the spare pitch of the low-power tile edited, its power script taken
+# out and a script added to its tile folder, which it must fail with each of them named
+LP_INPUTS_FAULT := $(CI_BUILD)/lp_inputs/fault
+LP_INPUTS_FAULT_SED := tests/cases/lp_inputs/spare_pitch.sed
+LP_INPUTS_FAULT_EDITED := flow/lp/settings.mk
+LP_INPUTS_FAULT_REMOVED := flow/lp/power.tcl
+LP_INPUTS_FAULT_ADDED := flow/lp/tile/spare_rows.tcl
+lp-inputs-check-fault:
+	@rm -rf $(LP_INPUTS_FAULT) && mkdir -p $(LP_INPUTS_FAULT)
+	@grep -v '^#' $(LP_INPUTS_DIGESTS) | cut -c 67- | xargs -d '\n' cp --parents -t $(LP_INPUTS_FAULT)
+	@sed -f $(LP_INPUTS_FAULT_SED) $(LP_INPUTS_FAULT_EDITED) > $(LP_INPUTS_FAULT)/$(LP_INPUTS_FAULT_EDITED)
+	@! cmp -s $(LP_INPUTS_FAULT_EDITED) $(LP_INPUTS_FAULT)/$(LP_INPUTS_FAULT_EDITED) \
+	  || { echo "lp inputs fault: $(LP_INPUTS_FAULT_SED) left $(LP_INPUTS_FAULT_EDITED) as it was"; exit 1; }
+	@rm $(LP_INPUTS_FAULT)/$(LP_INPUTS_FAULT_REMOVED)
+	@echo "# Spare rows" > $(LP_INPUTS_FAULT)/$(LP_INPUTS_FAULT_ADDED)
+	@echo "lp inputs fault: $(LP_INPUTS_FAULT_EDITED) edited, $(LP_INPUTS_FAULT_REMOVED) taken out," \
+	  "$(LP_INPUTS_FAULT_ADDED) added"
+	@if $(lp_inputs) check $(LP_INPUTS_FAULT) $(LP_INPUTS_DIGESTS) > $(LP_INPUTS_FAULT).log; then \
+	  cat $(LP_INPUTS_FAULT).log; echo "lp inputs fault: the check passed a changed copy"; exit 1; fi
+	@cat $(LP_INPUTS_FAULT).log
+	@for message in "changed $(LP_INPUTS_FAULT_EDITED)" "missing $(LP_INPUTS_FAULT_REMOVED)" \
+	    "added $(LP_INPUTS_FAULT_ADDED)" "FAIL, 3 files differ "; do \
+	  grep -q "^grade inputs: $$message" $(LP_INPUTS_FAULT).log \
+	  || { echo "lp inputs fault: no line for $$message"; exit 1; }; done
+	@echo "lp inputs fault: the changed copy failed with each change named, as it must"
+
+ci-inputs: inputs-check inputs-check-fault grade-inputs-check grade-inputs-check-fault lp-inputs-check \
+  lp-inputs-check-fault

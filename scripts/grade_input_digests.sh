@@ -1,14 +1,16 @@
 #!/bin/bash
-# 1 GHz grade input digests
+# Input digests of a build beside release 1.2: the 1 GHz grade, or the build that the caller names by BUILD_NAME,
+# HELD, CLOSED and FOLDERS
 set -euo pipefail
 export LC_ALL=C
 
-# Files that only the grade's build and checks read, as paths from the project's root
-export HELD='^(flow/1ghz/(settings\.mk|trim\.tcl|cluster_eco\.tcl|cluster/.+)|constraints/1ghz/.+|designs/[^/]+_1ghz\.json|signoff/[^/]+_1ghz(\.limits)?\.toml|scripts/(path_classes\.tcl|tile_budget\.tcl|vt_table\.py|def_pins\.py)|tests/waited/waited_tb\.sv|tests/cases/waited/clear_wins\.sed)$'
+# Files that only the build and its checks read, as paths from the project's root
+export HELD=${HELD:-'^(flow/1ghz/(settings\.mk|trim\.tcl|cluster_eco\.tcl|cluster/.+)|constraints/1ghz/.+|designs/[^/]+_1ghz\.json|signoff/[^/]+_1ghz(\.limits)?\.toml|scripts/(path_classes\.tcl|tile_budget\.tcl|vt_table\.py|def_pins\.py)|tests/waited/waited_tb\.sv|tests/cases/waited/clear_wins\.sed)$'}
 
-# The grade reads these folders whole, so a file added to them changes its build
-export CLOSED='^(constraints/1ghz|flow/1ghz/cluster)/.+$'
-FOLDERS='flow/1ghz constraints/1ghz designs signoff scripts tests/waited tests/cases/waited'
+# The build reads these folders whole, so a file added to them changes it
+export CLOSED=${CLOSED:-'^(constraints/1ghz|flow/1ghz/cluster)/.+$'}
+FOLDERS=${FOLDERS:-'flow/1ghz constraints/1ghz designs signoff scripts tests/waited tests/cases/waited'}
+BUILD_NAME=${BUILD_NAME:-the 1 GHz grade}
 
 fail() {
     echo "grade inputs: FAIL, $*"
@@ -31,7 +33,7 @@ record() {
 
     # Hash them there
     {
-        echo "# Inputs of the 1 GHz grade at commit $commit, written by make grade-inputs-digest (scripts/grade_input_digests.sh)"
+        echo "# Inputs of $BUILD_NAME at commit $commit, written by make ${DIGEST_TARGET:-grade-inputs-digest} (scripts/grade_input_digests.sh)"
         (cd "$scratch" && echo "$paths" | xargs -d '\n' sha256sum --)
     } > "$list.new"
     [ "$(grep -vc '^#' "$list.new")" -eq "$count" ] || fail "not every file of $commit was hashed"
