@@ -195,9 +195,10 @@ slack-table-fault:
 
 # Own checks of the placed tile against its floorplan and scan targets
 CHECK_STAGE ?= 4_1_gplace
+TILE_CHECK ?= flow/tile/check.tcl
 check-tile: $(TILE_RESULTS)/$(CHECK_STAGE).odb
 	@echo "tile: check of $(CHECK_STAGE)"
-	$(tile_env) CHECK_STAGE=$(CHECK_STAGE) $(PNR_TOOL) -log $(TILE_LOGS)/check_$(CHECK_STAGE).log flow/tile/check.tcl \
+	$(tile_env) CHECK_STAGE=$(CHECK_STAGE) $(PNR_TOOL) -log $(TILE_LOGS)/check_$(CHECK_STAGE).log $(TILE_CHECK) \
 	  | grep '^check:'
 
 # The same check on a damaged copy, which it must fail
@@ -208,7 +209,7 @@ check-tile-fault: $(TILE_RESULTS)/$(CHECK_STAGE).odb
 	grep -v 'set_output_delay.*core_outputs' $(SDC_FILE) > $(TILE_BUILD)/fault/tile.sdc
 	echo 'set_load 5 [get_ports no_such_port]' >> $(TILE_BUILD)/fault/tile.sdc
 	if $(tile_env) RESULTS_DIR=$(TILE_BUILD)/fault SDC_FILE=$(TILE_BUILD)/fault/tile.sdc CHECK_STAGE=$(CHECK_STAGE) \
-	    $(PNR_TOOL) -log $(TILE_LOGS)/check_fault.log flow/tile/check.tcl > /dev/null; then \
+	    $(PNR_TOOL) -log $(TILE_LOGS)/check_fault.log $(TILE_CHECK) > /dev/null; then \
 	  echo "tile: the check passed a damaged tile"; exit 1; fi
 	grep '^check: FAIL' $(TILE_LOGS)/check_fault.log
 
@@ -246,3 +247,5 @@ include flow/metal.mk
 include release.mk
 include flow/1ghz/grade.mk
 include flow/lp/lp.mk
+include flow/p6/p6.mk
+include flow/sustained/sustained.mk

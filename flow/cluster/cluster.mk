@@ -2,6 +2,9 @@
 
 include flow/cluster/settings.mk
 
+# Name of the hardened tile, as its views and the top's netlist give it
+TILE_NAME ?= lec_tile
+
 CLUSTER_SYNTH := $(CLUSTER_BUILD)/synth
 CLUSTER_RESULTS := $(CLUSTER_BUILD)/results
 CLUSTER_REPORTS := $(CLUSTER_BUILD)/reports
@@ -56,7 +59,7 @@ $(CLUSTER_STAGES): SYNTH_THREADS := $(CLUSTER_THREADS)
 
 # The tile's hand-off views, copied once so that the tile can go on while the cluster is built from a fixed copy;
 # the netlist, parasitics and database of its final stage serve the flat checks
-CLUSTER_TILE_VIEWS := lec_tile.lef lec_tile_slow.lib lec_tile_fast.lib lec_tile_typical.lib lec_tile.gds
+CLUSTER_TILE_VIEWS := $(TILE_NAME).lef $(TILE_NAME)_slow.lib $(TILE_NAME)_fast.lib $(TILE_NAME)_typical.lib $(TILE_NAME).gds
 CLUSTER_TILE_STAGE := v spef odb
 cluster-tile-views:
 	@mkdir -p $(TILE_VIEW_DIR)
@@ -66,14 +69,14 @@ cluster-tile-views:
 	@for file in $(CLUSTER_TILE_VIEWS); do \
 	  cmp -s $(TILE_RESULTS)/$$file $(TILE_VIEW_DIR)/$$file || cp $(TILE_RESULTS)/$$file $(TILE_VIEW_DIR)/; done
 	@for kind in $(CLUSTER_TILE_STAGE); do \
-	  cmp -s $(TILE_RESULTS)/$(FINAL_STAGE).$$kind $(TILE_VIEW_DIR)/lec_tile.$$kind \
-	    || cp $(TILE_RESULTS)/$(FINAL_STAGE).$$kind $(TILE_VIEW_DIR)/lec_tile.$$kind; done
-	@cd $(TILE_VIEW_DIR) && ls -l --time-style=+%FT%T $(CLUSTER_TILE_VIEWS) $(addprefix lec_tile.,$(CLUSTER_TILE_STAGE)) \
+	  cmp -s $(TILE_RESULTS)/$(FINAL_STAGE).$$kind $(TILE_VIEW_DIR)/$(TILE_NAME).$$kind \
+	    || cp $(TILE_RESULTS)/$(FINAL_STAGE).$$kind $(TILE_VIEW_DIR)/$(TILE_NAME).$$kind; done
+	@cd $(TILE_VIEW_DIR) && ls -l --time-style=+%FT%T $(CLUSTER_TILE_VIEWS) $(addprefix $(TILE_NAME).,$(CLUSTER_TILE_STAGE)) \
 	  | awk '{print $$6, $$7}' > views.txt && echo "stage $(FINAL_STAGE)" >> views.txt
 	@echo "cluster: tile views taken from $(TILE_RESULTS)"; cat $(TILE_VIEW_DIR)/views.txt
 
 # A missing view is taken from the tile's results; a present one stays until cluster-tile-views runs again
-$(CLUSTER_VIEWS) $(TILE_VIEW_DIR)/lec_tile.gds:
+$(CLUSTER_VIEWS) $(TILE_VIEW_DIR)/$(TILE_NAME).gds:
 	@$(MAKE) --no-print-directory cluster-tile-views
 
 # Synthesis, with the tile taken from its timing view
@@ -131,11 +134,11 @@ $(CLUSTER_RESULTS)/8_eco.odb: $(CLUSTER_RESULTS)/$(CLUSTER_ECO_FROM).odb $(FLOW_
 # takes LEF files relative to the DEF; the memories keep their abstracts
 cluster-gds: $(CLUSTER_RESULTS)/$(CLUSTER_DESIGN).gds
 $(CLUSTER_RESULTS)/$(CLUSTER_DESIGN).gds: $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).odb $(FLOW_LIB)/stream.py \
-    $(TILE_VIEW_DIR)/lec_tile.gds
+    $(TILE_VIEW_DIR)/$(TILE_NAME).gds
 	@echo "cluster: gds"
 	@$(KLAYOUT) -zz -r $(FLOW_LIB)/stream.py -rd design=$(CLUSTER_DESIGN) -rd layout_def=$(CLUSTER_RESULTS)/$(CLUSTER_FINAL).def \
 	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(abspath $(TECH_LEF) $(SC_LEFS) $(CLUSTER_MACRO_LEFS))" \
-	  -rd gds="$(abspath $(SC_GDS) $(TILE_VIEW_DIR)/lec_tile.gds)" -rd allow_empty="fakeram_.*" -rd out=$@ \
+	  -rd gds="$(abspath $(SC_GDS) $(TILE_VIEW_DIR)/$(TILE_NAME).gds)" -rd allow_empty="fakeram_.*" -rd out=$@ \
 	  > $(CLUSTER_LOGS)/gds.log 2>&1 || { tail -20 $(CLUSTER_LOGS)/gds.log; exit 1; }
 	@grep -h "^gds:" $(CLUSTER_LOGS)/gds.log
 
@@ -150,7 +153,7 @@ CLUSTER_VIEW_CORNERS := slow typical fast
 CLUSTER_VIEW_FILES := $(CLUSTER_VIEW_DIR)/$(CLUSTER_DESIGN).lef \
   $(foreach corner,$(CLUSTER_VIEW_CORNERS),$(CLUSTER_VIEW_DIR)/$(CLUSTER_DESIGN)_$(corner).lib)
 CLUSTER_VIEW_INPUTS := $(abspath $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).odb $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).spef \
-  $(CLUSTER_VIEWS) $(TILE_VIEW_DIR)/lec_tile_typical.lib) $(FLOW_LIB)/views.tcl $(FLOW_LIB)/supply_pins.py $(CLUSTER_SDC) \
+  $(CLUSTER_VIEWS) $(TILE_VIEW_DIR)/$(TILE_NAME)_typical.lib) $(FLOW_LIB)/views.tcl $(FLOW_LIB)/supply_pins.py $(CLUSTER_SDC) \
   flow/cluster/setup.tcl
 
 # Run one views session: log name, corner, abstract or not, folder
@@ -160,7 +163,7 @@ define cluster_view
 	  ln -sfn $(abspath $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).$$kind) $(4)/$(CLUSTER_FINAL).$$kind; done
 	@echo "cluster: $(1)"
 	@start=$$(date +%s); $(cluster_env) RESULTS_DIR=$(4) FINAL_STAGE=$(CLUSTER_FINAL) CORNERS=$(2) \
-	  TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES) $(TILE_VIEW_DIR)/lec_tile_typical.lib" VIEW_CORNER=$(2) VIEW_ABSTRACT=$(3) \
+	  TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES) $(TILE_VIEW_DIR)/$(TILE_NAME)_typical.lib" VIEW_CORNER=$(2) VIEW_ABSTRACT=$(3) \
 	  $(PNR_TOOL) $(FLOW_LIB)/views.tcl > $(CLUSTER_LOGS)/$(1).log 2>&1 || { tail -20 $(CLUSTER_LOGS)/$(1).log; exit 1; }; \
 	  echo "cluster: $(1) took $$(( $$(date +%s) - start )) s"
 endef
@@ -182,8 +185,8 @@ clean-cluster:
 
 # Flat timing across the hierarchy: the final netlists and parasitics of the top and of every tile copy. The checks
 # below take the layout as it stands and never rebuild it.
-TILE_NETLIST ?= $(TILE_VIEW_DIR)/lec_tile.v
-TILE_SPEF ?= $(TILE_VIEW_DIR)/lec_tile.spef
+TILE_NETLIST ?= $(TILE_VIEW_DIR)/$(TILE_NAME).v
+TILE_SPEF ?= $(TILE_VIEW_DIR)/$(TILE_NAME).spef
 CLUSTER_FLAT := $(CLUSTER_BUILD)/flat
 flat_env = FLAT_OUT=$(CLUSTER_FLAT) FLAT_CLUSTER_NETLIST=$(CLUSTER_RESULTS)/$(CLUSTER_FINAL).v \
   FLAT_CLUSTER_SPEF=$(CLUSTER_RESULTS)/$(CLUSTER_FINAL).spef \
@@ -239,11 +242,13 @@ cluster-model-timing:
 	@tclsh scripts/slack_table.tcl $(CLUSTER_MODEL)
 
 # Clock insertion, skew, SLVT share and utilization of the flat cluster
-TILE_DB ?= $(TILE_VIEW_DIR)/lec_tile.odb
+TILE_DB ?= $(TILE_VIEW_DIR)/$(TILE_NAME).odb
+CLUSTER_AREA_SCRIPT ?= scripts/cluster_area.tcl
+CLUSTER_AREA_TABLE ?= scripts/area_table.tcl
 check_env = CHECK_INSERTION_PS=$(CLUSTER_INSERTION_PS) CHECK_SKEW_PS=$(CLUSTER_SKEW_PS) \
   CHECK_SLVT_PCT=$(CLUSTER_SLVT_PCT) CHECK_ROOT_REGISTERS="$(CLUSTER_ROOT_REGISTERS)"
 area_run = @$(flat_env) AREA_LEFS="$(TECH_LEF) $(SC_LEFS) $(CLUSTER_MACRO_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef" \
-  AREA_DB=$(1) $(PNR_TOOL) scripts/cluster_area.tcl > $(CLUSTER_FLAT)/area_$(notdir $(basename $(1))).log 2>&1 \
+  AREA_DB=$(1) $(PNR_TOOL) $(CLUSTER_AREA_SCRIPT) > $(CLUSTER_FLAT)/area_$(notdir $(basename $(1))).log 2>&1 \
   || echo "cluster_area.tcl $(1)" >> $(CLUSTER_FLAT)/failed; grep -h "^area:" $(CLUSTER_FLAT)/area_$(notdir $(basename $(1))).log || true
 
 cluster-clock-checks: PNR_THREADS := $(CLUSTER_THREADS)
@@ -254,19 +259,20 @@ cluster-clock-checks:
 	$(call flat_run,shift,slow,$(FLAT_SCRIPTS)/clock_checks.tcl,$(check_env))
 	$(call area_run,$(CLUSTER_RESULTS)/$(CLUSTER_FINAL).odb)
 	$(call area_run,$(TILE_DB))
-	@tclsh scripts/area_table.tcl $(CLUSTER_FLAT) 8
+	@tclsh $(CLUSTER_AREA_TABLE) $(CLUSTER_FLAT) 8
 	@if [ -e $(CLUSTER_FLAT)/failed ]; then cat $(CLUSTER_FLAT)/failed; echo "cluster clock checks: FAIL"; exit 1; fi
 	@echo "cluster clock checks: PASS"
 
 # Static IR drop estimate at the typical corner, and the feed points that model the chip's grid
+CLUSTER_IR_SCRIPT ?= flow/cluster/ir.tcl
 .PHONY: cluster-ir
 cluster-ir: PNR_THREADS := $(CLUSTER_THREADS)
 cluster-ir:
 	@echo "cluster: ir"
 	@$(cluster_env) FINAL_STAGE=$(CLUSTER_FINAL) CORNERS=typical \
-	  TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES) $(TILE_VIEW_DIR)/lec_tile_typical.lib" \
+	  TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES) $(TILE_VIEW_DIR)/$(TILE_NAME)_typical.lib" \
 	  FEED_PITCH=$(CLUSTER_FEED_PITCH) FEED_VOLTS=$(CLUSTER_FEED_VOLTS) TILE_MW=$(CLUSTER_TILE_MW) \
-	  SRAM_MW=$(CLUSTER_SRAM_MW) $(PNR_TOOL) flow/cluster/ir.tcl > $(CLUSTER_LOGS)/ir.log 2>&1 \
+	  SRAM_MW=$(CLUSTER_SRAM_MW) $(PNR_TOOL) $(CLUSTER_IR_SCRIPT) > $(CLUSTER_LOGS)/ir.log 2>&1 \
 	  || { tail -20 $(CLUSTER_LOGS)/ir.log; exit 1; }
 	@grep -h "^ir:" $(CLUSTER_LOGS)/ir.log
 
