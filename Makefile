@@ -196,6 +196,7 @@ slack-table-fault:
 # Own checks of the placed tile against its floorplan and scan targets
 CHECK_STAGE ?= 4_1_gplace
 TILE_CHECK ?= flow/tile/check.tcl
+TILE_CHECK_FAULT ?= flow/tile/check_fault.tcl
 check-tile: $(TILE_RESULTS)/$(CHECK_STAGE).odb
 	@echo "tile: check of $(CHECK_STAGE)"
 	$(tile_env) CHECK_STAGE=$(CHECK_STAGE) $(PNR_TOOL) -log $(TILE_LOGS)/check_$(CHECK_STAGE).log $(TILE_CHECK) \
@@ -205,7 +206,7 @@ check-tile: $(TILE_RESULTS)/$(CHECK_STAGE).odb
 check-tile-fault: $(TILE_RESULTS)/$(CHECK_STAGE).odb
 	@echo "tile: check of a damaged $(CHECK_STAGE)"
 	$(tile_env) CHECK_STAGE=$(CHECK_STAGE) FAULT_DIR=$(TILE_BUILD)/fault $(PNR_TOOL) \
-	  -log $(TILE_LOGS)/check_fault_damage.log flow/tile/check_fault.tcl > /dev/null
+	  -log $(TILE_LOGS)/check_fault_damage.log $(TILE_CHECK_FAULT) > /dev/null
 	grep -v 'set_output_delay.*core_outputs' $(SDC_FILE) > $(TILE_BUILD)/fault/tile.sdc
 	echo 'set_load 5 [get_ports no_such_port]' >> $(TILE_BUILD)/fault/tile.sdc
 	if $(tile_env) RESULTS_DIR=$(TILE_BUILD)/fault SDC_FILE=$(TILE_BUILD)/fault/tile.sdc CHECK_STAGE=$(CHECK_STAGE) \

@@ -33,7 +33,11 @@ export RAM_WEST_CHANNEL
 
 # Own check of the placed tile: the three SRAMs' arrangement, and channels that leave room for pin access
 override TILE_CHECK := flow/p6/tile/check.tcl
+override TILE_CHECK_FAULT := flow/p6/tile/check_fault.tcl
 CHANNEL_MIN_WIDTH := 5
+# Placement buffers each processor's result, which drives 64 window flops where release 1.2's drove 32, and the
+# derivative's placed tile stood 4.0 points over its start (tile-26): the check allows 6 where release 1.2's allows 4
+override UTILIZATION_GROWTH := 6
 override CHECK_VARS += CHANNEL_MIN_WIDTH
 export CHANNEL_MIN_WIDTH
 
