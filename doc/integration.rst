@@ -571,6 +571,66 @@ typical-only views, so every figure here is an estimate.
      -
      - from signoff-04
 
+Power at sustained evaluation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off figures count the workload from the start of its design cycles to
+the end of the run. That window also holds the stop of the tiles and the ring
+reads that follow it, and the sequencers run in only 16.8% of it (lp-base). A
+chip that evaluates without pause draws the sustained figures below, which
+count the same run only up to the moment the tiles are stopped (run
+power-sustained, about nine design cycles with every sequencer running). Budget
+the chip from the sustained column, so 16 clusters of any build need about
+2.2 to 2.5 W at the typical corner.
+
+.. list-table:: Power per cluster and per die of 16 clusters, typical corner (estimate: SRAMs by their typical views)
+   :header-rows: 1
+
+   * - Build
+     - Tile, workload window
+     - Tile, sustained
+     - Cluster, workload window
+     - Cluster, sustained
+     - 16 clusters, workload window
+     - 16 clusters, sustained
+   * - Release 1.2
+     - 15.758 mW (signoff-05)
+     - 15.906 mW
+     - 145.143 mW (signoff-05)
+     - 146.600 mW
+     - 2.32 W
+     - 2.35 W
+   * - 1 GHz grade
+     - 17.062 mW (signoff-06)
+     - 17.240 mW
+     - 157.147 mW (signoff-06)
+     - 158.902 mW
+     - 2.51 W
+     - 2.54 W
+   * - Low-power build
+     - 11.570 mW (signoff-07)
+     - 15.531 mW
+     - 105.941 mW (signoff-07)
+     - 138.136 mW
+     - 1.70 W
+     - 2.21 W
+
+The sustained figures come from power-sustained, and the per-die figures are 16
+times the cluster's.
+
+At sustained evaluation the low-power build saves 2.4% per tile and 5.8% per
+cluster against release 1.2, about 0.14 W per die, where the workload window
+shows 26.6%, 27.0% and 0.63 W. Most of its saving in the workload window comes
+from the instruction SRAMs' clocks, which stop while the tiles are stopped.
+While the tiles evaluate, those clocks run in 98.7% of the cycles. The bank
+SRAMs' clocks still run only on an access, in about 3% of the ``clk_core``
+cycles, so the cluster top keeps most of its saving.
+
+The low-power build's goals of 14.18 mW per tile and 130.6 mW per cluster
+stay as they were locked, and signoff-07 met them in their own window, the
+workload window. They are not goals for sustained evaluation, where the build
+takes 15.531 and 138.136 mW.
+
 Test
 ----
 
@@ -808,7 +868,8 @@ What you change for the low-power build:
 - Take the build's hand-off views: the GDS, the netlists, the DEF, the
   parasitics and both levels' timing models per corner. The constraints in
   ``constraints/`` and ``cluster_integration.sdc`` are release 1.2's.
-- Take the power of the table below into the chip's budget.
+- Take the sustained power of *Power at sustained evaluation* into the chip's
+  budget. The table below gives the workload window of the build's goals.
 - Nothing else: the floorplan, the pin table and the supply pins stay as they
   are, and the clocks keep release 1.2's periods.
 
@@ -839,3 +900,6 @@ shift every gate is open, as ``scan_en`` holds it.
 
 The static drop at that power is 0.16% in the tile and 0.38% in the
 cluster (signoff-07), against 1.2% and 1.8%.
+
+Over the sustained part of the workload the build takes 15.531 mW per tile
+and 138.136 mW per cluster, about 2.2 W for 16 clusters (power-sustained).
