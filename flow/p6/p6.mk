@@ -80,7 +80,7 @@ export LOOP_STAGE LOOP_SLACK_LIMIT
 .PHONY: loop-paths
 loop-paths: $(TILE_RESULTS)/$(LOOP_STAGE).odb
 	@$(MAKE) --no-print-directory tile-run SCRIPT=scripts/loop_paths.tcl > /dev/null
-	@grep '^loop: [a-z_0-9]* *\(worst\|none\)\|^loop: [0-9]' $(TILE_LOGS)/run_loop_paths.log
+	@grep '^loop: [0-9]\|^loop: [a-z_]* *\(worst\|none\|write side\)' $(TILE_LOGS)/run_loop_paths.log
 endif
 
 # The derivative's cluster floorplan against the requirements: 1.6:1, two rows of four tiles beside the band,
