@@ -160,11 +160,12 @@ tile: $(TILE_RESULTS)/$(DESIGN).gds tile-views tile-clocks tile-ir
 # Slack table per clock pair of the tile alone, from its final netlist and parasitics, a session for each mode and
 # corner; a failed session is noted and the others go on
 TILE_PAIRS := $(TILE_BUILD)/pairs
+TILE_PAIRS_SCRIPT ?= scripts/flat_timing.tcl
 define tile_pairs_run
 	@FLAT_OUT=$(TILE_PAIRS) FLAT_TILE_NETLIST=$(TILE_RESULTS)/$(FINAL_STAGE).v \
 	  FLAT_TILE_SPEF=$(TILE_RESULTS)/$(FINAL_STAGE).spef FLAT_SDC=$(subst %,$(1),$(MODE_SDC)) \
 	  FLAT_LIBS="$(if $(filter slow,$(2)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES)) $(MACRO_LIBS)" \
-	  FLAT_MODE=$(1) FLAT_CORNER=$(2) $(PNR_TOOL) scripts/flat_timing.tcl > $(TILE_PAIRS)/pairs_$(1)_$(2).log 2>&1 \
+	  FLAT_MODE=$(1) FLAT_CORNER=$(2) $(PNR_TOOL) $(TILE_PAIRS_SCRIPT) > $(TILE_PAIRS)/pairs_$(1)_$(2).log 2>&1 \
 	  || echo "flat_timing.tcl $(1) $(2)" >> $(TILE_PAIRS)/failed
 	@grep -h "^flat:\|^Error" $(TILE_PAIRS)/pairs_$(1)_$(2).log || true
 endef

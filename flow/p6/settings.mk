@@ -28,15 +28,19 @@ override CLUSTER_THREADS := 7
 # Floorplan: three SRAMs across the north end (doc/plan.rst, Six-processor derivative)
 override CORE_SIZE := 71.604 143.100
 RAM_WEST_CHANNEL := 12
-override FLOORPLAN_VARS += RAM_WEST_CHANNEL
-export RAM_WEST_CHANNEL
+# Region of the ring node at the south edge, centred on the ring pins: width and depth in um
+RING_REGION := 20 10
+# Region of the sequencer below the SRAMs, centred where the second and third meet: width and depth in um
+SEQUENCER_REGION := 26 12
+override FLOORPLAN_VARS += RAM_WEST_CHANNEL RING_REGION SEQUENCER_REGION
+export RAM_WEST_CHANNEL RING_REGION SEQUENCER_REGION
 
 # Own check of the placed tile: the three SRAMs' arrangement, and channels that leave room for pin access
 override TILE_CHECK := flow/p6/tile/check.tcl
 override TILE_CHECK_FAULT := flow/p6/tile/check_fault.tcl
 CHANNEL_MIN_WIDTH := 5
 # Placement buffers each processor's result, which drives 64 window flops where release 1.2's drove 32, and the
-# derivative's placed tile stood 4.0 points over its start (tile-26): the check allows 6 where release 1.2's allows 4
+# derivative's placed tile stood 4.2 points over its start (tile-31): the check allows 6 where release 1.2's allows 4
 override UTILIZATION_GROWTH := 6
 override CHECK_VARS += CHANNEL_MIN_WIDTH
 export CHANNEL_MIN_WIDTH
@@ -62,3 +66,5 @@ override CLUSTER_AREA_TABLE := flow/p6/flat/area_table.tcl
 # Outline from the tile's: four tiles and three channels across (2 x 2.592 + 3 x 79.488 + 73.764 um), 1.6 times as
 # tall, on whole rows
 override CLUSTER_DIE := 317.412 507.870
+override TILE_PAIRS_SCRIPT := flow/p6/flat/flat_timing.tcl
+

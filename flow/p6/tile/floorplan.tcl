@@ -64,6 +64,21 @@ if {$east_channel < $halo} { error "floorplan: no east channel left ([format %.3
 puts [format "floorplan: west channel %.3f um between two pin edges, east channel %.3f um beside one" \
   [expr {$second_x - $left - $ram_width}] $east_channel]
 
+# Sequencer at the logic's north edge, just below where the second and third SRAMs meet: between the two channels'
+# mouths, which the read-data pins of all three SRAMs face and which the processors' instruction registers fill,
+# since its stall term decodes every word in the same cycle
+set sequencer [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] u_sequencer*]
+lassign $env(SEQUENCER_REGION) sequencer_width sequencer_depth
+set sequencer_left [expr {$second_x + $ram_width - $sequencer_width / 2}]
+set sequencer_top [expr {$ram_y - $halo}]
+set region [odb::dbRegion_create $block sequencer]
+odb::dbBox_create $region [expr {int($sequencer_left * $units)}] [expr {int(($sequencer_top - $sequencer_depth) * $units)}] \
+  [expr {int(($sequencer_left + $sequencer_width) * $units)}] [expr {int($sequencer_top * $units)}]
+set group [odb::dbGroup_create $region sequencer]
+foreach name $sequencer { $group addInst [$block findInst $name] }
+puts [format "floorplan: %d sequencer cells kept in %.1f x %.1f um below the SRAMs from x = %.1f um" \
+  [llength $sequencer] $sequencer_width $sequencer_depth $sequencer_left]
+
 # Pins along the south edge, in a fixed order from west to east
 set order {}
 foreach pattern $env(PIN_ORDER) {
@@ -90,3 +105,22 @@ foreach name $order {
   set x [expr {$x + $step}]
 }
 puts [format "floorplan: %d pins on %s along the south edge, %.3f um apart" [llength $order] $env(PIN_LAYER) $step]
+
+# Ring node at the south edge beside its pins. Left free, its flops split between the tops of the two channels,
+# near the SRAMs' write pins, and the spare groups meant for the ring clock, which go nearest the ring's flops,
+# fell on the SRAM between them (tile-27).
+set ring_cells [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] u_ring_node*]
+set ring_pins [lmap name {ring_in ring_out clk_ring rst_ring_n} {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2.0 / $units}
+}]
+set ring_middle [expr {([tcl::mathfunc::min {*}$ring_pins] + [tcl::mathfunc::max {*}$ring_pins]) / 2}]
+lassign $env(RING_REGION) ring_width ring_depth
+set ring_left [expr {max($left, $ring_middle - $ring_width / 2)}]
+set region [odb::dbRegion_create $block ring_node]
+odb::dbBox_create $region [expr {int($ring_left * $units)}] [expr {int($bottom * $units)}] \
+  [expr {int(($ring_left + $ring_width) * $units)}] [expr {int(($bottom + $ring_depth) * $units)}]
+set group [odb::dbGroup_create $region ring_node]
+foreach name $ring_cells { $group addInst [$block findInst $name] }
+puts [format "floorplan: %d ring node cells kept in %.1f x %.1f um at the south edge from x = %.1f um" \
+  [llength $ring_cells] $ring_width $ring_depth $ring_left]
