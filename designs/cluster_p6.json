@@ -88,7 +88,7 @@
  "macros": [
   "fakeram_256x64",
   "fakeram_256x128",
-  "lec_tile"
+  "lec_tile_p6"
  ],
  "flow": {
   "config": "Makefile",

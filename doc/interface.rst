@@ -947,3 +947,72 @@ wrong values, an ``OVERRUN`` error or a tile that waits for ever.
   counts against that cycle's one net per receive slot.
 * Neighbor clusters keep within one design cycle of each other. Setting bits 8
   and 9 of ``BARRIER_MASK`` on both ends of a link makes the barrier keep it.
+
+Six-processor derivative
+------------------------
+
+The six-processor derivative (``lec_cluster_p6`` with tiles ``lec_tile_p6``)
+is release 1.2 with ``PROCESSORS`` = 6 in every tile. Its ports, clocks,
+modes, flits and register map are the ones given above, and every rule of this
+document holds with ``PROCESSORS`` = 6, with the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Derivative
+   * - Processors per tile
+     - 4
+     - 6
+   * - Instruction memories, ``INSTR_ADDR.MEMORY``
+     - 2, memories 0 and 1
+     - 3, memories 0 to 2
+   * - Local result of step ``s``, processor ``p``
+     - address ``(s * 4 + p) mod 128``
+     - address ``(s * 6 + p) mod 128``
+   * - Lifetime of a local result
+     - 32 steps
+     - 21 steps (processors 0 to 3), 22 steps (processors 4 and 5)
+   * - Send queue
+     - 8 nets
+     - 16 nets
+   * - Memory request queue
+     - 4 requests
+     - 8 requests
+   * - ``INFO.ID`` (reset value of ``INFO``)
+     - 0x1EC0 (0x1EC0_1208)
+     - 0x1EC6 (0x1EC6_1208)
+   * - ``TILE_INFO.PROCESSORS`` (reset value of ``TILE_INFO``)
+     - 4 (0x1240 + node)
+     - 6 (0x1260 + node)
+
+Word ``s`` of memory 2 holds step ``s`` of processors 4 and 5. A ``MEMORY``
+of 3 names no memory.
+
+Because 128 is not a multiple of 6, each local address is written in turn by
+three processors of its own parity: even addresses by processors 0, 2 and 4,
+odd addresses by processors 1, 3 and 5. A result that processor ``p`` (0 to 3)
+writes in step ``n`` is overwritten by processor ``p + 2`` in step ``n + 21``,
+and a result of processor 4 or 5 by processor ``p - 4`` in step ``n + 22``.
+Every address therefore changes its writer after 21, 21 and 22 steps, in a
+period of 64 steps, and this holds across the end of the design cycle because
+``256 * 6`` is a multiple of 128. Under the compiler rule on local results, a
+result of processors 0 to 3 must be read within 21 steps after it is written,
+and a result of processor 4 or 5 within 22 steps. The sequencer decodes the local
+writes of a step for pairs of processors (``GROUP`` = 2), because ``s * 6`` is
+even but not always a multiple of 4.
+
+The queue depths keep the rule that the free entries are counted after the
+entries of the step that executes in the same cycle. Two steps of six sends in
+a row always fit the send queue. A step of six memory requests fits the empty
+memory request queue, but a second one directly behind it waits until four
+requests have left. A flit still carries at most three nets and leaves once per
+net cycle, so a step of six sends queues at least two flits, which the compiler
+rule on queued flits counts.
+
+``REVISION`` reads 0x12, as in release 1.2, because the function and register
+map are release 1.2's. The derivative differs in its local addresses and in its
+third instruction memory, so a program image for one part is wrong in the
+other. A loader must choose its image by ``ID`` and ``REVISION`` together, and
+it can check ``TILE_INFO.PROCESSORS`` of every tile against the image.
