@@ -1685,6 +1685,204 @@ memory port, window and net port of each tile (-0.141, -0.120 and
 of the top's 4,534, 1,638 stand behind 59 gates (36%). Lever 4 gave nearly all of the saving, as the
 plan foresaw, and levers 1 to 3 about a tenth of it.
 
+Six-processor derivative
+------------------------
+
+The derivative is release 1.2 with six processors in every tile, for emulated
+designs that need more evaluations per design cycle: 48 per ``clk_core`` cycle
+in a cluster where release 1.2 has 32. It keeps release 1.2's clocks, modes,
+ports, register map, ``REVISION`` (0x12) and every target at 850 MHz. The
+hardened blocks are ``lec_tile_p6`` and ``lec_cluster_p6`` (sign-off levels
+``tile_p6`` and ``cluster_p6``), so that a chip library can hold both clusters.
+It builds with ``make GRADE=p6``, which reads ``flow/p6/settings.mk`` after the
+release settings and builds in ``build/p6``, from release 1.2's sources with
+three patches applied to copies (``make p6-src``): ``flow/p6/rtl.patch``,
+``flow/p6/tb_end.patch`` and ``flow/p6/tb.patch``. Release 1.2, the 1 GHz grade
+and the low-power build stay as they are, held to their digests by ``make
+inputs-check``, ``grade-inputs-check`` and ``lp-inputs-check``.
+
+Units and sizes
+~~~~~~~~~~~~~~~
+
+The RTL patch sets ``PROCESSORS`` to 6, which gives the units that the
+parameter already scales: three instruction SRAMs (``INSTR_ADDR.MEMORY`` 0 to
+2), 24 window read ports, processor pairs in the sequencer (``GROUP`` = 2) and
+64 write groups of two local slots. It deepens the queues with the count, since
+a step of six memory requests never fits the four free entries of release 1.2's
+request queue: the send queue holds 16 nets and the memory request queue 8
+requests, so that two full steps fit each (design review W2). The cluster's
+``ID`` reads 0x1EC6 and ``TILE_INFO.PROCESSORS`` 6 (W3). *Yampah-LEC interface*
+states the rules that change at six processors.
+
+.. list-table:: Synthesis of the tile at SS with the 1176 ps clock
+   :header-rows: 1
+
+   * - RTL
+     - Cells
+     - Registers
+     - Area with SRAMs (um2)
+   * - four processors, release 1.1's RTL, on which release 1.2's layouts stand
+     - 13,612
+     - 1,982
+     - 4,550
+   * - six processors alone (tile-25)
+     - 17,238
+     - 2,343
+     - 6,405
+   * - the derivative, queues deepened (tile-31)
+     - 18,282
+     - 2,532
+     - 6,549
+
+The trial synthesis of the plan's first part gave 17,244 cells for six
+processors; the script of this build gives 17,238 for the same RTL.
+
+Tile outline
+~~~~~~~~~~~~
+
+The outline follows from the derivative's synthesis with release 1.2's rules: a
+2:1 core whose area beside the SRAM blocks puts the standard cells, scan flops
+counted at their scan size, at 48%. The floorplan stage measures 2,605.2 um2 of
+cells. At 48% they need 5,427.5 um2 beside the three SRAM blocks of 18.72 x
+86 um with their 2 um halos (4,829.8 um2), so the core needs 10,257 um2, which
+at 2:1 is 71.61 x 143.23 um. On the site grid (0.054 um) and whole rows
+(0.27 um) the core is 71.604 x 143.100 um (aspect 1.998), with 5,416.8 um2 free
+and 48.1% utilization. With the margin of 1.08 um the die is 73.764 x
+145.260 um (10,715 um2). ``flow/p6/tile/check.tcl`` (``make check-tile`` with
+``GRADE=p6``) holds the aspect, the arrangement of the SRAMs and the
+utilization of the placed tile.
+
+Tile floorplan
+~~~~~~~~~~~~~~
+
+The ``fakeram_256x128`` is 16.72 x 84 um with every pin on M4 along one
+vertical edge, and it blocks M1 to M4 over its body. Three of them side by side
+take 50.2 um of the 71.6 um width. Release 1.2 gives its two SRAMs a strip
+between facing pin edges; a third pin edge needs a channel of its own, so the
+derivative puts one SRAM back to back with one of a facing pair (W4):
+
+* The first SRAM stands against the west edge in MY, its pins facing east.
+* The second faces it in R0 across the west channel, 11.988 um wide, which
+  serves two pin edges.
+* The third stands back to back with the second in MY, its pins facing the east
+  channel, 9.456 um wide, which serves one.
+
+The SRAMs sit at the north end, and the logic fills the 58 um below them and the
+two channels. Signals between the channels cross the SRAM bodies on M5 and M6,
+which the SRAMs leave free: the 128 write-data nets, which each reach all three
+SRAMs, the shared address, and the instruction words of the third SRAM on their
+way to the sequencer. Each SRAM's read data feeds the instruction registers of
+its two processors at the mouth of its channel, the window stands in the middle
+of the logic below, and the tile's pins stay on release 1.2's south edge in its
+order. The M5 straps keep 0.3 um from every pin column, as in release 1.2.
+
+Two placement regions complete it. The sequencer, whose stall term decodes all
+six words in the cycle that they leave the SRAMs, stands in 26 x 12 um just below
+where the second and third SRAMs meet, between the two channel mouths. The ring
+node stands in 20 x 10 um at the south edge beside the ring pins, so that the two
+spare groups with flops on ``clk_ring`` stand near it.
+
+The arrangement was tried to global route before the outline was fixed, and
+then adjusted at placement, each run on the slow corner with scan flops, OCV and
+uncertainty (``runs/tile-25.rst``):
+
+.. list-table:: Floorplan trials of the tile
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placed slack (ps)
+     - Overflow
+     - Result
+   * - tile-25
+     - six processors alone, core 70.416 x 140.940 um
+     - +81.9
+     - 0
+     - the arrangement routes; outline resized for the final RTL
+   * - tile-26
+     - queues deepened, core 71.604 x 143.100 um
+     - -43.5
+     - 0
+     - routed clean, +124.6 ps; no spare group on ``clk_ring``, since the
+       grid points nearest the ring's flops fell on an SRAM
+   * - tile-27
+     - ring node at the south edge
+     - -176.4
+     - 0
+     - the sequencer moved to the top of the east channel, far from the first
+       SRAM's words
+   * - tile-28
+     - sequencer below the SRAMs, centred on the tile
+     - +50.4
+     - 6
+     - the region took the west channel's mouth, and M6 beside the second and
+       third SRAMs' pin edges overflowed
+   * - tile-29, tile-30
+     - tile-28 with a wider west channel, or a narrower region
+     - +87.6, -28.2
+     - 1, 2
+     - not taken
+   * - tile-31
+     - sequencer below where the second and third SRAMs meet
+     - +98.8
+     - 0
+     - taken
+
+Window loop
+~~~~~~~~~~~
+
+At six processors every local slot has three writers (W1), and each result
+drives 64 window flops. ``make loop-paths`` sorts the worst setup path into
+each endpoint at placement by class, and measures the write side of the worst
+paths into the local slots from the first pin whose fan-out reaches only the
+window, that is past the processor's result, which also feeds the send and
+memory queues. On tile-31 at SS:
+
+.. code-block:: text
+
+   loop: loop_write   worst   114.8 ps over   125 endpoints
+   loop: loop_send    worst   107.9 ps over    10 endpoints
+   loop: loop_memory  worst   102.4 ps over    25 endpoints
+   loop: sequencer    worst   148.5 ps over     3 endpoints
+   loop: other        worst    98.8 ps over   103 endpoints
+   loop: loop_write   write side from _32543_/B at 761.9 ps: 231.2 of 993.1 ps (23%)
+
+The loop into the local slots keeps 114.8 ps, the same as the read and
+evaluation into the send and memory queues (107.9 and 102.4 ps), which have no
+write select; the worst endpoints of the tile are not on the write side. The
+slot rule therefore stays ``(6s + p) mod 128``, and the fallback ``(8s + p) mod
+128`` of the review is not taken. The write enables already come from the
+registered step (``write_group_q`` of the sequencer), and no window flop is
+duplicated.
+
+Cluster
+~~~~~~~
+
+The cluster is release 1.2's floorplan at the derivative's tile pitch
+(``flow/p6/cluster/``): the tiles in two rows of four with their pin edges on
+the central band, the four bank SRAMs and the crossbar in the band, the
+gearboxes at its ends and the ring on the south edge. The outline follows from
+the tile's: four tiles and three channels across, 2 x 2.592 + 3 x 79.488 +
+73.764 = 317.412 um, the tile columns stepping on 79.488 um (a multiple of the
+site and the M5 track pitch) with channels of 5.724 um, and 1.6 times as tall
+on whole rows, 507.870 um (161,204 um2). The band is 208.71 um tall.
+``make cluster-outline`` holds the aspect, the rows, the channels (at most
+12 um) and the band's contents. The pins keep release 1.2's sides and order:
+each pin of release 1.2's table (``flow/1ghz/cluster/pins.tsv``) moves with its
+edge, the west and east pins by 36.7 um north with the middle of the band and
+the ring pins by 22.5 um east with their channel, and ``make
+cluster-pin-order`` compares the final DEF with the table.
+
+Clocks
+~~~~~~
+
+The clocks, the trees and their settings are release 1.2's. The tile's tree has
+289.4 ps of insertion and 23.5 ps of skew at SS (tile-31). The band is 29 um
+taller than release 1.2's and the farthest tile clock pin further from the port,
+so the top's insertion is measured: 481.8 ps from the ``clk_core`` port to the
+latest register, against 388.9 ps in release 1.2 and the limit of 710 ps
+(cluster-26).
+
 Test
 ----
 

@@ -108,7 +108,7 @@ puts [format "floorplan: %d pins on %s along the south edge, %.3f um apart" [lle
 
 # Ring node at the south edge beside its pins. Left free, its flops split between the tops of the two channels,
 # near the SRAMs' write pins, and the spare groups meant for the ring clock, which go nearest the ring's flops,
-# fell on the SRAM between them (tile-27).
+# fell on the SRAM between them (tile-26).
 set ring_cells [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] u_ring_node*]
 set ring_pins [lmap name {ring_in ring_out clk_ring rst_ring_n} {
   set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
