@@ -651,3 +651,75 @@ made, each from a run named in ``runs/tile-17.rst`` or ``runs/cluster-21.rst``.
      - ``make lp-rtl-lockstep`` (fails on a patch without the clock after a write, or without the first clock
        after reset, and on a bank gate that opens for reads only, ``lp-rtl-lockstep-fault``); sign-off ``bench``
        and ``rtl``
+
+Six-processor derivative review
+-------------------------------
+
+Two readings of the plan of the six-processor derivative found W1 to W4. The other rows came up while the
+derivative was built, each from a run named in ``runs/tile-25.rst`` or ``runs/cluster-25.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - Local slot ``(6s + p) mod 128`` has three writers, because ``6s`` is even: processors p, p + 2 and p + 4
+       at different steps. Each window flop needs a three-way select and each result drives 64 flops, inside
+       the one-cycle loop that the trial synthesis missed by 90 ps.
+     - high
+     - The write enables come from the registered step (``write_group_q``), no window flop is duplicated, and
+       the loop is judged at placement, read and write side. The write side is not among the worst paths
+       (tile-31: the loop into the local slots keeps 114.8 ps, the read and evaluation into the queues 107.9
+       and 102.4 ps), so the slot rule stays ``(6s + p) mod 128``. The RTL holds the stride in one parameter
+       (``SLOT_STRIDE``), as does the model.
+     - ``make loop-paths`` (tile-25 and tile-31 in ``runs/tile-25.rst``); sign-off ``slack`` (``tile_p6``)
+   * - W2
+     - Release 1.2's request queue holds 4 requests and its send queue 8 nets. A step of six memory requests
+       never fits 4 free entries, so the queue term of the stall holds the tile for ever.
+     - high
+     - The depths scale with ``PROCESSORS``: 16 nets and 8 requests at six, stated in *Yampah-LEC interface*.
+     - bench: back-pressure case (two steps of six sends, then steps of six memory requests in a row, east
+       credits and the memory arbiter held), and a design cycle in which every processor requests at every
+       step (runs ``backpressure`` and ``memory``)
+   * - W3
+     - A loader that chooses its image by ``REVISION`` alone loads a four-processor image into the derivative,
+       which writes its results at other slots and leaves the third SRAM unwritten.
+     - medium
+     - ``ID`` reads 0x1EC6, ``TILE_INFO.PROCESSORS`` 6, and the specification has a loader choose its image by
+       ``ID`` and ``REVISION`` together.
+     - bench: ``INFO`` and every ``TILE_INFO`` read and checked (run ``regmap``)
+   * - W4
+     - Three SRAMs of 16.72 x 84 um with pins on one vertical edge leave 22 um of a 2:1 tile at 48%, where
+       release 1.2 gives two facing SRAMs a 28 um strip.
+     - high
+     - One SRAM stands back to back with one of a facing pair, the logic lies below the SRAMs, and signals cross
+       the SRAM bodies on M5 and M6. The arrangement was tried to global route before the outline was fixed,
+       and the outline stays 2:1 at 48.1%.
+     - floorplan trials tile-25 to tile-31 (``runs/tile-25.rst``); ``make check-tile`` with ``GRADE=p6``
+   * - R58
+     - The spare plan puts the ring clock's spare flops in the groups nearest the ring's flops. With the ring
+       node free, its flops split between the tops of the two channels, and the nearest grid points fell on
+       the SRAM between them, so no group held a ring spare flop.
+     - medium
+     - The ring node stands in a region at the south edge beside the ring pins.
+     - ``make spare-check`` (tile-26 failed it, tile-27 passed)
+   * - R59
+     - With the ring node at the south edge, placement moved the sequencer to the top of the east channel, and
+       the first SRAM's words reached its stall term 176 ps late at placement.
+     - medium
+     - The sequencer stands in a region below where the second and third SRAMs meet. Centred on the tile, the
+       region took the west channel's mouth from the processors, and M6 overflowed by one track at six gcells
+       beside the SRAMs' pin edges (tile-28).
+     - placed slack and global route of tile-31 (+98.8 ps, overflow 0)
+   * - R60
+     - Release 1.2's own checks (scan shift, four-state reset, divider phase, Vt table, flat timing, area) name
+       ``lec_tile`` and ``lec_cluster``, and their scripts are held to release 1.2's digests.
+     - medium
+     - The derivative's build makes copies with the names changed and nothing else (``make p6-renamed``), and
+       its flat timing and area runs read copies of the loaders in ``flow/p6/flat/``.
+     - each check on the derivative (``P6_OWN_CHECKS``)

@@ -59,5 +59,15 @@ tile-24,tile-lp,7_final,87.9,0.0,13.3,0,0,
 cluster-21,cluster-lp,7_final,97.0,0.0,10.2,,,
 cluster-23,cluster-lp,7_final,94.4,0.0,11.2,,,
 cluster-24,cluster-lp,7_final,79.0,0.0,11.9,0,0,
+tile-25,tile-p6,6_1_groute,40.9,0.0,11.8,0,,
+tile-26,tile-p6,7_final,124.6,0.0,16.0,0,0,
+tile-27,tile-p6,7_final,82.4,0.0,15.6,0,,
+tile-28,tile-p6,6_1_groute,52.8,0.0,11.2,6,,
+tile-29,tile-p6,6_1_groute,64.4,0.0,12.5,1,,
+tile-30,tile-p6,6_1_groute,38.1,0.0,11.5,2,,
+tile-31,tile-p6,7_final,93.5,0.0,13.8,0,0,
+cluster-25,cluster-p6,7_final,80.5,0.0,11.3,0,,
+cluster-26,cluster-p6,7_final,98.7,0.0,12.9,0,,
+cluster-27,cluster-p6,7_final,93.3,0.0,12.1,0,0,
 signoff-07-tile,tile-lp,signoff,105.7,0.0,12.8,0,0,
 signoff-07-cluster,cluster-lp,signoff,111.4,0.0,11.7,0,0,
