@@ -66,6 +66,14 @@ divider_phase = python3 $(P6_TESTS)/tests/divider_phase/divider_phase.py --bench
   --shift $(DIVIDER_PHASE_SHIFT) --seed $(DIVIDER_PHASE_SEED)
 divider-phase-rtl divider-phase-netlist: p6-renamed
 
+# Register map of the hand-off: the specification's table with the derivative's reset values of TILE_INFO and INFO
+override REGMAP_DOC := $(P6_BUILD)/interface.rst
+$(REGMAP_DOC): doc/interface.rst flow/p6/regmap_doc.pl
+	@mkdir -p $(@D)
+	@perl flow/p6/regmap_doc.pl < $< > $@.new
+	@mv $@.new $@
+regmap: $(REGMAP_DOC)
+
 # Cells and area by threshold-voltage class, tile and cluster, from the final netlists
 .PHONY: p6-vt-table
 p6-vt-table: p6-renamed
