@@ -5,9 +5,9 @@ CI_BUILD := build/ci
 CI_REPORTS := build/signoff
 CI_PARTS := ci-signoff-cluster ci-signoff-tile ci-flow ci-equiv ci-early-tile ci-early-cluster ci-inputs
 
-# CI takes the low-power build of the release 1.2 sources. Its settings are read before this file, so a part run
-# alone must name them on the command line, with the tile folder that keeps CI off the build's own tile.
-CI_GRADE := lp
+# CI takes the six-processor derivative of the release 1.2 sources. Its settings are read before this file, so a
+# part run alone must name them on the command line, with the tile folder that keeps CI off the build's own tile.
+CI_GRADE := p6
 CI_GRADE_BUILD := $(CI_BUILD)/$(CI_GRADE)
 CI_GRADE_ARGS := GRADE=$(CI_GRADE) CI_TILE_BUILD=$(CI_GRADE_BUILD)/tile
 CI_TILE_CONFIG := signoff/tile_$(CI_GRADE).toml
@@ -58,9 +58,9 @@ ci:
 	@rm -f $(CI_BUILD)/summary.txt
 	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(SIGNOFF) python3 perl; do \
 	  command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; exit 1; }; done
-	@# The release 1.2 sources and the low-power build's, made once before the lanes that read them
+	@# The release 1.2 sources and the derivative's, made once before the lanes that read them
 	@$(MAKE) --no-print-directory eco-src
-	@$(MAKE) --no-print-directory GRADE=lp lp-src
+	@$(MAKE) --no-print-directory p6-src
 	@start=$$(date +%s); $(MAKE) --no-print-directory -j $(words $(CI_LANES)) $(CI_GRADE_ARGS) $(CI_LANES); \
 	  printf '%-20s %-5s %5d s\n' total - $$(( $$(date +%s) - start )) >> $(CI_BUILD)/summary.txt
 	@echo "ci: summary"
