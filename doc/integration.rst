@@ -903,3 +903,64 @@ cluster (signoff-07), against 1.2% and 1.8%.
 
 Over the sustained part of the workload the build takes 15.531 mW per tile
 and 138.136 mW per cluster, about 2.2 W for 16 clusters (power-sustained).
+
+Six-processor derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The six-processor derivative is a part of its own, not a drop-in: it evaluates
+48 functions per ``clk_core`` cycle where release 1.2 evaluates 32, on a larger
+outline. Its clocks, modes, ports, pin names, flits, register map and
+constraints are release 1.2's, and so are its targets at 850 MHz.
+
+What you change for the derivative:
+
+- Names. The blocks are ``lec_tile_p6`` and ``lec_cluster_p6`` in the netlists,
+  LEF, GDS and Liberty, so a chip library can hold them beside release 1.2's
+  ``lec_tile`` and ``lec_cluster``. Take the derivative's hand-off, which
+  lands in ``build/p6/handoff`` with the same files as release 1.2's; its
+  register map gives the derivative's reset values of ``TILE_INFO`` and
+  ``INFO``. The constraints and ``cluster_integration.sdc`` are release 1.2's.
+- Outline. The cluster is 317.412 x 507.870 um (161,204 um2, 1.6:1), against
+  272.484 x 436.050 um, and the tile inside it 73.764 x 145.260 um. It holds
+  28 SRAM macros: three ``fakeram_256x128`` in each tile and the four
+  ``fakeram_256x64`` of the top. The supply grid is release 1.2's, its M7 straps
+  at the same width and pitch across the larger die; connect the chip's M8 to
+  them as for release 1.2.
+- Pin positions. Every pin keeps release 1.2's side and its place in the order
+  along that side. The west and east pins stand 36.708 um further north,
+  because the band between the tile rows is taller, and ``ring_in`` and
+  ``ring_out`` 22.464 um further east, with the channel between ``u_tile_5``
+  and ``u_tile_6``. Take the positions from the derivative's abstract or DEF.
+- Power. Budget the derivative from its sustained figures below. A die of 16
+  derivative clusters needs more than one of 16 release 1.2 clusters, mainly for
+  the 24 instruction SRAMs.
+- Compiler and loader. The rules of *Yampah-LEC interface*, section
+  *Six-processor derivative*: local results at ``(s * 6 + p) mod 128``, which
+  live 21 steps (processors 0 to 3) or 22 steps (processors 4 and 5), not 32;
+  ``INSTR_ADDR.MEMORY`` 0 to 2, the third memory holding processors 4 and 5;
+  send queue 16 nets and memory request queue 8 requests. A step of six sends
+  queues at least two flits, and the send queue still leaves one flit per net
+  cycle, so the stall term fires more often than at four processors; the cut
+  net bound of 14 clocks holds, as before, only without contention. The
+  derivative reads ``REVISION`` 0x12 like release 1.2, so a loader chooses its
+  program image by ``ID`` (0x1EC6 here, 0x1EC0 in release 1.2) and ``REVISION``
+  together, and can check ``TILE_INFO.PROCESSORS`` (6) of every tile.
+
+.. list-table:: Power of the derivative over the sustained part of the workload, typical corner (estimate: SRAMs by their typical views)
+   :header-rows: 1
+
+   * - Level
+     - Derivative (signoff-08; the same figures in the recording runs of tile_p6 and cluster_p6)
+     - Release 1.2 (power-sustained)
+   * - tile
+     - 23.30 mW, 12 mW of it the specification's figure for three SRAMs
+     - 15.906 mW
+   * - cluster, whole
+     - 205.86 mW
+     - 146.600 mW
+   * - 16 clusters
+     - about 3.3 W (16 x 205.86 mW)
+     - about 2.35 W
+
+The static drop at that power is 0.25% in the tile and 0.65% in the
+cluster (signoff-08), against 1.2% and 1.8%.

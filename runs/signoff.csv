@@ -47,6 +47,23 @@ cluster_lp,setup_slack_ns,0.111416
 cluster_lp,synth_cells,16102
 cluster_lp,timed_endpoints,20038
 cluster_lp,wire_length_um,316916
+cluster_p6,bench_cut_net_clocks,12
+cluster_p6,bench_design_cycle_clocks,256
+cluster_p6,bench_workload_end_ns,135502
+cluster_p6,bench_workload_start_ns,132811
+cluster_p6,cell_area_um2,3567.11
+cluster_p6,core_area_um2,64875.8
+cluster_p6,die_area_um2,161204
+cluster_p6,excepted_endpoints,276
+cluster_p6,exceptions,18
+cluster_p6,hold_slack_ns,0.011781
+cluster_p6,max_delays_ns,6.1765
+cluster_p6,period_ns,1.1765
+cluster_p6,power_mw,205.858
+cluster_p6,setup_slack_ns,0.080423
+cluster_p6,synth_cells,15524
+cluster_p6,timed_endpoints,19896
+cluster_p6,wire_length_um,348966
 cluster_rev12,bench_cut_net_clocks,12
 cluster_rev12,bench_design_cycle_clocks,256
 cluster_rev12,bench_workload_start_ns,47700
@@ -111,6 +128,23 @@ tile_lp,setup_slack_ns,0.105747
 tile_lp,synth_cells,13440
 tile_lp,timed_endpoints,8906
 tile_lp,wire_length_um,118320
+tile_p6,bench_cut_net_clocks,12
+tile_p6,bench_design_cycle_clocks,256
+tile_p6,bench_workload_end_ns,135502
+tile_p6,bench_workload_start_ns,132811
+tile_p6,cell_area_um2,2930.32
+tile_p6,core_area_um2,10246.5
+tile_p6,die_area_um2,10715
+tile_p6,excepted_endpoints,896
+tile_p6,exceptions,12
+tile_p6,hold_slack_ns,0.013433
+tile_p6,max_delays_ns,6.1765
+tile_p6,period_ns,1.1765
+tile_p6,power_mw,23.2983
+tile_p6,setup_slack_ns,0.103603
+tile_p6,synth_cells,18279
+tile_p6,timed_endpoints,11208
+tile_p6,wire_length_um,224421
 tile_rev12,bench_cut_net_clocks,12
 tile_rev12,bench_design_cycle_clocks,256
 tile_rev12,bench_workload_start_ns,47700
