@@ -1734,8 +1734,8 @@ states the rules that change at six processors.
      - 2,532
      - 6,549
 
-The trial synthesis of the plan's first part gave 17,244 cells for six
-processors; the script of this build gives 17,238 for the same RTL.
+The trial synthesis under *Levels and units* gave 17,244 cells for six
+processors; the synthesis of this build gives 17,238 for the same RTL.
 
 Tile outline
 ~~~~~~~~~~~~
@@ -1755,6 +1755,16 @@ utilization of the placed tile.
 Tile floorplan
 ~~~~~~~~~~~~~~
 
+.. figure:: figures/p6/tile.png
+   :width: 300
+   :alt: Routed six-processor tile with its cells colored by unit
+
+   The routed tile of tile-31 (``make GRADE=p6 tile-picture``). The three SRAMs (blue) stand at the north end,
+   the first alone against the west edge, the second and third back to back. The cells fill the two channels and
+   the band below: ``u_window`` green, the six processors yellow, ``u_sequencer`` cyan in its region below where
+   the second and third SRAMs meet, ``u_tile_regs`` magenta, ``u_ring_node`` dark green in its region at the south
+   edge, ``u_mem_port`` red and ``u_net_port`` purple. Fill and decap cells are hidden.
+
 The ``fakeram_256x128`` is 16.72 x 84 um with every pin on M4 along one
 vertical edge, and it blocks M1 to M4 over its body. Three of them side by side
 take 50.2 um of the 71.6 um width. Release 1.2 gives its two SRAMs a strip
@@ -1769,9 +1779,8 @@ derivative puts one SRAM back to back with one of a facing pair (W4):
 
 The SRAMs sit at the north end, and the logic fills the 58 um below them and the
 two channels. Signals between the channels cross the SRAM bodies on M5 and M6,
-which the SRAMs leave free: the 128 write-data nets, which each reach all three
-SRAMs, the shared address, and the instruction words of the third SRAM on their
-way to the sequencer. Each SRAM's read data feeds the instruction registers of
+which the SRAMs leave free: above all the 128 write-data nets and the shared
+address, which each reach all three SRAMs. Each SRAM's read data feeds the instruction registers of
 its two processors at the mouth of its channel, the window stands in the middle
 of the logic below, and the tile's pins stay on release 1.2's south edge in its
 order. The M5 straps keep 0.3 um from every pin column, as in release 1.2.
@@ -1857,6 +1866,14 @@ duplicated.
 
 Cluster
 ~~~~~~~
+
+.. figure:: figures/p6/cluster_units.png
+   :width: 450
+   :alt: Routed six-processor cluster with the band's cells colored by unit
+
+   The routed cluster of cluster-27 (``make GRADE=p6 cluster-picture``), colored as release 1.2's: ``u_xbar``
+   green, ``u_emem`` yellow with its four SRAMs blue, ``u_west_gearbox`` cyan, ``u_east_gearbox`` magenta,
+   ``u_ring_master`` red.
 
 The cluster is release 1.2's floorplan at the derivative's tile pitch
 (``flow/p6/cluster/``): the tiles in two rows of four with their pin edges on

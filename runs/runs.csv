@@ -71,3 +71,5 @@ cluster-26,cluster-p6,7_final,98.7,0.0,12.9,0,,
 cluster-27,cluster-p6,7_final,93.3,0.0,12.1,0,0,
 signoff-07-tile,tile-lp,signoff,105.7,0.0,12.8,0,0,
 signoff-07-cluster,cluster-lp,signoff,111.4,0.0,11.7,0,0,
+signoff-08-tile,tile-p6,signoff,103.6,0.0,13.4,0,0,
+signoff-08-cluster,cluster-p6,signoff,80.4,0.0,11.8,0,0,
