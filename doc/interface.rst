@@ -1016,3 +1016,305 @@ map are release 1.2's. The derivative differs in its local addresses and in its
 third instruction memory, so a program image for one part is wrong in the
 other. A loader must choose its image by ``ID`` and ``REVISION`` together, and
 it can check ``TILE_INFO.PROCESSORS`` of every tile against the image.
+
+Deep-memory derivative
+----------------------
+
+The deep-memory derivative (``lec_cluster_dm`` with tiles ``lec_tile_dm``) is
+release 1.2 with each emulated-memory bank on one SRAM of 2048 words by 39
+bits. A word holds 32 data bits and 7 check bits of a single-error-correcting,
+double-error-detecting code, so a bank holds 64 Kbit and the cluster 256 Kbit.
+Its ports, clocks, modes, flits, tiles and instruction memories are the ones
+given above, and every rule of this document holds except where this section
+gives another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Derivative
+   * - Bank
+     - 256 words of 64 bits
+     - 2048 words of 32 data bits and 7 check bits
+   * - Bit address within a bank
+     - 14 bits
+     - 16 bits
+   * - Memory request bits 4:3
+     - 0
+     - address bits 15:14 (``M[4:3]``)
+   * - Emulated memories after a core reset
+     - as they were
+     - cleared by a sweep
+   * - ``INFO.ID`` (reset value of ``INFO``)
+     - 0x1EC0 (0x1EC0_1208)
+     - 0x1ED0 (0x1ED0_1208)
+
+Addresses
+~~~~~~~~~
+
+A request names bank ``M[29:28]`` and a 16-bit bit address ``a``. Release
+1.2's word field and bit field are read together as address bits 13:0, and
+the memory request register bits 4 and 3 extend them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address bits
+     - Request bits
+     - Memory request register
+   * - 15:14
+     - 4:3
+     - ``M[4:3]``
+   * - 13:6
+     - 27:20
+     - ``M[27:20]``
+   * - 5:0
+     - 19:14
+     - ``M[19:14]``
+
+Word ``a[15:5]`` of the bank holds bit ``a[4:0]``, which is data bit
+``a[4:0]`` of the code word. Request bits 2:0 are 0, and the other request
+bits are release 1.2's. A program of release 1.2 that stays within the first
+16 Kbit of each bank leaves ``M[4:3]`` at 0, their reset value, and reads and
+writes the same bits as before. Such a program must not write ``M[4]`` or
+``M[3]`` to 1. The compiler rule on a write and another tile's access to the
+same memory word holds for the 32-bit word ``a[15:5]``.
+
+Code
+~~~~
+
+A code word ``w`` is 39 bits: data bits ``d[31:0]`` in ``w[31:0]`` and check
+bits ``c[6:0]`` in ``w[38:32]``. Each data bit ``d[i]`` is checked by three
+check bits. For ``i`` in order, these are the 3-element subsets of check bits
+0 to 6 in lexicographic order, the first 32 of the 35 (``d[0]``: 0, 1, 2;
+``d[1]``: 0, 1, 3; and so on to ``d[31]``: 3, 4, 5). The check bits are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check bit
+     - Exclusive OR of data bits
+   * - ``c[0]``
+     - 0 to 14
+   * - ``c[1]``
+     - 0 to 4, 15 to 24
+   * - ``c[2]``
+     - 0, 5 to 8, 15 to 18, 25 to 30
+   * - ``c[3]``
+     - 1, 5, 9 to 11, 15, 19 to 21, 25 to 27, 31
+   * - ``c[4]``
+     - 2, 6, 9, 12, 13, 16, 19, 22, 23, 25, 28, 29, 31
+   * - ``c[5]``
+     - 3, 7, 10, 12, 14, 17, 20, 22, 24, 26, 28, 30, 31
+   * - ``c[6]``
+     - 4, 8, 11, 13, 14, 18, 21, 23, 24, 27, 29, 30
+
+The all-zero word is a code word. The syndrome ``s[6:0]`` of a read word is
+its stored check bits XOR the check bits computed from its stored data bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Syndrome
+     - Meaning
+     - Read returns
+   * - 0
+     - no error
+     - the stored bit
+   * - one bit set, bit ``j``
+     - single error in ``c[j]``
+     - the stored bit
+   * - three bits set, equal to the column of ``d[i]``
+     - single error in ``d[i]``
+     - the stored bit, inverted when ``i`` is the bit read
+   * - any other value
+     - double error (two or more bits in error)
+     - the stored bit
+
+Every two-bit error gives a syndrome with an even number of bits set, so it is
+never taken for a single error. The three odd syndromes that no column uses
+(check bits 3, 4, 6; 3, 5, 6; 4, 5, 6) and syndromes of five or seven bits
+come only from three or more errors, and count as double errors.
+
+Reads and writes
+~~~~~~~~~~~~~~~~
+
+Every request reads its word and checks it. A read answers with data bit
+``a[4:0]`` of the word, corrected for a single error. With a double error it
+answers with the stored bit. A write stays a read-modify-write of one bit that
+takes its bank for two net cycles. The word is read, checked and corrected,
+bit ``a[4:0]`` is set to the write data, and the word is written back with new
+check bits, so a write also repairs a single error anywhere in its word. A
+write to a word with a double error writes nothing and leaves the word as it
+was, so the error stays until the next sweep. Requests are granted, ordered
+and answered as in release 1.2.
+
+Each request that meets a single error counts it in ``MEM_SINGLES``, sets
+``ERRORS.MEM_SINGLE`` and writes its bank and word into ``MEM_SINGLE_AT``.
+Each request that meets a double error counts it in ``MEM_DOUBLES`` and sets
+``ERRORS.MEM_DOUBLE``. ``MEM_DOUBLE_AT`` takes the bank and word of a double
+error only while ``ERRORS.MEM_DOUBLE`` is 0, or in the net cycle in which a
+write of 1 clears it, so it holds the first double error since the flag was
+cleared and later single errors never move it. A write counts at its read, so
+every request counts at most once, and the counts keep up with one request per
+net cycle.
+
+Sweeps
+~~~~~~
+
+A sweep writes the zero code word to every word of every bank, all four banks
+at once, one address per net cycle, in 2048 net cycles (4.82 us at 850 MHz).
+While a sweep runs or waits to start, ``MEM_STATUS.SWEEPING`` is 1 and every
+memory request buffer keeps its ready low. ``MEM_STATUS.SWEEP_DONE`` is set
+only by the write of the last address, and is cleared by a core reset and when
+a commanded sweep is taken.
+
+A sweep starts in the first net cycle after every core reset ends, so a core
+reset clears the emulated memories and no request is served before the sweep
+has finished. A core reset during a sweep ends it, and the sweep that follows
+the reset starts again at address 0. Scan shift writes the banks, and the core
+reset that follows it clears them.
+
+Writing 1 to ``MEM_COMMAND.SWEEP`` commands a sweep. A command while a sweep
+runs or waits is ignored. A commanded sweep first lowers ready of every memory
+request buffer, and the memories go on serving the requests that the buffers
+hold. The sweep starts when ready has been low for two net cycles, no request
+is in the read-modify-write pipeline and no buffered request can be granted,
+because every buffer is empty or its head waits for the design-cycle order.
+Requests that still wait in the buffers, and those that arrive later, are
+served after the sweep, in order.
+
+The top cannot see whether a tile runs. A tile that runs during a commanded
+sweep is held at its memory requests while the buffers are not ready, the
+writes that were performed before the sweep are cleared by it, and its later
+requests read and write the cleared memory. Stop every tile before you command
+a sweep, unless the emulated design's memories may be lost.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+``MEM_INJECT`` inverts up to two chosen bits of a code word on the next
+write to a chosen bank, once, so that single and double errors can be made
+through the register map alone. Set ``FLIP0`` and ``FLIP1`` to invert code
+word bits ``BIT0`` and ``BIT1`` (0 to 31 the data bits, 32 to 38 the check bits
+0 to 6; 39 to 63 invert nothing), and ``ARMED`` to 1. The next write of a
+memory request to bank ``BANK`` that writes its word inverts the chosen bits
+of the word that it writes, and clears ``ARMED``. A write to a word with a
+double error writes nothing and leaves ``ARMED`` set, and a sweep never
+injects. Write ``ARMED`` to 0 to withdraw an injection.
+
+Registers
+~~~~~~~~~
+
+The memory registers belong to the emulated memories on ``clk_net`` and are
+reset by a core reset, during which node 8 answers busy, as for every other
+register. A ring access reaches them through node 8 as it reaches the top's
+other registers, and takes effect in the next net cycle. Node 8 has these
+registers, the rest of its map being release 1.2's:
+
+.. list-table:: Memory registers of the deep-memory derivative
+   :header-rows: 1
+
+   * - Node
+     - Register
+     - Name
+     - Width
+     - Access
+     - Reset
+     - Fields
+     - Effect
+   * - 8
+     - 1
+     - ``ERRORS``
+     - 3
+     - W1C
+     - 0
+     - bit 0 ``EAST_LOST``, bit 1 ``MEM_SINGLE``, bit 2 ``MEM_DOUBLE``
+     - ``EAST_LOST`` as in release 1.2. ``MEM_SINGLE`` is set when a
+       request meets a single error, ``MEM_DOUBLE`` when it meets a double
+       error.
+   * - 8
+     - 2
+     - ``INFO``
+     - 32
+     - RO
+     - 0x1ED0_1208
+     - bits 7:0 ``TILES``, bits 15:8 ``REVISION``, bits 31:16 ``ID``
+     - ``ID`` reads ``0x1ED0``.
+   * - 8
+     - 3
+     - ``MEM_COMMAND``
+     - 2
+     - WO
+     - 0
+     - bit 0 ``SWEEP``, bit 1 ``CLEAR_COUNTS``
+     - ``SWEEP`` written 1 commands a sweep. ``CLEAR_COUNTS`` written 1
+       sets ``MEM_SINGLES`` and ``MEM_DOUBLES`` to 0, and an error in the same
+       net cycle counts after the clear.
+   * - 8
+     - 4
+     - ``MEM_STATUS``
+     - 2
+     - RO
+     - 0x1
+     - bit 0 ``SWEEPING``, bit 1 ``SWEEP_DONE``
+     - ``SWEEPING`` is 1 while a sweep runs or waits to start.
+       ``SWEEP_DONE`` is set by the last address of a sweep.
+   * - 8
+     - 5
+     - ``MEM_SINGLES``
+     - 16
+     - RO
+     - 0
+     - bits 15:0 ``COUNT``
+     - Requests that met a single error. It stops at 0xFFFF.
+   * - 8
+     - 6
+     - ``MEM_DOUBLES``
+     - 16
+     - RO
+     - 0
+     - bits 15:0 ``COUNT``
+     - Requests that met a double error. It stops at 0xFFFF.
+   * - 8
+     - 7
+     - ``MEM_SINGLE_AT``
+     - 13
+     - RO
+     - 0
+     - bits 10:0 ``WORD``, bits 12:11 ``BANK``
+     - Word and bank of the last single error.
+   * - 8
+     - 8
+     - ``MEM_DOUBLE_AT``
+     - 13
+     - RO
+     - 0
+     - bits 10:0 ``WORD``, bits 12:11 ``BANK``
+     - Word and bank of the first double error since ``MEM_DOUBLE`` was
+       cleared.
+   * - 8
+     - 9
+     - ``MEM_INJECT``
+     - 32
+     - RW
+     - 0
+     - bits 5:0 ``BIT0``, bit 6 ``FLIP0``, bits 13:8 ``BIT1``, bit 14
+       ``FLIP1``, bits 17:16 ``BANK``, bit 31 ``ARMED``
+     - Inverts the chosen bits on the next write to ``BANK``. ``ARMED``
+       is cleared by that write.
+   * - 8
+     - 10 to 63
+     - reserved
+     - 0
+     - RO
+     - 0
+     -
+     - Reads 0, and a write is answered done and ignored.
+
+``MEM_STATUS`` reads 0x1 from the end of a core reset until its sweep ends,
+and 0x2 after it. ``REVISION`` reads 0x12, because the tiles' function and
+register map are release 1.2's. The derivative differs in its memory
+addresses, its memory registers and its cleared memories, so a loader must
+choose its image by ``ID`` and ``REVISION`` together.
