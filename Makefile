@@ -251,3 +251,4 @@ include flow/1ghz/grade.mk
 include flow/lp/lp.mk
 include flow/p6/p6.mk
 include flow/sustained/sustained.mk
+include flow/dm/dm.mk
