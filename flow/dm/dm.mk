@@ -26,3 +26,6 @@ $(DM_SRC)/patched: $(DM_SRC)/inputs
 	  fi; \
 	done
 	@touch $@
+
+# Own checks, hand-off and release of the derivative
+include flow/dm/checks.mk

@@ -1,0 +1,1 @@
+# Deep-memory derivative: own checks, hand-off and release
