@@ -1900,6 +1900,81 @@ so the top's insertion is measured: 481.8 ps from the ``clk_core`` port to the
 latest register, against 388.9 ps in release 1.2 and the limit of 710 ps
 (cluster-26).
 
+Deep-memory derivative
+----------------------
+
+The derivative is release 1.2 with each emulated-memory bank on one
+``fakeram7_2048x39`` of the ASAP7 platform, for emulated designs whose
+memories outgrow the cluster. A bank holds 2048 words of 32 data bits and 7
+check bits, 64 Kbit where release 1.2's held 16 Kbit, and every word is
+protected by a single-error-correcting, double-error-detecting code. Processors,
+tiles, instruction SRAMs, clocks, modes and ports are release 1.2's, and so are
+both outlines and every pin, so that the cluster drops into release 1.2's place
+on the die. The hardened blocks are ``lec_tile_dm`` and ``lec_cluster_dm``
+(sign-off levels ``tile_dm`` and ``cluster_dm``). The build is ``make GRADE=dm``
+from ``flow/dm/``, with release 1.2's sources patched in copies
+(``make dm-src``: ``flow/dm/rtl.patch``, ``flow/p6/tb_end.patch`` and
+``flow/dm/tb.patch``). ``REVISION`` stays 0x12 and ``ID`` reads 0x1ED0.
+
+Function
+~~~~~~~~
+
+*Yampah-LEC interface* gives the function in its section on the derivative. The
+tile changes only in its memory request register, which keeps ``M[4:3]`` and
+sends them as request bits 4:3, the top two bits of the 16-bit bit address.
+Every other change is in the emulated-memory unit on ``clk_net``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Design
+   * - Banks
+     - four ``fakeram7_2048x39``, word ``a[15:5]`` holding bit ``a[4:0]``
+   * - Check circuit
+     - one after the bank select, since the arbiter grants one request per net
+       cycle: syndrome of the word read, correction of the bit read and of the
+       word, the bit change of a write and its new check bits
+   * - Sweep
+     - an 11-bit address counter that writes the zero code word to all four
+       banks at once, after every core reset and on command, with the request
+       buffers not ready until it ends (design review X1, X4)
+   * - Registers
+     - command, status, two 16-bit counts, two error addresses and the
+       injection control, reset by core reset, reached through the ring
+       master's node 8 (X2, X3)
+
+The code is a Hsiao code: every data bit has a column of three check bits, the
+first 32 of the 35 such columns in order. Odd columns make every double error
+an even, nonzero syndrome, so a double error is never corrected into a third
+bit. Each check bit sums 12 to 15 data bits, so the syndrome is a tree of four
+levels of two-input XOR, and the new check bits another four.
+
+A write stays a read-modify-write of one bit in two net cycles. The path from
+the SRAM's read data through the syndrome, the correction, the bit change and
+the new check bits to the SRAM's write data must fit one ``clk_net`` cycle
+(2,353 ps, 2,278 ps after the uncertainty), where release 1.2 had only a
+multiplexer. The plan's estimate is 1.6 ns with the wire from the farthest
+bank. A read answers from a register after the correction, as before.
+
+The ring master's node stays on ``clk_core`` and answers node 8. It decodes the
+memory registers, holds a write for two ``clk_core`` cycles, so that exactly one
+``clk_net`` edge takes it, and reads the registers' ``clk_net`` flops in the same
+synchronous family without a synchronizer. The registers therefore see every
+error at the net rate, and a core reset clears them with the memories (X2).
+
+Budgets
+~~~~~~~
+
+Every target of release 1.2 holds at 850 MHz. The limits hold both die areas
+to release 1.2's. The specification gives no power for the new SRAM, so the
+plan takes the line through its two figures, 2.5 mW at 16 Kbit and 4 mW at
+32 Kbit, at the macro's 78 Kbit: 2.5 + (78 − 16) × 1.5 / 16 = 8.3 mW a macro,
+for power and for the IR drop estimate. The top's SRAM figure goes from 10 to
+33.2 mW. Power is taken over the sustained part of the workload run
+(``workload_start_ns`` to ``workload_end_ns``), as for the six-processor
+derivative.
+
 Test
 ----
 
