@@ -233,5 +233,51 @@ lp-inputs-check-fault:
 	  || { echo "lp inputs fault: no line for $$message"; exit 1; }; done
 	@echo "lp inputs fault: the changed copy failed with each change named, as it must"
 
+# The six-processor derivative's own inputs, held the same way to their digests at its build commit: its folder,
+# design files, sign-off configurations and limits, and the scripts and damaged cases that only its checks read.
+# The limits are held by the lock too, but a change to them also changes what signoff-08 signed off. Its two links
+# to release 1.2's timing scripts are hashed through their targets, which are held here as well, so that a link
+# pointed elsewhere fails.
+P6_INPUTS_COMMIT := eadd541
+P6_INPUTS_DIGESTS := tests/cases/p6_inputs/inputs.sha256
+p6_inputs = BUILD_NAME="the six-processor derivative" DIGEST_TARGET=p6-inputs-digest \
+  HELD='^(flow/p6/.+|designs/[^/]+_p6\.json|signoff/[^/]+_p6(\.limits)?\.toml|scripts/(clock_checks\.tcl|cluster_outline\.tcl|flat_timing\.tcl|loop_paths\.tcl|pin_order\.py)|tests/cases/(cluster_outline|pin_order)/.+)$$' \
+  CLOSED='^(flow/p6|tests/cases/cluster_outline|tests/cases/pin_order)/.+$$' \
+  FOLDERS='flow/p6 designs signoff scripts tests/cases/cluster_outline tests/cases/pin_order' \
+  bash $(GRADE_INPUTS_SCRIPT)
+
+.PHONY: p6-inputs-digest p6-inputs-check p6-inputs-check-fault
+p6-inputs-digest:
+	@$(p6_inputs) record $(P6_INPUTS_COMMIT) $(P6_INPUTS_DIGESTS)
+
+p6-inputs-check:
+	@$(p6_inputs) check . $(P6_INPUTS_DIGESTS)
+
+# The check on a copy of the held files with the derivative's sequencer region edited, its pin-order script taken
+# out and a script added to its cluster folder, which it must fail with each of them named
+P6_INPUTS_FAULT := $(CI_BUILD)/p6_inputs/fault
+P6_INPUTS_FAULT_SED := tests/cases/p6_inputs/sequencer_region.sed
+P6_INPUTS_FAULT_EDITED := flow/p6/settings.mk
+P6_INPUTS_FAULT_REMOVED := scripts/pin_order.py
+P6_INPUTS_FAULT_ADDED := flow/p6/cluster/spare_rows.tcl
+p6-inputs-check-fault:
+	@rm -rf $(P6_INPUTS_FAULT) && mkdir -p $(P6_INPUTS_FAULT)
+	@grep -v '^#' $(P6_INPUTS_DIGESTS) | cut -c 67- | xargs -d '\n' cp --parents -t $(P6_INPUTS_FAULT)
+	@sed -f $(P6_INPUTS_FAULT_SED) $(P6_INPUTS_FAULT_EDITED) > $(P6_INPUTS_FAULT)/$(P6_INPUTS_FAULT_EDITED)
+	@! cmp -s $(P6_INPUTS_FAULT_EDITED) $(P6_INPUTS_FAULT)/$(P6_INPUTS_FAULT_EDITED) \
+	  || { echo "p6 inputs fault: $(P6_INPUTS_FAULT_SED) left $(P6_INPUTS_FAULT_EDITED) as it was"; exit 1; }
+	@rm $(P6_INPUTS_FAULT)/$(P6_INPUTS_FAULT_REMOVED)
+	@echo "# Spare rows" > $(P6_INPUTS_FAULT)/$(P6_INPUTS_FAULT_ADDED)
+	@echo "p6 inputs fault: $(P6_INPUTS_FAULT_EDITED) edited, $(P6_INPUTS_FAULT_REMOVED) taken out," \
+	  "$(P6_INPUTS_FAULT_ADDED) added"
+	@if $(p6_inputs) check $(P6_INPUTS_FAULT) $(P6_INPUTS_DIGESTS) > $(P6_INPUTS_FAULT).log; then \
+	  cat $(P6_INPUTS_FAULT).log; echo "p6 inputs fault: the check passed a changed copy"; exit 1; fi
+	@cat $(P6_INPUTS_FAULT).log
+	@for message in "changed $(P6_INPUTS_FAULT_EDITED)" "missing $(P6_INPUTS_FAULT_REMOVED)" \
+	    "added $(P6_INPUTS_FAULT_ADDED)" "FAIL, 3 files differ "; do \
+	  grep -q "^grade inputs: $$message" $(P6_INPUTS_FAULT).log \
+	  || { echo "p6 inputs fault: no line for $$message"; exit 1; }; done
+	@echo "p6 inputs fault: the changed copy failed with each change named, as it must"
+
 ci-inputs: inputs-check inputs-check-fault grade-inputs-check grade-inputs-check-fault lp-inputs-check \
-  lp-inputs-check-fault
+  lp-inputs-check-fault p6-inputs-check p6-inputs-check-fault
