@@ -5,8 +5,10 @@ CI_BUILD := build/ci
 CI_REPORTS := build/signoff
 CI_PARTS := ci-signoff-cluster ci-signoff-tile ci-flow ci-equiv ci-early-tile ci-early-cluster ci-inputs
 
-# CI takes the six-processor derivative of the release 1.2 sources. Its settings are read before this file, so a
-# part run alone must name them on the command line, with the tile folder that keeps CI off the build's own tile.
+# CI takes a derivative of the release 1.2 sources, whose sources make builds as $(CI_GRADE)-src: the six-processor
+# derivative, or the deep-memory derivative (dm) once both of its patches are written and its bench passes. Its
+# settings are read before this file, so a part run alone must name them on the command line, with the tile folder
+# that keeps CI off the build's own tile. The builds that CI no longer takes are held by their input digests.
 CI_GRADE := p6
 CI_GRADE_BUILD := $(CI_BUILD)/$(CI_GRADE)
 CI_GRADE_ARGS := GRADE=$(CI_GRADE) CI_TILE_BUILD=$(CI_GRADE_BUILD)/tile
@@ -21,9 +23,13 @@ CI_TILE_DESIGN := designs/tile_$(CI_GRADE).json
 CI_FUNCTION_THREADS ?= 14
 CI_THREADS ?= 1
 
-# Checks of function on release 1.2's sources, the patched copies of rtl/ and tb/: the bench passes and the RTL is
-# frozen, so mutants and coverage run too. The tile's bench is the cluster's, so it runs once.
-CI_FUNCTION ?= lock,design,bench,coverage,mutants
+# Checks of function on the derivative's sources, the patched copies of rtl/ and tb/. The six-processor
+# derivative's bench passes and its RTL is frozen, so mutants and coverage run too. The deep-memory derivative's
+# mutants run from the first landing whose bench passes, and its coverage joins at its RTL freeze, after the first
+# full pass. The tile's bench is the cluster's, so it runs once.
+CI_FUNCTION_p6 := lock,design,bench,coverage,mutants
+CI_FUNCTION_dm := lock,design,bench,mutants
+CI_FUNCTION ?= $(CI_FUNCTION_$(CI_GRADE))
 CI_TILE_FUNCTION ?= lock,design
 
 .PHONY: ci ci-signoff ci-signoff-cluster ci-signoff-tile ci-equiv ci-early ci-early-tile ci-early-cluster ci-inputs
@@ -60,13 +66,25 @@ ci:
 	  command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; exit 1; }; done
 	@# The release 1.2 sources and the derivative's, made once before the lanes that read them
 	@$(MAKE) --no-print-directory eco-src
-	@$(MAKE) --no-print-directory p6-src
+	@$(MAKE) --no-print-directory $(CI_GRADE)-src
 	@start=$$(date +%s); $(MAKE) --no-print-directory -j $(words $(CI_LANES)) $(CI_GRADE_ARGS) $(CI_LANES); \
 	  printf '%-20s %-5s %5d s\n' total - $$(( $$(date +%s) - start )) >> $(CI_BUILD)/summary.txt
 	@echo "ci: summary"
 	@cat $(CI_BUILD)/summary.txt
 	@for part in $(CI_PARTS); do grep -q "^$$part  *pass " $(CI_BUILD)/summary.txt \
 	  || { echo "ci: $$part did not pass"; exit 1; }; done
+
+# Whether CI can take the deep-memory derivative: both of its patches written, its sources made from them, and the
+# lock, design and bench of its cluster passing. CI_GRADE then becomes dm.
+.PHONY: ci-dm-ready
+ci-dm-ready:
+	@for patch in flow/dm/rtl.patch flow/dm/tb.patch; do \
+	  [ -s $$patch ] || { echo "ci dm: FAIL, $$patch is empty"; exit 1; }; done
+	@$(MAKE) --no-print-directory eco-src
+	@$(MAKE) --no-print-directory dm-src
+	@$(SIGNOFF) run signoff/cluster_dm.toml --only lock,design,bench --out $(CI_REPORTS)/ci.dm.ready \
+	  -j $(CI_FUNCTION_THREADS)
+	@echo "ci dm: the derivative's sources are made and its lock, design and bench pass"
 
 # Sign-off checks of function
 ci-signoff: ci-signoff-cluster ci-signoff-tile
