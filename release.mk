@@ -159,9 +159,10 @@ tile-picture:
 	$(call layout_picture,tile,$(TILE_RESULTS)/$(FINAL_STAGE).def,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS),\
 	  $(TILE_PICTURE_UNITS),fakeram_256x128 SRAM,$(PICTURE_DIR)/tile.png 400)
 
+CLUSTER_PICTURE_MACROS ?= fakeram_256x64 SRAM
 cluster-picture:
 	$(call layout_picture,cluster,$(CLUSTER_RESULTS)/$(CLUSTER_FINAL).def,$(TECH_LEF) $(SC_LEFS) $(CLUSTER_MACRO_LEFS),\
-	  $(CLUSTER_PICTURE_UNITS),fakeram_256x64 SRAM,$(PICTURE_DIR)/cluster.png 300 $(PICTURE_DIR)/cluster_units.png 700)
+	  $(CLUSTER_PICTURE_UNITS),$(CLUSTER_PICTURE_MACROS),$(PICTURE_DIR)/cluster.png 300 $(PICTURE_DIR)/cluster_units.png 700)
 
 # Every level from its sources to GDS, then the sign-off command and the project's own checks. The sign-off runs
 # apply the release bars, so an item left open on the pending lists fails them too.

@@ -132,13 +132,14 @@ $(CLUSTER_RESULTS)/8_eco.odb: $(CLUSTER_RESULTS)/$(CLUSTER_ECO_FROM).odb $(FLOW_
 
 # GDS: cells and the tile's own GDS merged into the routed DEF, with paths made absolute because the reader
 # takes LEF files relative to the DEF; the memories keep their abstracts
+CLUSTER_GDS_ALLOW_EMPTY ?= fakeram_.*
 cluster-gds: $(CLUSTER_RESULTS)/$(CLUSTER_DESIGN).gds
 $(CLUSTER_RESULTS)/$(CLUSTER_DESIGN).gds: $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).odb $(FLOW_LIB)/stream.py \
     $(TILE_VIEW_DIR)/$(TILE_NAME).gds
 	@echo "cluster: gds"
 	@$(KLAYOUT) -zz -r $(FLOW_LIB)/stream.py -rd design=$(CLUSTER_DESIGN) -rd layout_def=$(CLUSTER_RESULTS)/$(CLUSTER_FINAL).def \
 	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(abspath $(TECH_LEF) $(SC_LEFS) $(CLUSTER_MACRO_LEFS))" \
-	  -rd gds="$(abspath $(SC_GDS) $(TILE_VIEW_DIR)/$(TILE_NAME).gds)" -rd allow_empty="fakeram_.*" -rd out=$@ \
+	  -rd gds="$(abspath $(SC_GDS) $(TILE_VIEW_DIR)/$(TILE_NAME).gds)" -rd allow_empty="$(CLUSTER_GDS_ALLOW_EMPTY)" -rd out=$@ \
 	  > $(CLUSTER_LOGS)/gds.log 2>&1 || { tail -20 $(CLUSTER_LOGS)/gds.log; exit 1; }
 	@grep -h "^gds:" $(CLUSTER_LOGS)/gds.log
 

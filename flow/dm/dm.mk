@@ -29,3 +29,30 @@ $(DM_SRC)/patched: $(DM_SRC)/inputs
 
 # Own checks, hand-off and release of the derivative
 include flow/dm/checks.mk
+
+# Settings and stage inputs that only the derivative's make call takes
+ifeq ($(GRADE),dm)
+# Cluster stages follow the derivative's own design scripts and settings too
+$(CLUSTER_RESULTS)/2_floorplan.odb: flow/dm/cluster/floorplan.tcl flow/dm/settings.mk $(CLUSTER_PINS)
+$(CLUSTER_RESULTS)/3_pdn.odb: flow/dm/cluster/pdn.tcl flow/dm/cluster/regions.tcl
+$(CLUSTER_RESULTS)/4_1_gplace.odb: flow/dm/cluster/scan.tcl
+$(CLUSTER_RESULTS)/5_cts.odb: flow/dm/cluster/clock.tcl
+endif
+
+# Picture of a cluster floorplan trial at global route, colored by unit as release 1.2's: make GRADE=dm
+# DM_TRIAL=NAME dm-trial-picture, with the trial's build folder in DM_BUILD
+DM_TRIAL ?= a
+DM_TRIAL_STAGE ?= 6_1_groute
+.PHONY: dm-trial-picture
+dm-trial-picture:
+	$(call layout_picture,cluster_trial_$(DM_TRIAL),$(CLUSTER_RESULTS)/$(DM_TRIAL_STAGE).def,\
+	  $(TECH_LEF) $(SC_LEFS) $(CLUSTER_MACRO_LEFS),$(CLUSTER_PICTURE_UNITS),$(CLUSTER_PICTURE_MACROS),\
+	  $(PICTURE_DIR)/cluster_trial_$(DM_TRIAL).png 700)
+
+# Report of a cluster floorplan trial at a stage: make GRADE=dm DM_TRIAL_STAGE=6_1_groute dm-trial-report
+.PHONY: dm-trial-report
+dm-trial-report:
+	@mkdir -p $(CLUSTER_LOGS)
+	@$(cluster_env) TRIAL_STAGE=$(DM_TRIAL_STAGE) $(PNR_TOOL) flow/dm/cluster/trial_report.tcl \
+	  > $(CLUSTER_LOGS)/trial_$(DM_TRIAL_STAGE).log 2>&1 || { tail -20 $(CLUSTER_LOGS)/trial_$(DM_TRIAL_STAGE).log; exit 1; }
+	@grep -h '^trial:' $(CLUSTER_LOGS)/trial_$(DM_TRIAL_STAGE).log

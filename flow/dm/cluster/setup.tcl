@@ -1,0 +1,2 @@
+# Cluster setup, as in release 1.2
+source flow/cluster/setup.tcl

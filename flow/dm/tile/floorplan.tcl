@@ -1,0 +1,2 @@
+# Tile floorplan, as in release 1.2
+source flow/tile/floorplan.tcl
