@@ -94,16 +94,21 @@ foreach centre $env(DM_SRAM_PAIRS) {
   while {[near_strap $east]} { set east [expr {$east + $site_width}] }
   lappend places $west MY $east R0
 }
+# Placed without -exact, so that the pins land on M4 tracks
 foreach ram $rams {x orientation} $places {
-  place_macro -macro_name [$ram getName] -location [list $x $ram_y] -orientation $orientation -exact
+  place_macro -macro_name [$ram getName] -location [list $x $ram_y] -orientation $orientation
+  set box [$ram getBBox]
+  set pin_edge [microns [expr {$orientation eq "MY" ? [$box xMax] : [$box xMin]}]]
+  if {[near_strap $pin_edge]} { error "floorplan: [$ram getName] has its pins within $strap_keep um of an M5 strap" }
 }
 foreach inst [concat [dict values $tiles] $rams] {
   $inst setPlacementStatus FIRM
   puts "floorplan: [$inst getName] at [lmap v [$inst getLocation] { microns $v }] [$inst getOrient]"
 }
-puts [format "floorplan: SRAMs %.3f to %.3f um, strips of %.3f and %.3f um beside their halos" $ram_y \
-  [expr {$ram_y + $ram_height}] [expr {$ram_y - $env(MACRO_HALO) - $band_bottom}] \
-  [expr {$band_top - $ram_y - $ram_height - $env(MACRO_HALO)}]]
+set box [[lindex $rams 0] getBBox]
+puts [format "floorplan: SRAMs %.3f to %.3f um, strips of %.3f and %.3f um beside their halos" [microns [$box yMin]] \
+  [microns [$box yMax]] [expr {[microns [$box yMin]] - $env(MACRO_HALO) - $band_bottom}] \
+  [expr {$band_top - [microns [$box yMax]] - $env(MACRO_HALO)}]]
 
 # Pins where release 1.2 has them, from its table
 set table [open $env(CLUSTER_PINS)]
