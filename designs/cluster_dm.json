@@ -93,7 +93,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/cluster_func.sdc"
+   "constraints/dm/cluster_func.sdc"
   ]
  },
  "inc": [],

@@ -4,11 +4,11 @@ patience = 4
 
 [[mode]]
 name = "func"
-sdc = ["constraints/cluster_func.sdc"]
+sdc = ["constraints/dm/cluster_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/cluster_shift.sdc"]
+sdc = ["constraints/dm/cluster_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_2048x39"

@@ -43,13 +43,24 @@ override CLUSTER_DESIGN_DIR := flow/dm/cluster
 override CLUSTER_PICTURE_MACROS := $(DM_SRAM) SRAM
 export DM_SRAM
 
-# Bank SRAMs in facing pairs, each pair's pin edges on a channel centred at the given x, by default under the
-# channels between tile columns 0 and 1 and between 2 and 3
+# Bank SRAMs in pairs, each pair around a channel centred at the given x, by default facing it under the channels
+# between tile columns 0 and 1 and between 2 and 3; banks from west to east, pins east in MY and west in R0
 DM_SRAM_PAIRS ?= 67.986 204.498
 DM_SRAM_CHANNEL ?= 20
+DM_SRAM_ORIENTATIONS ?= MY R0 MY R0
 # Levels of logic in front of a gearbox's registers that join its region
 DM_CONE_DEPTH ?= 8
-export DM_SRAM_PAIRS DM_SRAM_CHANNEL DM_CONE_DEPTH
+export DM_SRAM_PAIRS DM_SRAM_CHANNEL DM_SRAM_ORIENTATIONS DM_CONE_DEPTH
+
+# Constraints: release 1.2's, with the 10% derate of a typical-only view on the new SRAM
+override CLUSTER_SDC := constraints/dm/cluster_func.sdc
+override CLUSTER_SHIFT_SDC := constraints/dm/cluster_shift.sdc
+
+# Flat timing and area scripts with the derivative's names
+override FLAT_SCRIPTS := flow/dm/flat
+override CLUSTER_AREA_SCRIPT := flow/dm/flat/cluster_area.tcl
+override CLUSTER_AREA_TABLE := flow/dm/flat/area_table.tcl
+override TILE_PAIRS_SCRIPT := flow/dm/flat/flat_timing.tcl
 
 # Pins where release 1.2 has them, from its table, on the same die
 export CLUSTER_PINS := flow/1ghz/cluster/pins.tsv

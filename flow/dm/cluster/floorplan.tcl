@@ -67,7 +67,8 @@ for {set column 0} {$column < 4} {incr column} {
   place_macro -macro_name u_tile_[expr {$column + 4}] -location [list $x $south_y] -orientation MX -exact
 }
 
-# Bank SRAMs in facing pairs across the band's height, each pair's pin edges on a channel centred at the given x.
+# Bank SRAMs in pairs across the band's height, each pair around a channel centred at the given x, with their pins
+# on the east edge in MY and on the west edge in R0.
 # A pin edge may not lie near an M5 strap: the strap's vias to the SRAM's M4 supply straps would stand within
 # spacing of its signal pins, so each SRAM moves by sites away from the straps.
 set ram_master [[lindex $rams 0] getMaster]
@@ -87,12 +88,16 @@ proc near_strap {x} {
   expr {$phase > $strap_pitch - $strap_keep || $phase < $span + $strap_keep}
 }
 set places {}
+set orientations $env(DM_SRAM_ORIENTATIONS)
 foreach centre $env(DM_SRAM_PAIRS) {
   set west [snap [expr {$centre - $env(DM_SRAM_CHANNEL) / 2.0 - $ram_width}] $site_width]
   set east [snap [expr {$centre + $env(DM_SRAM_CHANNEL) / 2.0}] $site_width]
-  while {[near_strap [expr {$west + $ram_width}]]} { set west [expr {$west - $site_width}] }
-  while {[near_strap $east]} { set east [expr {$east + $site_width}] }
-  lappend places $west MY $east R0
+  foreach x [list $west $east] {
+    set orientation [lindex $orientations [expr {[llength $places] / 2}]]
+    set step [expr {$x == $west ? -$site_width : $site_width}]
+    while {[near_strap [expr {$orientation eq "MY" ? $x + $ram_width : $x}]]} { set x [expr {$x + $step}] }
+    lappend places $x $orientation
+  }
 }
 # Placed without -exact, so that the pins land on M4 tracks
 foreach ram $rams {x orientation} $places {

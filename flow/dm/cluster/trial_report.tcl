@@ -192,7 +192,16 @@ foreach tile [lsort [lmap inst [$block getInsts] { if {[[$inst getMaster] getNam
 }
 puts [format "trial: %d tile pins over an SRAM reach their top registers in up to %.1f um, worst slack %.1f ps" \
   [llength $rows] $longest $worst_slack]
-foreach row [lrange [lsort -real -index 1 $rows] 0 5] {
+foreach group {mem_req mem_rsp net_rx net_tx} {
+  set members [lsearch -all -inline -glob -index 0 $rows */${group}_*]
+  if {![llength $members]} continue
+  set slacks [lmap row $members { lindex $row 1 }]
+  set distances [lmap row $members { lindex $row 2 }]
+  puts [format "trial: %-7s pins over an SRAM: %3d, worst slack %7.1f ps, register %5.1f um away at most, %5.1f on average" \
+    $group [llength $members] [tcl::mathfunc::min {*}$slacks] [tcl::mathfunc::max {*}$distances] \
+    [expr {[tcl::mathfunc::double [expr [join $distances +]]] / [llength $distances]}]]
+}
+foreach row [lrange [lsort -real -index 1 $rows] 0 3] {
   puts [format "trial: pin %-34s slack %7.1f ps, %6.1f um to %s" {*}$row]
 }
 

@@ -1,0 +1,1 @@
+../../../scripts/clock_checks.tcl

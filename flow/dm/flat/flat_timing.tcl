@@ -1,0 +1,1 @@
+../../../scripts/flat_timing.tcl
