@@ -244,6 +244,8 @@ include tests/survivors/survivors.mk
 include scripts/regmap.mk
 include scripts/spares.mk
 include scripts/gate_balance.mk
+include scripts/bench_time.mk
+include scripts/power_once.mk
 include eco/eco.mk
 include flow/metal.mk
 include release.mk
