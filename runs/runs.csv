@@ -73,3 +73,8 @@ signoff-07-tile,tile-lp,signoff,105.7,0.0,12.8,0,0,
 signoff-07-cluster,cluster-lp,signoff,111.4,0.0,11.7,0,0,
 signoff-08-tile,tile-p6,signoff,103.6,0.0,13.4,0,0,
 signoff-08-cluster,cluster-p6,signoff,80.4,0.0,11.8,0,0,
+tile-32,tile-dm-trial,7_final,174.1,0.0,11.4,0,0,
+cluster-28,cluster-dm-trial,6_1_groute,152.3,0.0,11.4,2,,
+cluster-29,cluster-dm-trial,7_final,147.7,0.0,11.5,0,0,
+cluster-30,cluster-dm-trial,6_1_groute,112.0,0.0,11.2,0,,
+cluster-31,cluster-dm-trial,6_1_groute,111.9,0.0,11.9,0,,
