@@ -246,6 +246,7 @@ include scripts/spares.mk
 include scripts/gate_balance.mk
 include scripts/bench_time.mk
 include scripts/power_once.mk
+include scripts/west_input.mk
 include eco/eco.mk
 include flow/metal.mk
 include release.mk
