@@ -545,7 +545,8 @@ assumes that feed.
 
 Sign-off measures the power from the workload run at the typical corner, with
 ``clk_ring`` at 10 ns, and the static drop at that power. The SRAMs have
-typical-only views, so every figure here is an estimate.
+typical-only views, so every figure here is an estimate. The sign-off figures
+count every SRAM twice, as *SRAM power counted once* explains.
 
 .. list-table::
    :header-rows: 1
@@ -581,7 +582,8 @@ chip that evaluates without pause draws the sustained figures below, which
 count the same run only up to the moment the tiles are stopped (run
 power-sustained, about nine design cycles with every sequencer running). Budget
 the chip from the sustained column, so 16 clusters of any build need about
-2.2 to 2.5 W at the typical corner.
+2.2 to 2.5 W at the typical corner as signed off, or 1.6 to 1.7 W with every
+SRAM counted once (*SRAM power counted once*).
 
 .. list-table:: Power per cluster and per die of 16 clusters, typical corner (estimate: SRAMs by their typical views)
    :header-rows: 1
@@ -630,6 +632,61 @@ The low-power build's goals of 14.18 mW per tile and 130.6 mW per cluster
 stay as they were locked, and signoff-07 met them in their own window, the
 workload window. They are not goals for sustained evaluation, where the build
 takes 15.531 and 138.136 mW.
+
+SRAM power counted once
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off power check adds the specification's figure for each SRAM (4.0 mW
+for a ``fakeram_256x128``, 2.5 mW for a ``fakeram_256x64``) to the power of the
+SRAM's own model, which already draws energy on every clock edge. Every
+sign-off figure therefore counts each SRAM twice: release 1.2's tile of
+15.906 mW holds 8.0 mW of figures for its two instruction SRAMs and another
+4.850 mW of their models. The figures below count each SRAM once, by the
+specification's figure, and leave out the models' share, which the power
+check's instance report gives (run power-once, ``make power-once``).
+
+.. list-table:: Power at sustained evaluation with every SRAM counted once, typical corner (estimate: SRAMs by their typical views)
+   :header-rows: 1
+
+   * - Build
+     - Tile, sign-off / once
+     - Cluster, sign-off / once
+     - 16 clusters, sign-off / once
+     - Run of the figures
+   * - Release 1.2
+     - 15.906 / 11.056 mW
+     - 146.600 / 102.700 mW
+     - 2.35 / 1.64 W
+     - power-sustained
+   * - 1 GHz grade
+     - 17.240 / 11.576 mW
+     - 158.902 / 107.681 mW
+     - 2.54 / 1.72 W
+     - power-sustained
+   * - Low-power build
+     - 15.531 / 10.738 mW
+     - 138.136 / 98.983 mW
+     - 2.21 / 1.58 W
+     - power-sustained
+   * - Six-processor derivative
+     - 23.298 / 15.990 mW
+     - 205.858 / 142.289 mW
+     - 3.29 / 2.28 W
+     - signoff-08
+
+The two columns differ by the SRAM models' power, 30% of release 1.2's
+cluster figure and 31% of the derivative's. The sign-off figures stay the ones
+that the limits and goals are held to. The figures counted once are the
+estimate of what a cluster draws if each SRAM takes its specified power, and
+they are the ones to plan the chip's supply and cooling on, with the
+sign-off figures as the bound that the project has signed off.
+
+The specification's figure is fixed for each SRAM, whatever its clock does.
+Counted once, the low-power build's saving in the SRAMs is therefore gone: its
+cluster takes 98.983 against 102.700 mW of release 1.2 at sustained
+evaluation (3.6% less, against 5.8% as signed off), and 97.185 against
+101.365 mW in the workload window (4.1% less, against 27.0%). What the build
+saves in a real SRAM depends on how that SRAM's power follows its clock.
 
 Test
 ----
@@ -897,12 +954,17 @@ shift every gate is open, as ``scan_en`` holds it.
      - about 1.7 W (16 x 105.94 mW)
      - about 2.3 W
      -
+   * - 16 clusters, each SRAM counted once (power-once)
+     - about 1.55 W (16 x 97.185 mW)
+     - about 1.62 W (16 x 101.365 mW)
+     -
 
 The static drop at that power is 0.16% in the tile and 0.38% in the
 cluster (signoff-07), against 1.2% and 1.8%.
 
 Over the sustained part of the workload the build takes 15.531 mW per tile
-and 138.136 mW per cluster, about 2.2 W for 16 clusters (power-sustained).
+and 138.136 mW per cluster, about 2.2 W for 16 clusters (power-sustained),
+or about 1.58 W with each SRAM counted once (power-once).
 
 Six-processor derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -953,7 +1015,9 @@ What you change for the derivative:
      - Derivative (signoff-08; the same figures in the recording runs of tile_p6 and cluster_p6)
      - Release 1.2 (power-sustained)
    * - tile
-     - 23.30 mW, 12 mW of it the specification's figure for three SRAMs
+     - 23.30 mW, 12 mW of it the specification's figure for three SRAMs and
+       7.31 mW their models, which the figure counts a second time (15.99 mW
+       with each SRAM counted once)
      - 15.906 mW
    * - cluster, whole
      - 205.86 mW
@@ -961,6 +1025,9 @@ What you change for the derivative:
    * - 16 clusters
      - about 3.3 W (16 x 205.86 mW)
      - about 2.35 W
+   * - 16 clusters, each SRAM counted once (power-once)
+     - about 2.28 W (16 x 142.289 mW)
+     - about 1.64 W (16 x 102.700 mW)
 
 The static drop at that power is 0.25% in the tile and 0.65% in the
 cluster (signoff-08), against 1.2% and 1.8%.
