@@ -36,8 +36,11 @@ for config in "${configs[@]}"; do
   read seconds check_seconds < <(python3 -c '
 import json, sys
 report = json.load(open(sys.argv[1]))
-print(report["figures"].get("rtl_simulation_s", ""), report["checks"].get("bench", {}).get("seconds", ""))
+figures = report["figures"]
+print(round(figures["rtl_simulation_s"], 1) if "rtl_simulation_s" in figures else "none",
+      report["checks"].get("bench", {}).get("seconds", "none"))
 ' "$out_root/$config/report.json" 2>/dev/null)
+
   # repeat the built runs one at a time, which shows how far the parallel runs were slowed
   alone=
   if [ -n "${BENCH_TIME_SEQUENTIAL:-}" ] && [ -d "$out_root/$config/bench" ]; then
@@ -53,7 +56,7 @@ print(report["figures"].get("rtl_simulation_s", ""), report["checks"].get("bench
   verdict=$(tail -1 "$out_root/$config.log")
   printf 'bench time: %s wall %.1f s, check %s s, runs %s s, load after %s\n' "$config" "$wall" "${check_seconds:-?}" "${seconds:-?}" "$after"
   echo "bench time: $verdict"
-  [ -n "$seconds" ] || { echo "bench time: no rtl_simulation_s in $out_root/$config/report.json"; status=1; }
+  [ "${seconds:-none}" != none ] || { seconds=; echo "bench time: no rtl_simulation_s in $out_root/$config/report.json"; status=1; }
   [ $rc -eq 0 ] || status=1
   printf '%s,%s,%s,%.1f,%s,%s,%s,%s\n' "$config" "$before" "$after" "$wall" "$check_seconds" "$seconds" "$alone" \
     "${verdict%%:*}" >> "$table"
