@@ -1202,7 +1202,9 @@ word bits ``BIT0`` and ``BIT1`` (0 to 31 the data bits, 32 to 38 the check bits
 memory request to bank ``BANK`` that writes its word inverts the chosen bits
 of the word that it writes, and clears ``ARMED``. A write to a word with a
 double error writes nothing and leaves ``ARMED`` set, and a sweep never
-injects. Write ``ARMED`` to 0 to withdraw an injection.
+injects. Write ``ARMED`` to 0 to withdraw an injection. A ring write of
+``MEM_INJECT`` that takes effect in the net cycle of the write that clears
+``ARMED`` leaves the register as written.
 
 Registers
 ~~~~~~~~~
