@@ -723,3 +723,81 @@ derivative was built, each from a run named in ``runs/tile-25.rst`` or ``runs/cl
      - The derivative's build makes copies with the names changed and nothing else (``make p6-renamed``), and
        its flat timing and area runs read copies of the loaders in ``flow/p6/flat/``.
      - each check on the derivative (``P6_OWN_CHECKS``)
+
+Deep-memory derivative review
+-----------------------------
+
+A reading of the plan of the deep-memory derivative found X1 to X4. The other rows came up while the derivative
+was built, each from a run named in ``runs/cluster-28.rst`` or ``runs/cluster-32.rst``. The bench cases named
+below are in ``flow/dm/tb.patch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - X1
+     - After power-up a program of release 1.2 writes bit 0x0103 of bank 0 and reads it back. The word's 39
+       stored bits are arbitrary, 88 of the 128 syndromes of a random word are uncorrectable, and a write leaves a
+       double-error word unchanged, so about half of all words drop their first write. In a four-state simulation
+       the syndrome is unknown and the write enables go unknown. Scan shift writes the banks too.
+     - high
+     - A sweep writes the zero code word to every word of every bank whenever a core reset ends, with the request
+       buffers not ready until it is done. A core reset therefore clears the emulated memories, which
+       *Yampah-LEC interface* states.
+     - bench: words never written, written and read back at every bank during the sweep after a core reset, the
+       first request waiting for it (run ``memory``); ``make GRADE=dm reset-x`` with every SRAM starting unknown
+       (``dm-sram-models``) and each tile's request ready and response valid probed
+   * - X2
+     - With the counts in the ring master's node on ``clk_ring``, each error crosses a handshake of about 25 ns,
+       so a stuck bit read once per net cycle is counted about once in ten reads. A command written during core
+       reset alone is taken by a node that is not in reset, and a core reset in mid-sweep leaves half the memory
+       unwritten while the status reports idle.
+     - high
+     - The command, status, counts, error addresses and injection control stand in the emulated-memory unit on
+       ``clk_net``, reset by core reset. Node 8 reaches them through the ring master's handshake, which answers
+       busy in core reset. The done bit is set only by the sweep's last address and cleared by core reset and a
+       new command.
+     - bench: 64 single-error reads in a row and their exact count, ``MEM_COMMAND`` written in core reset
+       answered busy (run ``memory``); core, link and ring resets alone in a sweep and in a write burst, with the
+       sweep's length and ``MEM_STATUS`` checked in every run
+   * - X3
+     - A double error in bank 1 and a word of bank 3 with one stuck bit read once per design cycle: the
+       last-error registers move to bank 3, and software cannot find the word that no write can repair.
+     - medium
+     - ``MEM_DOUBLE_AT`` holds the first double error since ``ERRORS.MEM_DOUBLE`` was cleared, apart from
+       ``MEM_SINGLE_AT``.
+     - bench: a double error left unchanged by a write, then single errors elsewhere, both addresses checked
+       (run ``memory``)
+   * - X4
+     - No tile port carries the tile's run state, so a sweep commanded while tile 3 runs can meet its last granted
+       write on the same bank in the same cycle, and one of the writes is lost under a done status.
+     - medium
+     - A commanded sweep lowers ready and starts only when the read-modify-write pipeline is empty and no buffered
+       request can be granted; later requests wait. The specification gives the outcome for a tile that runs.
+     - bench: a commanded sweep while tile 3 runs memory requests, placed among its requests, every word clean
+       afterwards (run ``memory``)
+   * - R61
+     - Release 1.2's gearbox regions reach 48 um into the band, over the outer banks. The east gearbox's logic,
+       which has no module name in the flat netlist, stood at bank 3's pin edge, and 214 cells that load only the
+       east port's word register sent their nets across bank 3 on M6 (two edges over capacity, cluster-28).
+     - medium
+     - Each gearbox region ends at the nearest SRAM's halo and takes the logic whose every load or every driver is
+       one of that gearbox's registers (cluster-29: overflow 0, M6 over bank 3 from 84% to 52%).
+     - global route of cluster-29 and cluster-32 (``runs/cluster-28.rst``, ``runs/cluster-32.rst``)
+   * - R62
+     - Placed at exact coordinates, the new SRAMs' pins stood off the M4 tracks, and the router reached none of
+       their 368 pins.
+     - high
+     - The SRAMs are placed on M4 tracks, and each pin edge is checked against the M5 straps after placement.
+     - detailed route of the trial clusters (``runs/cluster-28.rst``)
+   * - R63
+     - Release 1.2's constraints give the typical-only SRAM views a 10% derate by the name ``fakeram_256x64``,
+       which the derivative no longer has, so the new SRAMs were timed at 5%.
+     - medium
+     - The derivative's cluster constraints (``constraints/dm``) name ``fakeram7_2048x39``.
+     - sign-off ``sdc`` and ``slack`` (``cluster_dm``)
