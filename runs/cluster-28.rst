@@ -207,8 +207,8 @@ Summary
      - 50%, 681
      - +766.9
 
-The pictures are ``doc/figures/dm/cluster_trial_a.png`` (cluster-29), ``cluster_trial_b.png`` (cluster-30) and
-``cluster_trial_c.png`` (cluster-31); cluster-28's placement was not kept.
+The pictures of these arrangements in ``doc/figures/dm`` are those of cluster-32 to cluster-34, the same
+arrangements on the derivative's RTL, which look alike; cluster-28's placement was not kept.
 
 All four fit the drop-in outline without overflow and within 5% of the period at placement, on the trial
 netlist. cluster-30 gives up the middle of the band, where the crossbar meets all ten ports, and fills the

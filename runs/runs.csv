@@ -78,3 +78,7 @@ cluster-28,cluster-dm-trial,6_1_groute,152.3,0.0,11.4,2,,
 cluster-29,cluster-dm-trial,7_final,147.7,0.0,11.5,0,0,
 cluster-30,cluster-dm-trial,6_1_groute,112.0,0.0,11.2,0,,
 cluster-31,cluster-dm-trial,6_1_groute,111.9,0.0,11.9,0,,
+tile-33,tile-dm,7_final,174.1,0.0,11.4,0,0,
+cluster-32,cluster-dm,7_final,134.6,0.0,10.1,0,0,
+cluster-33,cluster-dm,6_1_groute,98.6,0.0,11.3,0,,
+cluster-34,cluster-dm,6_1_groute,137.7,0.0,11.5,0,,
