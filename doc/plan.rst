@@ -1975,6 +1975,68 @@ for power and for the IR drop estimate. The top's SRAM figure goes from 10 to
 (``workload_start_ns`` to ``workload_end_ns``), as for the six-processor
 derivative.
 
+Floorplan
+~~~~~~~~~
+
+.. figure:: figures/dm/cluster_units.png
+   :width: 450
+   :alt: Routed deep-memory cluster with the band's cells colored by unit
+
+   The routed cluster of cluster-32 (``make GRADE=dm cluster-picture``), colored as release 1.2's: ``u_xbar``
+   green, ``u_emem`` yellow with its four SRAMs blue, ``u_west_gearbox`` cyan, ``u_east_gearbox`` magenta,
+   ``u_ring_master`` red.
+
+The tile is release 1.2's layout under the new name (``flow/dm/tile`` takes release 1.2's scripts and settings),
+and its abstract equals release 1.2's in outline and pins (``make GRADE=dm tile-pins-equal``). The cluster keeps
+release 1.2's outline, tile rows and band, and takes its pins from release 1.2's table
+(``flow/1ghz/cluster/pins.tsv``) where they stand, so that ``make GRADE=dm cluster-pins-equal`` finds every pin
+equal to release 1.2's final layout.
+
+A ``fakeram7_2048x39`` is 20.33 x 166.6 um with its 92 pins on the west edge on M4, and it blocks M1 to M4. Placed
+on M4 tracks at y = 134.496 um in the 179.55 um band, each SRAM leaves strips of 4.25 um below and 4.70 um above
+its halos. The banks stand in facing pairs under the channels between tile columns 0 and 1 and between columns 2
+and 3 (``DM_SRAM_PAIRS``), each pair's pin edges on a 20 um channel. Each pin edge keeps 0.3 um from the M5
+straps, whose vias to the SRAM's M4 supply straps would otherwise stand within spacing of its pins, as they did in
+release 1.2's tile. The middle of the band keeps the crossbar, with the arbiter, the check circuit and the bank
+multiplexer beside it, and the gearboxes keep the ends. Their regions end at the outer SRAMs' halos and take the
+logic that only the gearbox's registers feed or read, which otherwise stood at the SRAM's far side, towards the
+crossbar, and crossed it on M6 (cluster-28 and cluster-29). The grid reaches every SRAM's M4 supply straps from
+the M5 straps over it.
+
+.. list-table:: Cluster floorplan trials on the derivative's RTL, SS
+   :header-rows: 1
+
+   * - Run
+     - Arrangement
+     - Placed slack (ps)
+     - Overflow
+     - M6 over the fullest SRAM
+     - Check circuit (ps)
+   * - cluster-32
+     - facing pairs under column boundaries 0/1 and 2/3 (taken)
+     - +87.2
+     - 0
+     - 32%
+     - +727.9
+   * - cluster-33
+     - four SRAMs at the band's middle
+     - +90.6
+     - 0
+     - 33%
+     - +691.2
+   * - cluster-34
+     - cluster-32 with the inner banks facing the middle
+     - +94.0
+     - 0
+     - 32%
+     - +763.5
+
+All three fit the outline. The four SRAMs at the middle split the crossbar and fill the strips over the middle
+banks, and turning the inner banks gains nothing on M6, so the plan's arrangement is kept. The check circuit's
+path from a bank's read data to the farthest bank's write data takes 1.24 ns with its wire, against the estimate
+of 1.6 ns. The routed top has 24,209 cells (890 spares), the static drop estimate is 1.17% with 8.3 mW a SRAM, and
+the flat cluster keeps +64.4 ps of setup at SS (cluster-32).
+
 Test
 ----
 
