@@ -145,10 +145,19 @@ mutants passed too. It failed on:
    ERROR record       0 of 1 items passed, 0 s
    SIGNOFF FAIL cluster_dm (not signed off): 27 passed; failed: gatesim, levels, record
 
-``reset_ring`` fails on the synthesized netlist as on the routed one, from random starting states, and passes at
-RTL: tiles 2 and 5 read ``ERRORS.WAITED`` as 1 after the ring reset. The tile's own gate-level runs of
-``reset_ring`` passed, so the cause lies in the top's logic from an unknown start, not in the layout; it is
-handed to the RTL and its bench. ``levels`` follows tile-33's verdict, and ``record`` the release run.
+``reset_ring`` fails on the synthesized netlist as on the routed one, from random starting states: tiles 2 and 5
+read ``ERRORS.WAITED`` as 1 after the ring reset. The RTL fails the same way from a random start, which the
+bench check does not try, while the six-processor derivative's bench passes it:
+
+::
+
+   build/signoff/cluster_dm/bench/obj/bench +verilator+seed+2 +test=reset_ring +period_ns=1.1765 +verilator+rand+reset+2
+   ERROR cycle 39891: ring  read node 2 register 2: read 00000004, expected 00000000
+   ERROR cycle 40237: ring  read node 5 register 2: read 00000004, expected 00000000
+   BENCH FAIL
+
+So the derivative's RTL or its bench depends on a register's starting value, and the layout is not the cause; it
+is handed to the RTL and its bench. ``levels`` follows tile-33's verdict, and ``record`` the release run.
 
 Own checks with ``GRADE=dm``:
 

@@ -36,3 +36,13 @@ that run. ``record`` wants a run with ``--record``, which belongs to the release
 
 The own checks with ``GRADE=dm`` on it: ``check-tile`` (0 failures), ``tile-slack-table`` (PASS), ``scan-shift``
 (tile chains 0 and 1 PASS), ``tile-pins-equal`` (PASS).
+
+A second whole run on the sources made again (bench patch at f6c966e) passed the bench, mutants and coverage,
+and every layout and timing check as before (setup +183.4 ps, hold +10.1 ps, power 15.90 mW). Gate-level
+simulation now fails ``reset_ring``, as the cluster's run does (``runs/cluster-32.rst``):
+
+::
+
+   FAIL  gatesim      22 of 24 items passed, 1380 s
+           fail synth/test=reset_ring: fails from seed2, seed3, ones: BENCH FAIL, after: ERROR cycle 39891: ring  read node 2 register 2: read 00000004, expected 00000000
+   SIGNOFF FAIL tile_dm (not signed off): 27 passed; failed: gatesim, record
