@@ -2,6 +2,7 @@
 
 HANDOFF := build/handoff
 HANDOFF_SDC_DIR ?= constraints
+HANDOFF_SDC_FILES ?= $(sort $(wildcard $(HANDOFF_SDC_DIR)/*.sdc) constraints/cluster_integration.sdc)
 SIGNOFF := signoff
 
 .PHONY: handoff handoff-readback handoff-readback-fault tile-picture cluster-picture signoff signoff-tile \
@@ -29,7 +30,7 @@ handoff: $(HANDOFF_BUILD)
 	@cp $(CLUSTER_RESULTS)/$(CLUSTER_DESIGN).gds $(CLUSTER_VIEW_DIR)/$(CLUSTER_DESIGN).lef $(HANDOFF)/cluster/
 	@for corner in $(CLUSTER_VIEW_CORNERS); do cp $(CLUSTER_VIEW_DIR)/$(CLUSTER_DESIGN)_$$corner.lib $(HANDOFF)/cluster/; done
 	@for view in v def spef; do cp $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).$$view $(HANDOFF)/cluster/$(CLUSTER_DESIGN).$$view; done
-	@cp $(sort $(wildcard $(HANDOFF_SDC_DIR)/*.sdc) constraints/cluster_integration.sdc) $(HANDOFF)/constraints/
+	@cp $(HANDOFF_SDC_FILES) $(HANDOFF)/constraints/
 	$(call tile_stage,handoff_sdc_func,handoff_sdc,HANDOFF_MODE_SDC=$(HANDOFF_SDC_DIR)/tile_func.sdc \
 	  HANDOFF_SDC=$(HANDOFF)/constraints/resolved/tile_func.sdc)
 	$(call tile_stage,handoff_sdc_shift,handoff_sdc,HANDOFF_MODE_SDC=$(HANDOFF_SDC_DIR)/tile_shift.sdc \

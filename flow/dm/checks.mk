@@ -189,6 +189,38 @@ tile-pins-equal-fault: $(DM_PINS)/lec_tile_rev12.lef
 	  echo "pins equal: the abstract comparison passed a moved pin"; exit 1; fi
 	@echo "pins equal: the tile with a moved pin failed, as it must"
 
+# The cluster's outline, tiles, channels and band, by release 1.2's check with the SRAM pattern widened to the new
+# macro's name, fakeram7_2048x39; the copy is made in the build and changes nothing else
+DM_OUTLINE_SCRIPT := $(DM_TESTS)/scripts/cluster_outline.tcl
+$(DM_OUTLINE_SCRIPT): scripts/cluster_outline.tcl
+	@mkdir -p $(@D)
+	@sed -e 's/string match fakeram_\* /string match fakeram* /' $< > $@.new
+	@grep -q 'string match fakeram\* ' $@.new || { echo "outline: no SRAM pattern in $<"; exit 1; }
+	@mv $@.new $@
+
+.PHONY: dm-cluster-outline dm-cluster-outline-fault
+dm-cluster-outline: $(DM_OUTLINE_SCRIPT)
+	@$(cluster_env) OUTLINE_STAGE=$(OUTLINE_STAGE) $(PNR_TOOL) $(DM_OUTLINE_SCRIPT) \
+	  > $(CLUSTER_LOGS)/outline.log 2>&1 || { grep '^outline:' $(CLUSTER_LOGS)/outline.log; tail -3 $(CLUSTER_LOGS)/outline.log; exit 1; }
+	@grep '^outline:' $(CLUSTER_LOGS)/outline.log
+
+# The same check on a copy with one tile moved 8 um east, which it must fail
+dm-cluster-outline-fault: $(DM_OUTLINE_SCRIPT)
+	@mkdir -p $(CLUSTER_BUILD)/fault
+	@$(cluster_env) OUTLINE_STAGE=$(OUTLINE_STAGE) FAULT_DIR=$(CLUSTER_BUILD)/fault $(PNR_TOOL) \
+	  tests/cases/cluster_outline/move_tile.tcl > $(CLUSTER_LOGS)/outline_damage.log 2>&1 \
+	  || { tail -5 $(CLUSTER_LOGS)/outline_damage.log; exit 1; }
+	@if $(cluster_env) RESULTS_DIR=$(CLUSTER_BUILD)/fault OUTLINE_STAGE=$(OUTLINE_STAGE) $(PNR_TOOL) \
+	    $(DM_OUTLINE_SCRIPT) > $(CLUSTER_LOGS)/outline_fault.log 2>&1; then \
+	  echo "outline: the check passed a cluster with a tile moved"; exit 1; fi
+	@grep '^outline: FAIL' $(CLUSTER_LOGS)/outline_fault.log
+	@echo "outline: the cluster with a tile moved failed, as it must"
+
+# Hand-off constraints: release 1.2's tile modes and the derivative's cluster modes, whose SRAM derate names the new
+# macro
+override HANDOFF_SDC_FILES := constraints/tile_func.sdc constraints/tile_shift.sdc $(CLUSTER_SDC) $(CLUSTER_SHIFT_SDC) \
+  constraints/cluster_integration.sdc
+
 # Names that the release reads from the derivative's settings
 .PHONY: dm-release-names
 dm-release-names:
@@ -206,7 +238,7 @@ endif
 DM_OWN_CHECKS := check-tile check-tile-fault tile-slack-table scan-shift scan-shift-fault divider-phase \
   dm-sram-models dm-sram-models-fault reset-x reset-x-fault dm-reset-x-fault cluster-flat-timing cluster-model-timing \
   cluster-clock-checks spare-check dm-vt-table dm-regmap-fault tile-pins-equal tile-pins-equal-fault \
-  cluster-pins-equal cluster-pins-equal-fault cluster-outline cluster-outline-fault
+  cluster-pins-equal cluster-pins-equal-fault dm-cluster-outline dm-cluster-outline-fault
 .PHONY: release-dm dm-layouts
 release-dm:
 	@$(MAKE) --no-print-directory eco-src

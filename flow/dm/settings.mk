@@ -20,9 +20,9 @@ override TILE_LIMITS := signoff/tile_dm.limits.toml
 override PICTURE_DIR := doc/figures/dm
 
 # Threads, pinned so that a run beside another build repeats exactly; a command line may set others
-PNR_THREADS := 8
-SYNTH_THREADS := 8
-override CLUSTER_THREADS := 8
+PNR_THREADS := 7
+SYNTH_THREADS := 7
+override CLUSTER_THREADS := 7
 
 # Tile: release 1.2's outline, floorplan, pins and settings under the derivative's name
 override TILE_NAME := lec_tile_dm
