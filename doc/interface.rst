@@ -1198,7 +1198,8 @@ Error injection
 write to a chosen bank, once, so that single and double errors can be made
 through the register map alone. Set ``FLIP0`` and ``FLIP1`` to invert code
 word bits ``BIT0`` and ``BIT1`` (0 to 31 the data bits, 32 to 38 the check bits
-0 to 6; 39 to 63 invert nothing), and ``ARMED`` to 1. The next write of a
+0 to 6; 39 to 63 invert nothing), and ``ARMED`` to 1. Two fields that name the
+same bit invert it once. The next write of a
 memory request to bank ``BANK`` that writes its word inverts the chosen bits
 of the word that it writes, and clears ``ARMED``. A write to a word with a
 double error writes nothing and leaves ``ARMED`` set, and a sweep never
