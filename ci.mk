@@ -5,11 +5,11 @@ CI_BUILD := build/ci
 CI_REPORTS := build/signoff
 CI_PARTS := ci-signoff-cluster ci-signoff-tile ci-flow ci-equiv ci-early-tile ci-early-cluster ci-inputs
 
-# CI takes a derivative of the release 1.2 sources, whose sources make builds as $(CI_GRADE)-src: the six-processor
-# derivative, or the deep-memory derivative (dm) once both of its patches are written and its bench passes. Its
-# settings are read before this file, so a part run alone must name them on the command line, with the tile folder
-# that keeps CI off the build's own tile. The builds that CI no longer takes are held by their input digests.
-CI_GRADE := p6
+# CI takes a derivative of the release 1.2 sources, whose sources make builds as $(CI_GRADE)-src: the deep-memory
+# derivative, whose patches are written and whose bench passes. Its settings are read before this file, so a part run
+# alone must name them on the command line, with the tile folder that keeps CI off the build's own tile. The builds
+# that CI no longer takes, the six-processor derivative among them, are held by their input digests.
+CI_GRADE := dm
 CI_GRADE_BUILD := $(CI_BUILD)/$(CI_GRADE)
 CI_GRADE_ARGS := GRADE=$(CI_GRADE) CI_TILE_BUILD=$(CI_GRADE_BUILD)/tile
 CI_TILE_CONFIG := signoff/tile_$(CI_GRADE).toml
@@ -23,12 +23,11 @@ CI_TILE_DESIGN := designs/tile_$(CI_GRADE).json
 CI_FUNCTION_THREADS ?= 14
 CI_THREADS ?= 1
 
-# Checks of function on the derivative's sources, the patched copies of rtl/ and tb/. The six-processor
-# derivative's bench passes and its RTL is frozen, so mutants and coverage run too. The deep-memory derivative's
-# mutants run from the first landing whose bench passes, and its coverage joins at its RTL freeze, after the first
-# full pass. The tile's bench is the cluster's, so it runs once.
+# Checks of function on the derivative's sources, the patched copies of rtl/ and tb/. The deep-memory derivative's
+# RTL is frozen since its first full pass, so mutants and coverage run with its bench. The tile's bench is the
+# cluster's, so it runs once.
 CI_FUNCTION_p6 := lock,design,bench,coverage,mutants
-CI_FUNCTION_dm := lock,design,bench,mutants
+CI_FUNCTION_dm := lock,design,bench,coverage,mutants
 CI_FUNCTION ?= $(CI_FUNCTION_$(CI_GRADE))
 CI_TILE_FUNCTION ?= lock,design
 
