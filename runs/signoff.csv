@@ -31,6 +31,23 @@ cluster_1ghz,setup_slack_ns,0.064344
 cluster_1ghz,synth_cells,15486
 cluster_1ghz,timed_endpoints,19832
 cluster_1ghz,wire_length_um,323767
+cluster_dm,bench_cut_net_clocks,12
+cluster_dm,bench_design_cycle_clocks,256
+cluster_dm,bench_workload_end_ns,58582
+cluster_dm,bench_workload_start_ns,55891
+cluster_dm,cell_area_um2,3740.29
+cluster_dm,core_area_um2,47747.4
+cluster_dm,die_area_um2,118817
+cluster_dm,excepted_endpoints,384
+cluster_dm,exceptions,18
+cluster_dm,hold_slack_ns,0.009108
+cluster_dm,max_delays_ns,6.1765
+cluster_dm,period_ns,1.1765
+cluster_dm,power_mw,170.001
+cluster_dm,setup_slack_ns,0.10457
+cluster_dm,synth_cells,16508
+cluster_dm,timed_endpoints,20464
+cluster_dm,wire_length_um,317314
 cluster_lp,bench_cut_net_clocks,12
 cluster_lp,bench_design_cycle_clocks,256
 cluster_lp,bench_workload_start_ns,47700
@@ -112,6 +129,23 @@ tile_1ghz,setup_slack_ns,0.050095
 tile_1ghz,synth_cells,13548
 tile_1ghz,timed_endpoints,8742
 tile_1ghz,wire_length_um,119302
+tile_dm,bench_cut_net_clocks,12
+tile_dm,bench_design_cycle_clocks,256
+tile_dm,bench_workload_end_ns,58582
+tile_dm,bench_workload_start_ns,55891
+tile_dm,cell_area_um2,2131.23
+tile_dm,core_area_um2,7302.6
+tile_dm,die_area_um2,7698.94
+tile_dm,excepted_endpoints,896
+tile_dm,exceptions,12
+tile_dm,hold_slack_ns,0.010098
+tile_dm,max_delays_ns,6.1765
+tile_dm,period_ns,1.1765
+tile_dm,power_mw,15.8954
+tile_dm,setup_slack_ns,0.183352
+tile_dm,synth_cells,13628
+tile_dm,timed_endpoints,8742
+tile_dm,wire_length_um,117468
 tile_lp,bench_cut_net_clocks,12
 tile_lp,bench_design_cycle_clocks,256
 tile_lp,bench_workload_start_ns,47700

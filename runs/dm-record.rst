@@ -1,0 +1,57 @@
+dm-record: recording sign-off runs of the deep-memory derivative
+=================================================================
+
+Whole sign-off runs with ``--record`` of ``tile_dm`` and then ``cluster_dm``, one after the other, on the
+layouts that ``make GRADE=dm dm-layouts`` built at 7 threads from commit a9c52cc (RTL patch 0d99f9f, bench
+patch 053333c). They wrote the derivative's rows of ``runs/signoff.csv``. Neither level is signed off:
+
+::
+
+   SIGNOFF FAIL tile_dm (not signed off): 27 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL cluster_dm (not signed off): 27 passed; failed: gatesim, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every layout, timing, equivalence, crossing, bench, coverage and mutant check passed at both levels. The one
+failure is the gate-level simulation of the bench run ``reset_ring``:
+
+::
+
+   FAIL  gatesim      22 of 24 items passed, 774 s
+     fail final/test=reset_ring: fails from seed1, seed2, ones: BENCH FAIL, after: ERROR cycle 39891:
+       ring  read node 2 register 2: read 00000004, expected 00000000
+
+Tiles 2 and 5 read ``ERRORS.WAITED`` as 1 after the bench clears it in step, where the reference model allows no
+wait. The RTL fails in the same way from a random start (``+verilator+rand+reset+2``, seeds 2 and 3; seeds 1, 4, 5
+and 6 pass), while the bench's own runs start from the sign-off command's default state and pass. The
+six-processor derivative's bench passes ``reset_ring`` from the same random starts, so the cause lies in what the
+derivative adds, its RTL or its bench (the memory traffic of the workload program or the model's bound on memory
+responses). It was not found in this session; ``signoff/pending`` lists the three items, and the release run
+signoff-09 was not made.
+
+.. list-table:: Figures of the recording runs (slow corner for setup, fast for hold)
+   :header-rows: 1
+
+   * - Figure
+     - tile_dm
+     - cluster_dm
+   * - setup / hold slack
+     - +183.4 / +10.1 ps
+     - +104.6 / +9.1 ps
+   * - cells after synthesis / placed
+     - 13,628 / 15,480
+     - 16,508 / 24,209
+   * - die
+     - 62.532 x 123.120 um (release 1.2's)
+     - 272.484 x 436.050 um (release 1.2's)
+   * - power, sustained window (typical corner, estimate)
+     - 15.895 mW
+     - 170.001 mW
+   * - of which SRAM models and figures
+     - 12.857 mW
+     - 165.467 mW
+   * - static IR drop
+     - 0.33%
+     - 0.52%
+
+The own checks of the flow's full pass are in ``runs/cluster-32.rst``. The power figures count each SRAM
+twice (see *SRAM power counted once* in the integration notes); they were not yet run through ``make
+power-once``.
