@@ -1031,3 +1031,52 @@ What you change for the derivative:
 
 The static drop at that power is 0.25% in the tile and 0.65% in the
 cluster (signoff-08), against 1.2% and 1.8%.
+
+Deep-memory derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The deep-memory derivative is a drop-in for release 1.2: the cluster keeps
+release 1.2's outline (272.484 x 436.050 um), every pin with its layer, shape
+and position, the pin order and the ports, and the tile inside it keeps release
+1.2's outline and pins. Its clocks, modes, port budgets and targets at 850 MHz
+are release 1.2's. It holds four times release 1.2's emulated memory, 256 Kbit,
+with every word protected by a single-error-correcting code.
+
+What you change for the derivative:
+
+- Names. The blocks are ``lec_tile_dm`` and ``lec_cluster_dm`` in the netlists,
+  LEF, GDS and Liberty. Take the derivative's hand-off from
+  ``build/dm/handoff``. Its cluster constraints are ``constraints/dm/``, which
+  differ from release 1.2's only in the derate of the typical-only SRAM view,
+  given by the new macro's name; ``cluster_integration.sdc`` is release 1.2's.
+- Macros. The top holds four ``fakeram7_2048x39`` (20.33 x 166.6 um) in place of
+  the four ``fakeram_256x64``, in facing pairs in the band below the boundaries
+  of tile columns 0 and 1 and of columns 2 and 3. Nothing outside the outline
+  changes, and the chip's M8 connects to the M7 straps as for release 1.2.
+- Register map. Node 8 gains the memory registers ``MEM_COMMAND``,
+  ``MEM_STATUS``, ``MEM_SINGLES``, ``MEM_DOUBLES``, ``MEM_SINGLE_AT``,
+  ``MEM_DOUBLE_AT`` and ``MEM_INJECT`` (registers 3 to 9), and ``ERRORS`` gains
+  ``MEM_SINGLE`` and ``MEM_DOUBLE``. ``INFO`` reads 0x1ED0_1208. The hand-off's
+  ``register_map.json`` and ``register_map.csv`` hold the derivative's map.
+- Reset. A sweep clears every emulated memory after each core reset and takes
+  2048 net cycles (4.82 us at 850 MHz), during which no memory request is
+  served. Wait for ``MEM_STATUS`` to read 0x2 before you start the tiles on a
+  program that reads memory it has not written, or let the tiles' first
+  requests wait for the sweep. Scan shift writes the banks, and the core reset
+  after it clears them.
+- Compiler and loader. A bank is addressed by a 16-bit bit address, whose top
+  two bits a program writes into ``M[4:3]`` of the memory request register.
+  A program of release 1.2 that leaves ``M[4:3]`` at 0 reaches the first
+  16 Kbit of each bank as before. The rule on a write and another tile's
+  access to the same word holds for the 32-bit word. ``REVISION`` reads 0x12,
+  so a loader chooses its image by ``ID`` (0x1ED0 here) and ``REVISION``
+  together. Stop the tiles before you command a sweep.
+- Memory errors. Poll ``ERRORS`` and the counts as your chip's software polls
+  ``EAST_LOST``. A word that ``MEM_DOUBLE_AT`` names can no longer be written
+  until the next sweep.
+- Power. The recording runs give 15.90 mW per tile and 170.00 mW per cluster
+  over the sustained window (run dm-record, typical corner, estimate: SRAMs by
+  their typical views, each SRAM counted twice as for the other builds), about
+  2.7 W for 16 clusters, against release 1.2's 146.600 mW. The top's four
+  SRAMs take 33.2 mW by the plan's figure of 8.3 mW a macro. The figure with
+  each SRAM counted once was not yet made for the derivative.

@@ -45,7 +45,7 @@ signoff-09 was not made.
    * - power, sustained window (typical corner, estimate)
      - 15.895 mW
      - 170.001 mW
-   * - of which SRAM models and figures
+   * - of which macros (tile: its SRAMs; cluster: the eight tiles and four SRAMs)
      - 12.857 mW
      - 165.467 mW
    * - static IR drop
