@@ -27,6 +27,18 @@ derivative adds, its RTL or its bench (the memory traffic of the workload progra
 responses). It was not found in this session; ``signoff/pending`` lists the three items, and the release run
 signoff-09 was not made.
 
+Run dm-debug-1 (a later session, on the same sources) narrowed the failure without finding its cause. The bench's
+RTL build was made again with ``flow/dm/debug/token_wait_monitor.sv`` bound into it, which prints each tile's
+token waits, and ``reset_ring`` was run from ``+verilator+rand+reset+2`` with seeds 1 and 2. Seed 1 passed and
+showed no token wait in any tile after the clear in step (core cycle 35247). Seed 2 failed as before and showed
+two waits after it, both in design cycle 5 at parity 1: tile 5 at step 56, processor 2 awaiting slot 1, and
+tile 2 at step 98, processor 2 awaiting slot 5, each held for one ``clk_core`` cycle. The east link's credit
+timing also differs between the two starts (46 words of one flit and 8 of two, against 38 and 12), so a random
+start moves the link side's phase against ``clk_core``. Not yet read: whether slots 1 and 5 carry memory
+responses or cut nets in that program, and from that whether the model's bound or the RTL is wrong. The
+emulated-memory unit's pipeline registers ``stage1_q``, ``stage2_q`` and the response payloads have no reset
+(only their valid bits do); that is where the next run looks first.
+
 .. list-table:: Figures of the recording runs (slow corner for setup, fast for hold)
    :header-rows: 1
 
