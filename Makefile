@@ -248,6 +248,7 @@ include scripts/bench_time.mk
 include scripts/power_once.mk
 include scripts/west_input.mk
 include eco/eco.mk
+include eco/rev13/rev13.mk
 include flow/metal.mk
 include release.mk
 include flow/1ghz/grade.mk
