@@ -63,8 +63,8 @@ ci:
 	@rm -f $(CI_BUILD)/summary.txt
 	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(SIGNOFF) python3 perl; do \
 	  command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; exit 1; }; done
-	@# The release 1.2 sources and the derivative's, made once before the lanes that read them
-	@$(MAKE) --no-print-directory eco-src
+	@# The release 1.2 and 1.3 sources and the derivative's, made once before the lanes that read them
+	@$(MAKE) --no-print-directory eco-src rev13-src
 	@$(MAKE) --no-print-directory $(CI_GRADE)-src
 	@start=$$(date +%s); $(MAKE) --no-print-directory -j $(words $(CI_LANES)) $(CI_GRADE_ARGS) $(CI_LANES); \
 	  printf '%-20s %-5s %5d s\n' total - $$(( $$(date +%s) - start )) >> $(CI_BUILD)/summary.txt
@@ -79,7 +79,7 @@ ci:
 ci-dm-ready:
 	@for patch in flow/dm/rtl.patch flow/dm/tb.patch; do \
 	  [ -s $$patch ] || { echo "ci dm: FAIL, $$patch is empty"; exit 1; }; done
-	@$(MAKE) --no-print-directory eco-src
+	@$(MAKE) --no-print-directory eco-src rev13-src
 	@$(MAKE) --no-print-directory dm-src
 	@$(SIGNOFF) run signoff/cluster_dm.toml --only lock,design,bench --out $(CI_REPORTS)/ci.dm.ready \
 	  -j $(CI_FUNCTION_THREADS)

@@ -1,32 +1,32 @@
 {
  "top": "lec_cluster",
  "files": [
-  "build/eco/src/rtl/sync_2ff.sv",
-  "build/eco/src/rtl/clock_gate.sv",
-  "build/eco/src/rtl/clock_div.sv",
-  "build/eco/src/rtl/sram_256x128.sv",
-  "build/eco/src/rtl/instr_mem.sv",
-  "build/eco/src/rtl/sequencer.sv",
-  "build/eco/src/rtl/window.sv",
-  "build/eco/src/rtl/processor.sv",
-  "build/eco/src/rtl/net_port.sv",
-  "build/eco/src/rtl/mem_port.sv",
-  "build/eco/src/rtl/ring_node.sv",
-  "build/eco/src/rtl/revision.sv",
-  "build/eco/src/rtl/tile_regs.sv",
-  "build/eco/src/rtl/lec_tile.sv",
-  "build/eco/src/rtl/sram_256x64.sv",
-  "build/eco/src/rtl/rr_arbiter.sv",
-  "build/eco/src/rtl/flit_buffer.sv",
-  "build/eco/src/rtl/xbar_output.sv",
-  "build/eco/src/rtl/xbar.sv",
-  "build/eco/src/rtl/emem.sv",
-  "build/eco/src/rtl/west_gearbox.sv",
-  "build/eco/src/rtl/east_gearbox.sv",
-  "build/eco/src/rtl/ring_master.sv",
-  "build/eco/src/rtl/cycle_barrier.sv",
-  "build/eco/src/rtl/clock_reset.sv",
-  "build/eco/src/rtl/lec_cluster.sv"
+  "build/rev13/src/rtl/sync_2ff.sv",
+  "build/rev13/src/rtl/clock_gate.sv",
+  "build/rev13/src/rtl/clock_div.sv",
+  "build/rev13/src/rtl/sram_256x128.sv",
+  "build/rev13/src/rtl/instr_mem.sv",
+  "build/rev13/src/rtl/sequencer.sv",
+  "build/rev13/src/rtl/window.sv",
+  "build/rev13/src/rtl/processor.sv",
+  "build/rev13/src/rtl/net_port.sv",
+  "build/rev13/src/rtl/mem_port.sv",
+  "build/rev13/src/rtl/ring_node.sv",
+  "build/rev13/src/rtl/revision.sv",
+  "build/rev13/src/rtl/tile_regs.sv",
+  "build/rev13/src/rtl/lec_tile.sv",
+  "build/rev13/src/rtl/sram_256x64.sv",
+  "build/rev13/src/rtl/rr_arbiter.sv",
+  "build/rev13/src/rtl/flit_buffer.sv",
+  "build/rev13/src/rtl/xbar_output.sv",
+  "build/rev13/src/rtl/xbar.sv",
+  "build/rev13/src/rtl/emem.sv",
+  "build/rev13/src/rtl/west_gearbox.sv",
+  "build/rev13/src/rtl/east_gearbox.sv",
+  "build/rev13/src/rtl/ring_master.sv",
+  "build/rev13/src/rtl/cycle_barrier.sv",
+  "build/rev13/src/rtl/clock_reset.sv",
+  "build/rev13/src/rtl/lec_cluster.sv"
  ],
  "clocks": [
   {
@@ -60,12 +60,12 @@
  "bench": {
   "top": "lec_cluster_tb",
   "files": [
-   "build/eco/src/tb/lec_model.sv",
-   "build/eco/src/tb/lec_programs.sv",
-   "build/eco/src/tb/lec_cluster_tb.sv"
+   "build/rev13/src/tb/lec_model.sv",
+   "build/rev13/src/tb/lec_programs.sv",
+   "build/rev13/src/tb/lec_cluster_tb.sv"
   ],
   "inc": [
-   "build/eco/src/tb"
+   "build/rev13/src/tb"
   ],
   "data": [],
   "seconds": 40,
@@ -98,7 +98,7 @@
  },
  "inc": [],
  "spec": "doc/interface.rst",
- "model": "build/eco/src/tb/lec_model.sv",
+ "model": "build/rev13/src/tb/lec_model.sv",
  "platform": "asap7",
  "goal": null,
  "lineage": {

@@ -55,12 +55,12 @@
    "build/lp/src/rtl/cycle_barrier.sv",
    "build/lp/src/rtl/clock_reset.sv",
    "build/lp/src/rtl/lec_cluster.sv",
-   "build/eco/src/tb/lec_model.sv",
-   "build/eco/src/tb/lec_programs.sv",
-   "build/eco/src/tb/lec_cluster_tb.sv"
+   "build/rev13/src/tb/lec_model.sv",
+   "build/rev13/src/tb/lec_programs.sv",
+   "build/rev13/src/tb/lec_cluster_tb.sv"
   ],
   "inc": [
-   "build/eco/src/tb"
+   "build/rev13/src/tb"
   ],
   "data": [],
   "seconds": 40,
@@ -92,7 +92,7 @@
  },
  "inc": [],
  "spec": "doc/interface.rst",
- "model": "build/eco/src/tb/lec_model.sv",
+ "model": "build/rev13/src/tb/lec_model.sv",
  "platform": "asap7",
  "goal": null,
  "lineage": {

@@ -117,7 +117,7 @@ GRADE_OWN_CHECKS := check-tile tile-slack-table scan-shift divider-phase reset-x
 # The two layout builds run side by side as two make calls, each in order, since a parallel make would start a
 # cluster before its tile's views exist. The release 1.2 build's report follows the grade's.
 release-1ghz:
-	@$(MAKE) --no-print-directory eco-src
+	@$(MAKE) --no-print-directory eco-src rev13-src
 	@mkdir -p build
 	@$(MAKE) --no-print-directory rev12-layouts > build/rev12_layouts.log 2>&1 & \
 	  $(MAKE) --no-print-directory grade-layouts || status=$$?; \

@@ -2,7 +2,7 @@
 # Every value here is an override, so the later defaults of the make files and the cluster settings keep it.
 
 # Sources and builds
-override RTL_DIR := build/eco/src/rtl
+override RTL_DIR := build/rev13/src/rtl
 override RTL_FILES := $(addprefix $(RTL_DIR)/,$(addsuffix .sv,$(TILE_MODULES)))
 override TILE_BUILD := build/1ghz/tile
 override FINAL_STAGE := 7_trim

@@ -241,7 +241,7 @@ DM_OWN_CHECKS := check-tile check-tile-fault tile-slack-table scan-shift scan-sh
   cluster-pins-equal cluster-pins-equal-fault dm-cluster-outline dm-cluster-outline-fault
 .PHONY: release-dm dm-layouts
 release-dm:
-	@$(MAKE) --no-print-directory eco-src
+	@$(MAKE) --no-print-directory eco-src rev13-src
 	@$(MAKE) --no-print-directory dm-src
 	@$(MAKE) --no-print-directory GRADE=dm dm-release-names
 	@mkdir -p build

@@ -1,6 +1,6 @@
 # Deep-memory derivative: its sources, and the settings and targets that only its make call takes
 
-# Sources of the derivative: release 1.2 RTL and bench, with the RTL patch, the end of the sustained workload
+# Sources of the derivative: release 1.3 RTL and bench, with the RTL patch, the end of the sustained workload
 # (flow/p6/tb_end.patch, as the sustained power analysis of the released builds takes it) and the bench patch
 DM_SRC := build/dm/src
 DM_PATCHES := flow/dm/rtl.patch flow/p6/tb_end.patch flow/dm/tb.patch
@@ -10,19 +10,19 @@ dm-src: $(DM_SRC)/patched
 # Hash the patches and the sources they apply to, and rewrite the stamp only when one changes in content
 $(DM_SRC)/inputs: FORCE
 	@mkdir -p $(@D)
-	@[ -e $(ECO_SRC)/patched ] || { echo "dm: run make eco-src first"; exit 1; }
-	@sha256sum $(DM_PATCHES) $(sort $(wildcard $(ECO_RTL_DIR)/* $(ECO_TB_DIR)/*.sv $(ECO_TB_DIR)/*.svh)) > $@.new
+	@[ -e $(REV13_SRC)/patched ] || { echo "dm: run make rev13-src first"; exit 1; }
+	@sha256sum $(DM_PATCHES) $(sort $(wildcard $(REV13_RTL_DIR)/* $(REV13_TB_DIR)/*.sv $(REV13_TB_DIR)/*.svh)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "dm: patches or sources changed"; fi
 
 # Copy and patch; a hunk that does not match exactly fails the target and leaves no copy behind
 $(DM_SRC)/patched: $(DM_SRC)/inputs
 	@rm -rf $(DM_SRC)/rtl $(DM_SRC)/tb $@
-	@cp -r $(ECO_RTL_DIR) $(DM_SRC)/rtl
-	@cp -r $(ECO_TB_DIR) $(DM_SRC)/tb
+	@cp -r $(REV13_RTL_DIR) $(DM_SRC)/rtl
+	@cp -r $(REV13_TB_DIR) $(DM_SRC)/tb
 	@for patch in $(DM_PATCHES); do \
 	  echo "dm: applying $$patch"; \
 	  if ! patch -d $(DM_SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch; then \
-	    echo "dm: FAIL $$patch does not apply to release 1.2's sources"; rm -rf $(DM_SRC)/rtl $(DM_SRC)/tb; exit 1; \
+	    echo "dm: FAIL $$patch does not apply to release 1.3's sources"; rm -rf $(DM_SRC)/rtl $(DM_SRC)/tb; exit 1; \
 	  fi; \
 	done
 	@touch $@

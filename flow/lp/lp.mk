@@ -10,12 +10,12 @@ $(LP_CLUSTER_NETLISTS): $(LP_ACTIVITY)/cluster.vcd
 $(TILE_SYNTH)/$(DESIGN).v $(TILE_STAMPS)/synth: $(LP_ACTIVITY)/tile.vcd
 
 # Workload dump of a level's ports from the RTL bench, which must pass
-LP_ACTIVITY_SOURCES = $(sort $(wildcard $(RTL_DIR)/*.sv)) $(addprefix $(ECO_TB_DIR)/,lec_model.sv lec_programs.sv \
+LP_ACTIVITY_SOURCES = $(sort $(wildcard $(RTL_DIR)/*.sv)) $(addprefix $(REV13_TB_DIR)/,lec_model.sv lec_programs.sv \
   lec_cluster_tb.sv) tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_R.v \
   $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v flow/lp/activity/activity_tb.sv
 $(LP_ACTIVITY)/%.vcd: $(LP_ACTIVITY_SOURCES)
 	@mkdir -p $(@D)
-	@printf '%s\n' $(LP_ACTIVITY_SOURCES) +incdir+$(ECO_TB_DIR) > $(@D)/$*.f
+	@printf '%s\n' $(LP_ACTIVITY_SOURCES) +incdir+$(REV13_TB_DIR) > $(@D)/$*.f
 	@echo "activity: workload of the $* level, log $(@D)/$*.log"
 	@tools/rtl_sim.sh $(@D)/$*.f activity_tb +test=workload +ring_ns=10 +dump=$@.new +level=$* > $(@D)/$*.log 2>&1 \
 	  || { tail -5 $(@D)/$*.log; rm -f $@.new; exit 1; }
@@ -44,7 +44,7 @@ scan-shift-gate-fault:
 	@echo "scan shift: the tile with a closed inserted gate failed, as it must"
 
 
-# Sources of the low-power build: release 1.2's, with the SRAM clock gates of flow/lp/rtl.patch
+# Sources of the low-power build: release 1.3's, with the SRAM clock gates of flow/lp/rtl.patch
 LP_SRC := build/lp/src
 LP_PATCH := flow/lp/rtl.patch
 .PHONY: lp-src
@@ -53,17 +53,17 @@ lp-src: $(LP_SRC)/patched
 # Hash the patch and the sources it applies to, and rewrite the stamp only when one changes in content
 $(LP_SRC)/inputs: FORCE
 	@mkdir -p $(@D)
-	@[ -e $(ECO_SRC)/patched ] || { echo "lp: run make eco-src first"; exit 1; }
-	@sha256sum $(LP_PATCH) $(sort $(wildcard $(ECO_RTL_DIR)/*)) > $@.new
+	@[ -e $(REV13_SRC)/patched ] || { echo "lp: run make rev13-src first"; exit 1; }
+	@sha256sum $(LP_PATCH) $(sort $(wildcard $(REV13_RTL_DIR)/*)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "lp: patch or sources changed"; fi
 
 # Copy and patch; a hunk that does not match exactly fails the target and leaves no copy behind
 $(LP_SRC)/patched: $(LP_SRC)/inputs
 	@rm -rf $(LP_SRC)/rtl $@
-	@cp -r $(ECO_RTL_DIR) $(LP_SRC)/rtl
+	@cp -r $(REV13_RTL_DIR) $(LP_SRC)/rtl
 	@echo "lp: applying $(LP_PATCH)"
 	@patch -d $(LP_SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(LP_PATCH) \
-	  || { echo "lp: FAIL $(LP_PATCH) does not apply to release 1.2's RTL"; rm -rf $(LP_SRC)/rtl; exit 1; }
+	  || { echo "lp: FAIL $(LP_PATCH) does not apply to release 1.3's RTL"; rm -rf $(LP_SRC)/rtl; exit 1; }
 	@touch $@
 
 
@@ -101,7 +101,7 @@ LP_OWN_CHECKS := check-tile tile-slack-table scan-shift scan-shift-fault scan-sh
   lp-power-table synth-gate-fault
 .PHONY: release-lp lp-layouts
 release-lp:
-	@$(MAKE) --no-print-directory eco-src
+	@$(MAKE) --no-print-directory eco-src rev13-src
 	@$(MAKE) --no-print-directory GRADE=lp lp-src
 	@mkdir -p build
 	@$(MAKE) --no-print-directory rev12-layouts > build/rev12_layouts.log 2>&1 & \

@@ -1,6 +1,6 @@
 # Six-processor derivative: its sources, and the settings and targets that only its make call takes
 
-# Sources of the derivative: release 1.2 RTL and bench, with the RTL patch, the end of the sustained workload
+# Sources of the derivative: release 1.3 RTL and bench, with the RTL patch, the end of the sustained workload
 # (flow/p6/tb_end.patch, which the sustained power analysis of the released builds takes too) and the bench patch
 P6_SRC := build/p6/src
 P6_PATCHES := flow/p6/rtl.patch flow/p6/tb_end.patch flow/p6/tb.patch
@@ -10,19 +10,19 @@ p6-src: $(P6_SRC)/patched
 # Hash the patches and the sources they apply to, and rewrite the stamp only when one changes in content
 $(P6_SRC)/inputs: FORCE
 	@mkdir -p $(@D)
-	@[ -e $(ECO_SRC)/patched ] || { echo "p6: run make eco-src first"; exit 1; }
-	@sha256sum $(P6_PATCHES) $(sort $(wildcard $(ECO_RTL_DIR)/* $(ECO_TB_DIR)/*.sv $(ECO_TB_DIR)/*.svh)) > $@.new
+	@[ -e $(REV13_SRC)/patched ] || { echo "p6: run make rev13-src first"; exit 1; }
+	@sha256sum $(P6_PATCHES) $(sort $(wildcard $(REV13_RTL_DIR)/* $(REV13_TB_DIR)/*.sv $(REV13_TB_DIR)/*.svh)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "p6: patches or sources changed"; fi
 
 # Copy and patch; a hunk that does not match exactly fails the target and leaves no copy behind
 $(P6_SRC)/patched: $(P6_SRC)/inputs
 	@rm -rf $(P6_SRC)/rtl $(P6_SRC)/tb $@
-	@cp -r $(ECO_RTL_DIR) $(P6_SRC)/rtl
-	@cp -r $(ECO_TB_DIR) $(P6_SRC)/tb
+	@cp -r $(REV13_RTL_DIR) $(P6_SRC)/rtl
+	@cp -r $(REV13_TB_DIR) $(P6_SRC)/tb
 	@for patch in $(P6_PATCHES); do \
 	  echo "p6: applying $$patch"; \
 	  if ! patch -d $(P6_SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch; then \
-	    echo "p6: FAIL $$patch does not apply to release 1.2's sources"; rm -rf $(P6_SRC)/rtl $(P6_SRC)/tb; exit 1; \
+	    echo "p6: FAIL $$patch does not apply to release 1.3's sources"; rm -rf $(P6_SRC)/rtl $(P6_SRC)/tb; exit 1; \
 	  fi; \
 	done
 	@touch $@
@@ -139,7 +139,7 @@ P6_OWN_CHECKS := check-tile check-tile-fault tile-slack-table scan-shift scan-sh
   cluster-outline-fault cluster-pin-order cluster-pin-order-fault
 .PHONY: release-p6 p6-layouts
 release-p6:
-	@$(MAKE) --no-print-directory eco-src
+	@$(MAKE) --no-print-directory eco-src rev13-src
 	@$(MAKE) --no-print-directory p6-src
 	@mkdir -p build
 	@$(MAKE) --no-print-directory rev12-layouts > build/rev12_layouts.log 2>&1 & \
