@@ -3,6 +3,12 @@
 HANDOFF := build/handoff
 HANDOFF_SDC_DIR ?= constraints
 HANDOFF_SDC_FILES ?= $(sort $(wildcard $(HANDOFF_SDC_DIR)/*.sdc) constraints/cluster_integration.sdc)
+# Written mode of each resolved file
+HANDOFF_MODES := tile_func tile_shift cluster_func cluster_shift
+HANDOFF_MODE_tile_func = $(HANDOFF_SDC_DIR)/tile_func.sdc
+HANDOFF_MODE_tile_shift = $(HANDOFF_SDC_DIR)/tile_shift.sdc
+HANDOFF_MODE_cluster_func = $(CLUSTER_SDC)
+HANDOFF_MODE_cluster_shift = $(CLUSTER_SHIFT_SDC)
 SIGNOFF := signoff
 
 .PHONY: handoff handoff-readback handoff-readback-fault tile-picture cluster-picture signoff signoff-tile \
@@ -31,12 +37,12 @@ handoff: $(HANDOFF_BUILD)
 	@for corner in $(CLUSTER_VIEW_CORNERS); do cp $(CLUSTER_VIEW_DIR)/$(CLUSTER_DESIGN)_$$corner.lib $(HANDOFF)/cluster/; done
 	@for view in v def spef; do cp $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).$$view $(HANDOFF)/cluster/$(CLUSTER_DESIGN).$$view; done
 	@cp $(HANDOFF_SDC_FILES) $(HANDOFF)/constraints/
-	$(call tile_stage,handoff_sdc_func,handoff_sdc,HANDOFF_MODE_SDC=$(HANDOFF_SDC_DIR)/tile_func.sdc \
+	$(call tile_stage,handoff_sdc_func,handoff_sdc,HANDOFF_MODE_SDC=$(HANDOFF_MODE_tile_func) \
 	  HANDOFF_SDC=$(HANDOFF)/constraints/resolved/tile_func.sdc)
-	$(call tile_stage,handoff_sdc_shift,handoff_sdc,HANDOFF_MODE_SDC=$(HANDOFF_SDC_DIR)/tile_shift.sdc \
+	$(call tile_stage,handoff_sdc_shift,handoff_sdc,HANDOFF_MODE_SDC=$(HANDOFF_MODE_tile_shift) \
 	  HANDOFF_SDC=$(HANDOFF)/constraints/resolved/tile_shift.sdc)
-	$(call cluster_sdc,func,$(CLUSTER_SDC))
-	$(call cluster_sdc,shift,$(CLUSTER_SHIFT_SDC))
+	$(call cluster_sdc,func,$(HANDOFF_MODE_cluster_func))
+	$(call cluster_sdc,shift,$(HANDOFF_MODE_cluster_shift))
 	@cp $(CLUSTER_FLAT)/slack_table.txt $(HANDOFF)/clock_pairs.txt
 	@cp $(TILE_PAIRS)/slack_table.txt $(HANDOFF)/tile/clock_pairs.txt
 	@$(MAKE) --no-print-directory regmap REGMAP_OUT=$(HANDOFF)
@@ -65,7 +71,8 @@ READBACK_OPTIMISM_PS := 10
 READBACK_UNMODELED := tile_id*
 READBACK_FILES := $(foreach view,lef gds v def spef,$(HANDOFF)/tile/$(DESIGN).$(view) \
   $(HANDOFF)/cluster/$(CLUSTER_DESIGN).$(view)) $(foreach corner,$(READBACK_CORNERS),\
-  $(HANDOFF)/tile/$(DESIGN)_$(corner).lib $(HANDOFF)/cluster/$(CLUSTER_DESIGN)_$(corner).lib)
+  $(HANDOFF)/tile/$(DESIGN)_$(corner).lib $(HANDOFF)/cluster/$(CLUSTER_DESIGN)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/constraints/resolved/$(mode).sdc)
 readback_libs = $(if $(filter slow,$(1)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES)) \
   $(if $(filter tile,$(2)),$(MACRO_LIBS),$(CLUSTER_MACRO_LIBS) $(HANDOFF)/tile/$(DESIGN)_$(1).lib)
 
@@ -79,6 +86,14 @@ define readback_timing
 	  $(PNR_TOOL) $(READBACK_TIMING) > $(READBACK)/$(1)_$(4)_$(3).log 2>&1 \
 	  || { tail -20 $(READBACK)/$(1)_$(4)_$(3).log; exit 1; }
 	@grep -h "^readback:" $(READBACK)/$(1)_$(4)_$(3).log | tail -1
+endef
+
+# Case values of each resolved file against its written mode: folder of the resolved files, work folder
+define readback_case
+	@python3 scripts/readback_case.py --out $(2)/case.tsv \
+	  --modes $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF_MODE_$(mode))=$(1)/$(mode).sdc) \
+	  > $(2)/case.log 2>&1 || { cat $(2)/case.log; exit 1; }
+	@grep -h "^readback:" $(2)/case.log
 endef
 
 # Abstract and GDS sessions: folder, tile LEF, cluster LEF
@@ -101,6 +116,8 @@ handoff-readback:
 	@rm -rf $(READBACK)/*.tsv $(READBACK)/*.log $(HANDOFF)/readback.txt
 	@echo "readback: abstracts and GDS"
 	$(call readback_layout,$(READBACK),$(HANDOFF)/tile/$(DESIGN).lef,$(HANDOFF)/cluster/$(CLUSTER_DESIGN).lef)
+	@echo "readback: case values of the resolved constraints"
+	$(call readback_case,$(HANDOFF)/constraints/resolved,$(READBACK))
 	@echo "readback: timing models"
 	$(call readback_timing,tile,$(DESIGN),slow,model)
 	$(call readback_timing,tile,$(DESIGN),slow,flat)
@@ -113,10 +130,12 @@ handoff-readback:
 	@python3 scripts/readback.py --work $(READBACK) --levels $(READBACK_LEVELS) --corners $(READBACK_CORNERS) \
 	  --tolerance $(READBACK_OPTIMISM_PS) --unmodeled $(READBACK_UNMODELED) --out $(HANDOFF)/readback.txt
 
-# The layout read-back on a cluster abstract of the wrong size and with a supply pin shape off its pin layer,
-# which it must fail
+# The layout read-back on a cluster abstract of the wrong size and with a supply pin shape off its pin layer, and
+# the case check on resolved constraints without the case value of scan_en, which they must fail
 READBACK_FAULT := $(READBACK)/fault
 READBACK_FAULT_CASES := lef_size supply_layer
+READBACK_FAULT_RESOLVED := $(READBACK_FAULT)/resolved
+READBACK_FAULT_CASE_SED := tests/cases/readback/scan_en_case.sed
 handoff-readback-fault: PNR_THREADS := 4
 handoff-readback-fault:
 	@mkdir -p $(READBACK_FAULT)
@@ -135,6 +154,19 @@ handoff-readback-fault:
 	@grep -q "lec_cluster supply pin VDD has .* on M2, off its pin layer $(CLUSTER_PDN_PIN_LAYER)" \
 	  $(READBACK_FAULT)/abstract.log || { echo "readback fault: the abstract check passed a supply pin on M2"; exit 1; }
 	@echo "readback fault: the wrong SIZE failed both checks and the M2 supply shape failed the abstract check, as they must"
+	@mkdir -p $(READBACK_FAULT_RESOLVED)
+	@for mode in $(HANDOFF_MODES); do \
+	  sed -f $(READBACK_FAULT_CASE_SED) $(HANDOFF)/constraints/resolved/$$mode.sdc > $(READBACK_FAULT_RESOLVED)/$$mode.sdc; \
+	  ! cmp -s $(READBACK_FAULT_RESOLVED)/$$mode.sdc $(HANDOFF)/constraints/resolved/$$mode.sdc \
+	    || { echo "readback fault: $(READBACK_FAULT_CASE_SED) left resolved/$$mode.sdc as it was"; exit 1; }; done
+	@echo "readback fault: resolved constraints without the case value of scan_en"
+	$(call readback_case,$(READBACK_FAULT_RESOLVED),$(READBACK_FAULT))
+	@grep -q "^verdict.FAIL" $(READBACK_FAULT)/case.tsv \
+	  || { echo "readback fault: the case check passed resolved constraints without scan_en"; exit 1; }
+	@for mode in $(HANDOFF_MODES); do \
+	  grep -q "^readback: $$mode: get_ports scan_en has no case value" $(READBACK_FAULT)/case.log \
+	    || { echo "readback fault: the case check passed $$mode without scan_en"; exit 1; }; done
+	@echo "readback fault: every resolved mode without scan_en failed the case check, as it must"
 
 # Layout pictures with the cells colored by unit
 OPENROAD ?= openroad

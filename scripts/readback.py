@@ -94,6 +94,26 @@ for level in args.levels:
     if result != "PASS":
         failed.append(f"{design} GDS")
 
+# Case values of the resolved constraints against their written modes
+lines.append("")
+lines.append("Resolved constraints (case values against the written mode)")
+rows = table(work / "case.tsv")
+modes = {}
+for row in rows:
+    if row[0] == "case":
+        modes.setdefault(row[1], []).append(row)
+for mode, entries in modes.items():
+    ports = ", ".join(f"{row[3]} {row[5]}" for row in entries if row[2] == "get_ports")
+    pins = sum(1 for row in entries if row[2] == "get_pins")
+    lines.append(f"  {mode}: ports {ports or 'none'}; {pins} pins")
+for row in rows:
+    if row[0] == "difference":
+        lines.append(f"  {row[1]}")
+result = verdict(rows, "case.tsv")
+lines.append(f"  case values: {result}")
+if result != "PASS":
+    failed.append("case values")
+
 # Timing models against netlist and parasitics
 lines.append("")
 lines.append("Timing models against the netlist and parasitics (slack of the model minus that of the netlist, "
