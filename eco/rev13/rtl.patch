@@ -261,11 +261,13 @@
      .overrun       (overrun),
 --- a/rtl/ring_master.sv
 +++ b/rtl/ring_master.sv
-@@ -20,7 +20,7 @@
+@@ -19,8 +19,8 @@
+   localparam logic [5:0]  INFO         = 6'd2;
    localparam logic [15:0] INFO_ID      = 16'h1EC0;
    localparam logic [7:0]  INFO_TILES   = 8'd8;
-   // Revision 1.2: major in bits 7:4, minor in bits 3:0
+-  // Revision 1.2: major in bits 7:4, minor in bits 3:0
 -  localparam logic [7:0]  REVISION     = 8'h12;
++  // Revision 1.3: major in bits 7:4, minor in bits 3:0
 +  localparam logic [7:0]  REVISION     = 8'h13;
  
    logic        ring_in_q;
@@ -327,11 +329,13 @@
    input  logic [7:0]                 last_step,
    input  logic [15:0]                cycles_done,
    input  logic                       overrun,
-@@ -40,9 +41,10 @@
+@@ -39,10 +40,11 @@
+   localparam logic [5:0] INSTR_DATA = 6'd4;
    localparam logic [5:0] TILE_INFO  = 6'd8;
  
-   // Revision 1.2: major in bits 7:4, minor in bits 3:0
+-  // Revision 1.2: major in bits 7:4, minor in bits 3:0
 -  localparam logic [7:0] REVISION   = 8'h12;
++  // Revision 1.3: major in bits 7:4, minor in bits 3:0
 +  localparam logic [7:0] REVISION   = 8'h13;
  
    logic               run_q;
