@@ -60,7 +60,8 @@ sign-off first and then collects the views of the layouts that it signed off.
        ``constraints/cluster_func.sdc``, ``constraints/cluster_shift.sdc``
      - constraints as written, one file per level and mode
    * - ``constraints/resolved/``
-     - the same four files with the port budgets resolved on the final layouts
+     - the same four files with the port budgets resolved on the final layouts,
+       each with its mode's case values
    * - ``constraints/cluster_integration.sdc``
      - what the cluster's timing model cannot carry (see *Timing*)
    * - ``tile/clock_pairs.txt``
@@ -490,11 +491,13 @@ within half of that wait of each other.
   clusters. The model's setup check on ``rst_core_n`` gives you that path. Both
   clusters then leave the core reset within a cycle of each other.
 * East. Reset the link PCS together with ``rst_link_n`` and with
-  ``rst_core_n``. The east port ends its reset within 6 ``clk_link`` cycles
-  after ``rst_link_n`` rises, and within 32 ``clk_core`` cycles after
-  ``rst_core_n`` rises. The PCS must end its own reset within 4 ``clk_link``
-  cycles of the east port and wait at least 8 ``clk_link`` cycles before it
-  grants its credits.
+  ``rst_core_n``. Keep the PCS taking words until the east port's reset
+  begins (see *Resets* in *Yampah-LEC interface*), because the words that the
+  port sends before then are not counted in ``EAST_LOST``. The east port ends
+  its reset within 6 ``clk_link`` cycles after ``rst_link_n`` rises, and within
+  32 ``clk_core`` cycles after ``rst_core_n`` rises. The PCS must end its own
+  reset within 4 ``clk_link`` cycles of the east port and wait at least 8
+  ``clk_link`` cycles before it grants its credits.
 
 Neighbors in step
 ~~~~~~~~~~~~~~~~~
@@ -698,7 +701,9 @@ the dividers are bypassed and every register receives each ``clk_core`` pulse.
 To return, stop the clocks and lower both. The dividers restart in phase and
 first rise on the third ``clk_core`` edge after ``test_mode`` falls. Apply all
 three resets before functional use, because the registers hold whatever the
-chains left in them.
+chains left in them. Scan shift writes the instruction memories and the
+emulated memories, so load the programs again after it and treat the emulated
+memories as unknown.
 
 Each cluster has two chains. Each runs from its scan input through every tile in
 index order, ``u_tile_0`` to ``u_tile_7``, and then through the top's own
@@ -855,6 +860,50 @@ pins, so the M1 shapes are unchanged and the M1 mask can be reused, which the
 GDS comparison shows. Every other layer, V0 and M5 to M9 with their vias, is
 held unchanged by the sign-off command's ``frozen`` check at each level, and
 the GDS comparison of the 1.1 and 1.2 cluster finds no difference there.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 repairs four faults of release 1.2 in the RTL that every build
+carries, and it is laid out anew on new base layers. The cluster keeps 1.2's
+outline, pins, pin order and pin shapes, so it drops into 1.2's place on the
+die, and the tile keeps its outline and ports. The repairs are:
+
+- Each link port owes a cycle marker for every change of the local parity and
+  sends them in order, so a marker held back by a partner that keeps its
+  credits is no longer lost, and two clusters in each other's barrier no longer
+  wait for each other.
+- The barrier counts each neighbor's markers, so a neighbor one or two design
+  cycles ahead counts as flipped.
+- ``CONTROL`` gains ``ONCE`` (bit 2), with which a stopped tile runs exactly one
+  design cycle, and a tile held at step 0 stops there when ``RUN`` is written 0.
+  The stop over the ring therefore ends at every ring speed.
+- In a link reset the crossbar keeps its east flits, so nothing is lost and
+  ``EAST_LOST`` stays 0 when the port's buffers are empty as the reset begins.
+
+.. list-table:: What software reads
+   :header-rows: 1
+
+   * - Register
+     - 1.2 chip
+     - 1.3 chip
+   * - ``TILE_INFO`` bits 15:8, every tile, and ``INFO`` bits 15:8, the top
+     - 0x12
+     - 0x13
+   * - ``CONTROL`` bit 2, every tile
+     - always 0, a write of 1 has no effect
+     - ``ONCE``
+
+To stop the tiles, software that runs on both reads the revision first. On
+0x13 it ends the stop with writes of 0x5 to ``CONTROL`` as *Yampah-LEC
+interface* describes. On 0x12 it writes ``RUN`` to 1 and then to 0, which ends
+the stop only while two ring frames take less than a design cycle (a ring of a
+quarter of the ``clk_core`` frequency or faster), and otherwise needs a core
+reset.
+
+Of the hand-off views, every file of both levels changes except the abstracts'
+outlines and pins. The resolved constraints now hold each mode's case values as
+signed off, ``scan_en`` at 0 in ``func`` and at 1 in ``shift``.
 
 1 GHz grade
 ~~~~~~~~~~~

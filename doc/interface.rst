@@ -84,6 +84,8 @@ Modes
 ``test_mode`` and ``scan_en`` change only while the clocks are stopped. While
 ``test_mode`` is 1 the divider clear is held, so the dividers restart in phase
 and all rise first on the third ``clk_core`` edge after ``test_mode`` falls.
+Scan shift writes the instruction memories and the emulated memories, so load
+the programs again after it and treat the emulated memories as unknown.
 
 Cluster ports
 -------------
@@ -401,11 +403,11 @@ never overfill a queue. A stalled step never loses a send.
 
 The tile sets its ``WAITED`` error bit in every ``clk_core`` cycle in which it
 holds a step because an awaited token is missing, whether the value comes from
-a tile, a memory or a link, and also when the first step after a start waits.
-A step held only for a full send queue, a full memory request queue or the
-barrier does not set it, and a stopped tile never sets it. A step whose token
-is missing while a queue is also full does set it, because the token is still
-missing.
+a tile, a memory or a link, and also when the first step after a start waits
+for a token. A step held only for a full send queue, a full memory request
+queue or the barrier does not set it, and a stopped tile never sets it. A step
+whose token is missing while a queue is also full does set it, because the
+token is still missing.
 
 Sends
 -----
@@ -436,6 +438,9 @@ step executes:
      - reserved, no action
    * - 15
      - no action
+
+If processors of one step write the same bit of the memory request register,
+the highest-numbered one's result is kept.
 
 A net sent with ``dest`` 0 to 9 goes to receive slot ``{sel, tile_id}`` (slot
 ``sel * 8 + tile_id``) of the destination tile, with the parity of the step's
@@ -478,11 +483,12 @@ Net flit, 32 bits:
    * - 8:0
      - net 0: valid (8), slot (7:1), value (0)
 
-Net 0 is valid in every flit that is not empty. The tile sends one flit per
-net cycle at most. It forms the flit from the net at the head of the send
-queue and up to two more nets that follow it directly in the queue and have
-the same destination and parity. A flit from a tile never has destination 14
-or 15.
+Net 0 is valid in every flit that is not empty. The tile sends one flit per net
+cycle at most. It forms the flit from the net at the head of the send queue and
+up to two more nets that follow it directly in the queue and have the same
+destination and parity. The nets fill net 0, net 1 and net 2 in queue order,
+and a receiver takes each net whose valid bit is set. A flit from a tile never
+has destination 14 or 15.
 
 A cycle marker (destination 14) travels only on the west and east links. Bit 27
 holds the parity of the design cycle that every tile of the sending cluster
@@ -581,21 +587,29 @@ holds no other tile back.
 
 The neighbors take part through cycle markers on the west and east links. The
 barrier also keeps a local parity, which flips when every tile enabled in bits
-7:0 of ``BARRIER_MASK`` has flipped, whatever the neighbors do. Each link port
-sends a marker with the new local parity when it changes, in a free slot of the
-link: the west port when no flit waits, the east port as the second flit of a
-word (flit 1), behind an empty flit 0 when no flit waits. A marker counts as
-one flit queued on its link, so once per design cycle it can delay the cut net
-that reaches the port just after it by one flit time (2 ``clk_core`` cycles
-on the west link, one ``clk_link`` word on the east link), as the compiler
-rule on queued flits allows. A marker received from the west or east sets the
-parity of that neighbor, which takes part in the cluster parity when bit 8 (west) or bit 9
-(east) of ``BARRIER_MASK`` is set. So with both bits set, a tile of one cluster
-can start design cycle ``d + 2`` only when every enabled tile of its neighbors
-has started ``d + 1``, and a tile stopped over the ring holds its neighbors
-back as it holds its own cluster. A neighbor's parity is 0 after a reset of
-its link, and a port whose local parity is 1 after a link reset sends a marker
-again.
+7:0 of ``BARRIER_MASK`` has flipped, whatever the neighbors do. With no bit of
+``TILES`` set, the local parity never changes, so after a core reset it stays 0
+and no marker is sent. Each link port owes one marker for every change of the
+local parity and sends the markers in order, each with its own parity, as soon
+as the link has a free slot and a credit: the west port when no flit waits, the
+east port as the second flit of a word (flit 1), behind an empty flit 0 when no
+flit waits. With the neighbor enabled at both ends of the link, a port owes at
+most two markers. A marker counts as one flit queued on its link, so once per
+design cycle it can delay the cut net that reaches the port just after it by
+one flit time (2 ``clk_core`` cycles on the west link, one ``clk_link`` word on
+the east link), as the compiler rule on queued flits allows. The barrier counts
+the markers received from the west and from the east ahead of the cluster
+parity, up to two, and a neighbor with a marker counted counts as flipped when
+bit 8 (west) or bit 9 (east) of ``BARRIER_MASK`` is set. A neighbor one or two
+design cycles ahead therefore counts as flipped, and each flip of the cluster
+parity uses one marker of each enabled neighbor. So
+with both bits set, a tile of one cluster can start design cycle ``d + 2`` only
+when every enabled tile of its neighbors has started ``d + 1``, and a tile
+stopped over the ring holds its neighbors back as it holds its own cluster. A
+port owes no marker after a reset of its link, and a port whose local parity is
+1 then sends a marker again. After a link reset of the east port, the first
+marker received from the east counts only when the last marker counted from it
+had parity 0, so a marker sent again is not counted twice.
 
 West port
 ---------
@@ -645,10 +659,14 @@ Resets
 ------
 
 Each reset input is asserted asynchronously and synchronized at the cluster
-top. It must be held low for at least four cycles of its clock, with that
-clock running. At power-up, ``rst_core_n`` must stay low until ``rst_ring_n``
-has been low for four ``clk_ring`` edges, because until then the ring logic of
-a tile may hold a request from its power-up state.
+top. It must be held low for at least four cycles of its clock, with that clock
+running. A reset acts on the third rising edge of its clock after the pin
+falls, and a core reset reaches the east port at the next ``clk_link`` edge.
+Until then the cluster's ports work as before, and from the next edge of their
+own clock the ports that the reset clears send nothing and grant no credit. At
+power-up, ``rst_core_n`` must stay low until ``rst_ring_n`` has been low for
+four ``clk_ring`` edges, because until then the ring logic of a tile may hold a
+request from its power-up state.
 
 .. list-table::
    :header-rows: 1
@@ -692,9 +710,14 @@ port. A link reset (``rst_link_n`` alone) is a link reset of the east port
 only. The east port then ends its reset within 6 ``clk_link`` cycles after
 ``rst_link_n`` rises. Flits that the crossbar holds for the east
 stay in the crossbar during the link reset, and tiles whose sends back up
-behind them wait. If a word arrives while the east port is in a link reset,
-or the link side held a flit when the link reset began, the cluster's
-``EAST_LOST`` error bit is set.
+behind them wait. The crossbar keeps the flit in its east output register and
+grants no other flit for the east, and the port takes that flit on its first
+net edge out of reset. A link reset begins on the third ``clk_link`` edge after
+``rst_link_n`` falls. If a word arrives while the east port is in a link reset,
+or the port's own buffers held a word or flit when the link reset began, the
+cluster's ``EAST_LOST`` error bit is set. A flit that the crossbar keeps is not
+lost, so with the port's buffers empty when the reset begins, nothing is lost
+and ``EAST_LOST`` stays 0.
 
 A ring reset loses the frame in flight. The ring takes a frame whose start
 bit arrives at the fourth rising ``clk_ring`` edge after ``rst_ring_n`` is high,
@@ -779,12 +802,13 @@ answers busy. Instruction memories are not cleared by reset.
    * - 0 to 7
      - 0
      - ``CONTROL``
-     - 2
+     - 3
      - RW
      - 0
-     - bit 0 ``RUN``, bit 1 ``CLEAR``
+     - bit 0 ``RUN``, bit 1 ``CLEAR``, bit 2 ``ONCE``
      - ``RUN`` starts and stops the tile. ``CLEAR`` written 1 zeros the
-       instruction memories, and it reads 1 until they are cleared.
+       instruction memories, and it reads 1 until they are cleared. While
+       ``ONCE`` is 1, ``RUN`` is cleared when the tile executes step 255.
    * - 0 to 7
      - 1
      - ``STATUS``
@@ -828,7 +852,7 @@ answers busy. Instruction memories are not cleared by reset.
      - ``TILE_INFO``
      - 16
      - RO
-     - 0x1240 + node
+     - 0x1340 + node
      - bits 2:0 ``TILE``, bits 7:4 ``PROCESSORS``, bits 15:8 ``REVISION``
      - ``TILE`` is ``tile_id``, ``PROCESSORS`` the number of processors
        and ``REVISION`` the design revision.
@@ -863,7 +887,7 @@ answers busy. Instruction memories are not cleared by reset.
      - ``INFO``
      - 32
      - RO
-     - 0x1EC0_1208
+     - 0x1EC0_1308
      - bits 7:0 ``TILES``, bits 15:8 ``REVISION``, bits 31:16 ``ID``
      - ``TILES`` is the number of tiles, ``REVISION`` the design revision
        and ``ID`` reads ``0x1EC0``.
@@ -877,34 +901,41 @@ answers busy. Instruction memories are not cleared by reset.
      - Reads 0, and a write is answered done and ignored.
 
 ``REVISION`` holds the major number of the design's release in its high four
-bits and the minor number in its low four, so release 1.2 reads 0x12 in every
-tile and in the top. A release 1.1 chip reads 0x11, and bit 2 of its tiles'
-``ERRORS`` always reads 0. Each bit is set by a tie cell, which a metal-only
+bits and the minor number in its low four, so release 1.3 reads 0x13 in every
+tile and in the top. A release 1.2 chip reads 0x12, and bit 2 of its tiles'
+``CONTROL`` always reads 0. A release 1.1 chip reads 0x11, and bit 2 of its
+tiles' ``ERRORS`` always reads 0. Each bit is set by a tie cell, which a metal-only
 change can swap, and every release sets the field.
 
 ``REVISION`` names the function and register map that software programs, not
-the speed. Both speed grades of release 1.2 read 0x12, and software must not
+the speed. Both speed grades of release 1.3 read 0x13, and software must not
 use the field to tell them apart. A chip tells its grade by its own part
 number, which lies outside the cluster.
 
 Writing ``RUN`` to 1 starts a stopped tile at step 0 of its next design
-cycle. Writing it to 0 stops the tile after it executes step 255. Until then
-``RUNNING`` stays 1.
+cycle. Writing it to 0 stops the tile after it executes step 255. A tile that
+has executed step 255 and is held at step 0 stops there when ``RUN`` is written
+0, without running the next design cycle. Until then ``RUNNING`` stays 1. A
+write of 0x5 (``RUN`` and ``ONCE``) to a stopped tile runs exactly one design
+cycle, whatever the speed of the ring, because ``RUN`` clears itself at its
+step 255. ``ONCE`` stays 1 until ``CONTROL`` is written again.
 
 Stop the tiles of the barrier together with a broadcast write. A tile that
 stops one design cycle behind the others holds them back, because their late
 sends wait for ``cycle_go`` and their memory requests wait for its cycle
 marker, so they never reach step 255. After the broadcast, read each tile's
-``STATUS``. If some tiles have stopped while others still run, write ``RUN``
-to 1 and then to 0 in each stopped tile whose ``CYCLES`` is the lowest, so
-that it runs one more design cycle, and repeat until every tile has stopped.
+``STATUS``. While some tiles still run, or the stopped tiles' ``CYCLES``
+differ, write ``CONTROL`` to 0x5 in each stopped tile whose ``CYCLES`` is the
+lowest, so that it runs exactly one more design cycle, and read the tiles
+again. The tiles of the barrier then stop after the same design cycle,
+normally within one round.
 
 Writing ``CLEAR`` to 1 while the tile is stopped writes zeros into every word
 of every instruction memory, which takes 256 ``clk_core`` cycles. While the
-tile runs, ``CLEAR`` is ignored. A processor field that is all zero sends
-nothing, although its ``dest`` is 0. It reads address 0 four times and writes
-the table's bit 0 (0) as its result, so a cleared memory is a harmless
-program.
+tile runs, ``CLEAR`` is ignored and ``LOAD_BUSY`` is not set. A processor field
+that is all zero sends nothing, although its ``dest`` is 0. It reads address 0
+four times and writes the table's bit 0 (0) as its result, so a cleared memory
+is a harmless program.
 
 A write of ``INSTR_ADDR`` while the tile is stopped and not clearing writes
 ``INSTR_DATA0`` to ``INSTR_DATA3`` into word ``WORD`` of memory ``MEMORY``,
@@ -916,7 +947,8 @@ likewise does nothing and sets ``LOAD_BUSY``.
 
 Change ``BARRIER_MASK`` only while every tile is stopped.
 
-A tile that awaits a token that never comes waits until a core reset.
+A tile that awaits a token that never comes waits until a core reset, or,
+when it waits at step 0, until ``RUN`` is written 0.
 
 ``WAITED`` tells you, without counting cycles, that a design cycle of a tile
 ran past 256 ``clk_core`` cycles because a value came later than the
@@ -938,13 +970,20 @@ wrong values, an ``OVERRUN`` error or a tile that waits for ever.
 * A cut net sent by a step is used at least 14 ``clk_core`` cycles later. That
   holds for one flit per tile per two steps. Each further flit queued ahead
   of it adds 2 cycles.
+* A memory read's response is used at least 17 ``clk_core`` cycles after the
+  step that issues it. That holds while the arbiter grants no other request
+  ahead of it. Each request granted ahead of it adds 2 cycles, or 4 for a write
+  and 6 for a read from the same tile.
 * A local result is read within ``128 / PROCESSORS`` steps after it is
   written.
 * A write and any other tile's access to the same memory word are not placed
   in one design cycle.
 * A net used in the same design cycle is sent by step 241 at the latest. A
   net used in the next design cycle is sent by a late step (242 to 255), and
-  counts against that cycle's one net per receive slot.
+  counts against that cycle's one net per receive slot. No late net arrives
+  before the first design cycle after a core reset, so run that design cycle
+  alone (``CONTROL`` written 0x5) with the awaits of late nets cleared, and
+  load them before the next start.
 * Neighbor clusters keep within one design cycle of each other. Setting bits 8
   and 9 of ``BARRIER_MASK`` on both ends of a link makes the barrier keep it.
 
@@ -952,7 +991,7 @@ Six-processor derivative
 ------------------------
 
 The six-processor derivative (``lec_cluster_p6`` with tiles ``lec_tile_p6``)
-is release 1.2 with ``PROCESSORS`` = 6 in every tile. Its ports, clocks,
+is release 1.3 with ``PROCESSORS`` = 6 in every tile. Its ports, clocks,
 modes, flits and register map are the ones given above, and every rule of this
 document holds with ``PROCESSORS`` = 6, with the figures below.
 
@@ -960,7 +999,7 @@ document holds with ``PROCESSORS`` = 6, with the figures below.
    :header-rows: 1
 
    * - Item
-     - Release 1.2
+     - Release 1.3
      - Derivative
    * - Processors per tile
      - 4
@@ -981,11 +1020,11 @@ document holds with ``PROCESSORS`` = 6, with the figures below.
      - 4 requests
      - 8 requests
    * - ``INFO.ID`` (reset value of ``INFO``)
-     - 0x1EC0 (0x1EC0_1208)
-     - 0x1EC6 (0x1EC6_1208)
+     - 0x1EC0 (0x1EC0_1308)
+     - 0x1EC6 (0x1EC6_1308)
    * - ``TILE_INFO.PROCESSORS`` (reset value of ``TILE_INFO``)
-     - 4 (0x1240 + node)
-     - 6 (0x1260 + node)
+     - 4 (0x1340 + node)
+     - 6 (0x1360 + node)
 
 Word ``s`` of memory 2 holds step ``s`` of processors 4 and 5. A ``MEMORY``
 of 3 names no memory.
@@ -1011,8 +1050,8 @@ requests have left. A flit still carries at most three nets and leaves once per
 net cycle, so a step of six sends queues at least two flits, which the compiler
 rule on queued flits counts.
 
-``REVISION`` reads 0x12, as in release 1.2, because the function and register
-map are release 1.2's. The derivative differs in its local addresses and in its
+``REVISION`` reads 0x13, as in release 1.3, because the function and register
+map are release 1.3's. The derivative differs in its local addresses and in its
 third instruction memory, so a program image for one part is wrong in the
 other. A loader must choose its image by ``ID`` and ``REVISION`` together, and
 it can check ``TILE_INFO.PROCESSORS`` of every tile against the image.
@@ -1021,7 +1060,7 @@ Deep-memory derivative
 ----------------------
 
 The deep-memory derivative (``lec_cluster_dm`` with tiles ``lec_tile_dm``) is
-release 1.2 with each emulated-memory bank on one SRAM of 2048 words by 39
+release 1.3 with each emulated-memory bank on one SRAM of 2048 words by 39
 bits. A word holds 32 data bits and 7 check bits of a single-error-correcting,
 double-error-detecting code, so a bank holds 64 Kbit and the cluster 256 Kbit.
 Its ports, clocks, modes, flits, tiles and instruction memories are the ones
@@ -1032,7 +1071,7 @@ gives another.
    :header-rows: 1
 
    * - Item
-     - Release 1.2
+     - Release 1.3
      - Derivative
    * - Bank
      - 256 words of 64 bits
@@ -1047,14 +1086,14 @@ gives another.
      - as they were
      - cleared by a sweep
    * - ``INFO.ID`` (reset value of ``INFO``)
-     - 0x1EC0 (0x1EC0_1208)
-     - 0x1ED0 (0x1ED0_1208)
+     - 0x1EC0 (0x1EC0_1308)
+     - 0x1ED0 (0x1ED0_1308)
 
 Addresses
 ~~~~~~~~~
 
 A request names bank ``M[29:28]`` and a 16-bit bit address ``a``. Release
-1.2's word field and bit field are read together as address bits 13:0, and
+1.3's word field and bit field are read together as address bits 13:0, and
 the memory request register bits 4 and 3 extend them:
 
 .. list-table::
@@ -1075,7 +1114,7 @@ the memory request register bits 4 and 3 extend them:
 
 Word ``a[15:5]`` of the bank holds bit ``a[4:0]``, which is data bit
 ``a[4:0]`` of the code word. Request bits 2:0 are 0, and the other request
-bits are release 1.2's. A program of release 1.2 that stays within the first
+bits are release 1.3's. A program of release 1.3 that stays within the first
 16 Kbit of each bank leaves ``M[4:3]`` at 0, their reset value, and reads and
 writes the same bits as before. Such a program must not write ``M[4]`` or
 ``M[3]`` to 1. The compiler rule on a write and another tile's access to the
@@ -1148,7 +1187,7 @@ bit ``a[4:0]`` is set to the write data, and the word is written back with new
 check bits, so a write also repairs a single error anywhere in its word. A
 write to a word with a double error writes nothing and leaves the word as it
 was, so the error stays until the next sweep. Requests are granted, ordered
-and answered as in release 1.2.
+and answered as in release 1.3.
 
 Each request that meets a single error counts it in ``MEM_SINGLES``, sets
 ``ERRORS.MEM_SINGLE`` and writes its bank and word into ``MEM_SINGLE_AT``.
@@ -1214,7 +1253,7 @@ The memory registers belong to the emulated memories on ``clk_net`` and are
 reset by a core reset, during which node 8 answers busy, as for every other
 register. A ring access reaches them through node 8 as it reaches the top's
 other registers, and takes effect in the next net cycle. Node 8 has these
-registers, the rest of its map being release 1.2's:
+registers, the rest of its map being release 1.3's:
 
 .. list-table:: Memory registers of the deep-memory derivative
    :header-rows: 1
@@ -1234,7 +1273,7 @@ registers, the rest of its map being release 1.2's:
      - W1C
      - 0
      - bit 0 ``EAST_LOST``, bit 1 ``MEM_SINGLE``, bit 2 ``MEM_DOUBLE``
-     - ``EAST_LOST`` as in release 1.2. ``MEM_SINGLE`` is set when a
+     - ``EAST_LOST`` as in release 1.3. ``MEM_SINGLE`` is set when a
        request meets a single error, ``MEM_DOUBLE`` when it meets a double
        error.
    * - 8
@@ -1242,7 +1281,7 @@ registers, the rest of its map being release 1.2's:
      - ``INFO``
      - 32
      - RO
-     - 0x1ED0_1208
+     - 0x1ED0_1308
      - bits 7:0 ``TILES``, bits 15:8 ``REVISION``, bits 31:16 ``ID``
      - ``ID`` reads ``0x1ED0``.
    * - 8
@@ -1317,7 +1356,7 @@ registers, the rest of its map being release 1.2's:
      - Reads 0, and a write is answered done and ignored.
 
 ``MEM_STATUS`` reads 0x1 from the end of a core reset until its sweep ends,
-and 0x2 after it. ``REVISION`` reads 0x12, because the tiles' function and
-register map are release 1.2's. The derivative differs in its memory
+and 0x2 after it. ``REVISION`` reads 0x13, because the tiles' function and
+register map are release 1.3's. The derivative differs in its memory
 addresses, its memory registers and its cleared memories, so a loader must
 choose its image by ``ID`` and ``REVISION`` together.
