@@ -170,7 +170,7 @@ inputs-check-fault:
 	@echo "inputs fault: the changed copy failed with each change named, as it must"
 
 # The 1 GHz grade's own inputs, held the same way to their digests at the grade's build commit
-GRADE_INPUTS_COMMIT := 3a87f18
+GRADE_INPUTS_COMMIT := b467605
 GRADE_INPUTS_DIGESTS := flow/1ghz/inputs.sha256
 GRADE_INPUTS_SCRIPT := scripts/grade_input_digests.sh
 
@@ -209,7 +209,7 @@ grade-inputs-check-fault:
 
 # The low-power build's own inputs, held the same way to their digests at its build commit. Its links to release
 # 1.2's timing scripts are held by release 1.2's list.
-LP_INPUTS_COMMIT := ae4d724
+LP_INPUTS_COMMIT := b467605
 LP_INPUTS_DIGESTS := flow/lp/inputs.sha256
 lp_inputs = BUILD_NAME="the low-power build" DIGEST_TARGET=lp-inputs-digest \
   HELD='^(flow/lp/(activity/.+|cluster/.+|tile/.+|flat/flat_load\.tcl|gates\.tcl|lp\.mk|power\.tcl|rtl\.patch|settings\.mk)|designs/[^/]+_lp\.json|signoff/[^/]+_lp(\.limits)?\.toml|tools/synth_lp\.tcl|scripts/(enable_table\.py|gate_balance\.(mk|tcl)|gate_balance_damage\.py|power_table\.py)|tests/(cases/gate_balance|lp_rtl|reset_x_gates)/.+)$$' \
@@ -255,7 +255,7 @@ lp-inputs-check-fault:
 # The limits are held by the lock too, but a change to them also changes what signoff-08 signed off. Its two links
 # to release 1.2's timing scripts are hashed through their targets, which are held here as well, so that a link
 # pointed elsewhere fails.
-P6_INPUTS_COMMIT := eadd541
+P6_INPUTS_COMMIT := b467605
 P6_INPUTS_DIGESTS := tests/cases/p6_inputs/inputs.sha256
 p6_inputs = BUILD_NAME="the six-processor derivative" DIGEST_TARGET=p6-inputs-digest \
   HELD='^(flow/p6/.+|designs/[^/]+_p6\.json|signoff/[^/]+_p6(\.limits)?\.toml|scripts/(clock_checks\.tcl|cluster_outline\.tcl|flat_timing\.tcl|loop_paths\.tcl|pin_order\.py)|tests/cases/(cluster_outline|pin_order)/.+)$$' \
