@@ -256,3 +256,4 @@ include flow/lp/lp.mk
 include flow/p6/p6.mk
 include flow/sustained/sustained.mk
 include flow/dm/dm.mk
+include flow/rev13/rev13.mk
