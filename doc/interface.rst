@@ -925,10 +925,12 @@ stops one design cycle behind the others holds them back, because their late
 sends wait for ``cycle_go`` and their memory requests wait for its cycle
 marker, so they never reach step 255. After the broadcast, read each tile's
 ``STATUS``. While some tiles still run, or the stopped tiles' ``CYCLES``
-differ, write ``CONTROL`` to 0x5 in each stopped tile whose ``CYCLES`` is the
-lowest, so that it runs exactly one more design cycle, and read the tiles
-again. The tiles of the barrier then stop after the same design cycle,
-normally within one round.
+differ, take the lowest ``CYCLES`` of the stopped tiles. If no tile runs, or a
+running tile's ``CYCLES`` is that high or higher, write ``CONTROL`` to 0x5 in
+each stopped tile at the lowest count, so that it runs exactly one more design
+cycle. A running tile whose ``CYCLES`` is lower is still completing a design
+cycle of its own, so wait for it instead. Then read the tiles again. The tiles
+of the barrier stop after the same design cycle, normally within two rounds.
 
 Writing ``CLEAR`` to 1 while the tile is stopped writes zeros into every word
 of every instruction memory, which takes 256 ``clk_core`` cycles. While the

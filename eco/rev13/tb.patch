@@ -179,7 +179,7 @@
      ring_idle();
  
      // Take the next marker not yet seen, so that the estimate starts from its arrival
-@@ -1421,13 +1451,34 @@
+@@ -1421,13 +1451,35 @@
      else for (int t = 0; t < TILES; t++) if (mask[t]) ring_write(t, REG_CONTROL, 32'h0);
      ring_idle();
  
@@ -212,6 +212,7 @@
 +      bit any_running = 0;
 +      int lowest = -1;
 +      int highest = -1;
++      int running_highest = -1;
 +      string state = "";
        wait_core(700);
 +
@@ -219,7 +220,7 @@
        for (int t = 0; t < TILES; t++) begin
          running[t] = 0;
          count[t] = 0;
-@@ -1435,19 +1486,37 @@
+@@ -1435,19 +1487,44 @@
          ring_read(t, REG_STATUS, status);
          running[t] = status[0];
          count[t] = int'(status[31:16]);
@@ -229,17 +230,24 @@
 +        if (!barrier_mask_now[t]) continue;
 +        if (highest < 0 || count[t] > highest) highest = count[t];
 +        if (!running[t] && (lowest < 0 || count[t] < lowest)) lowest = count[t];
++        if (running[t] && count[t] > running_highest) running_highest = count[t];
 +      end
 +      note($sformatf("stop round %0d: CYCLES of the tiles%s (r: running)", round, state));
 +      if (!any_running && (stop_old || lowest == highest)) begin
 +        done = 1;
 +        break;
-       end
--      if (target < 0) break;
++      end
 +      if (round == limit) break;
 +      rounds++;
 +
-+      // Run the lowest stopped tiles one more design cycle
++      // Run the lowest stopped tiles one more design cycle, unless every running tile is behind them
++      // A running tile whose CYCLES is below every stopped tile's still completes that design cycle alone, and
++      // running the stopped tiles on ahead of it would leave the two groups a design cycle apart again.
++      if (lowest >= 0 && running_highest >= 0 && running_highest < lowest) begin
++        note($sformatf("stop round %0d: the running tiles are behind, no write", round));
++        continue;
+       end
+-      if (target < 0) break;
        for (int t = 0; t < TILES; t++) begin
 -        if (!mask[t] || !barrier_mask_now[t] || running[t] || count[t] >= target) continue;
 -        note($sformatf("tile %0d stopped after %0d cycles runs one more, the others finish cycle %0d", t, count[t],
@@ -264,7 +272,7 @@
      for (int t = 0; t < TILES; t++) begin
        if (!mask[t]) continue;
        for (int attempt = 0; attempt < 40; attempt++) begin
-@@ -1556,6 +1625,7 @@
+@@ -1556,6 +1633,7 @@
      end
      if (flips < 0) flips = 0;
      note($sformatf("%0d west and %0d east markers for %0d local parity changes", west_markers, east_markers, flips));
@@ -272,7 +280,7 @@
      if (west_markers != flips) fail($sformatf("%0d west markers for %0d changes of the local parity", west_markers, flips));
      if (!east_link_reset_seen && east_markers != flips)
        fail($sformatf("%0d east markers for %0d changes of the local parity", east_markers, flips));
-@@ -1563,6 +1633,34 @@
+@@ -1563,6 +1641,34 @@
        fail($sformatf("last east marker carries parity %0d, local parity %0d", east_marker_parity, flips[0]));
    endfunction
  
@@ -307,7 +315,7 @@
    function automatic void check_completed(int cycles, bit [TILES-1:0] mask = '1);
      for (int t = 0; t < TILES; t++)
        if (mask[t] && completed[t] != cycles)
-@@ -1617,6 +1715,10 @@
+@@ -1617,6 +1723,10 @@
      show_flits = $test$plusargs("show_flits");
      partner_no_wait = $test$plusargs("partner_no_wait");
      neighbor_free = $test$plusargs("neighbor_free");
