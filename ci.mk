@@ -255,7 +255,7 @@ lp-inputs-check-fault:
 # The limits are held by the lock too, but a change to them also changes what signoff-08 signed off. Its two links
 # to release 1.2's timing scripts are hashed through their targets, which are held here as well, so that a link
 # pointed elsewhere fails.
-P6_INPUTS_COMMIT := b467605
+P6_INPUTS_COMMIT := 5a318c8
 P6_INPUTS_DIGESTS := tests/cases/p6_inputs/inputs.sha256
 p6_inputs = BUILD_NAME="the six-processor derivative" DIGEST_TARGET=p6-inputs-digest \
   HELD='^(flow/p6/.+|designs/[^/]+_p6\.json|signoff/[^/]+_p6(\.limits)?\.toml|scripts/(clock_checks\.tcl|cluster_outline\.tcl|flat_timing\.tcl|loop_paths\.tcl|pin_order\.py)|tests/cases/(cluster_outline|pin_order)/.+)$$' \
