@@ -905,6 +905,11 @@ Of the hand-off views, every file of both levels changes except the abstracts'
 outlines and pins. The resolved constraints now hold each mode's case values as
 signed off, ``scan_en`` at 0 in ``func`` and at 1 in ``shift``.
 
+The 1 GHz grade, the low-power build and both derivatives build from 1.3's
+sources too, and read ``REVISION`` 0x13. The sections below give their figures
+as signed off on release 1.2; the repository's README gives which builds are
+signed off on 1.3.
+
 1 GHz grade
 ~~~~~~~~~~~
 
@@ -912,7 +917,7 @@ The 1 GHz grade of release 1.2 is a drop-in for the 850 MHz part. Its
 function, register map, ports and cycle behaviour are those of release 1.2, and
 its outline, pins, pin order and pin shapes are those of the 1.2 abstract, so
 the floorplan, the pin table above and the supply pins stay as they are. It is
-a separate layout on new base layers, and both grades read ``REVISION`` 0x12.
+a separate layout on new base layers, and both grades read ``REVISION`` 0x13 on release 1.3.
 The chip tells its grade by its own part number, outside the cluster.
 
 What you change for the 1 GHz grade:
@@ -965,7 +970,7 @@ the 1.2 abstract. It is a separate layout on new base layers. Its registers'
 clocks are gated where their enables are off, and the clock of each SRAM runs
 only when the SRAM's output can change.
 
-All three builds read ``REVISION`` 0x12, so software cannot tell them apart.
+All three builds read ``REVISION`` 0x13 on release 1.3, so software cannot tell them apart.
 The chip tells its build by its own part number, outside the cluster, and by
 the hand-off it takes: the low-power views land in ``build/lp/handoff``.
 
@@ -1053,8 +1058,8 @@ What you change for the derivative:
   queues at least two flits, and the send queue still leaves one flit per net
   cycle, so the stall term fires more often than at four processors; the cut
   net bound of 14 clocks holds, as before, only without contention. The
-  derivative reads ``REVISION`` 0x12 like release 1.2, so a loader chooses its
-  program image by ``ID`` (0x1EC6 here, 0x1EC0 in release 1.2) and ``REVISION``
+  derivative reads ``REVISION`` 0x13 like release 1.3, so a loader chooses its
+  program image by ``ID`` (0x1EC6 here, 0x1EC0 in release 1.3) and ``REVISION``
   together, and can check ``TILE_INFO.PROCESSORS`` (6) of every tile.
 
 .. list-table:: Power of the derivative over the sustained part of the workload, typical corner (estimate: SRAMs by their typical views)
@@ -1105,7 +1110,7 @@ What you change for the derivative:
 - Register map. Node 8 gains the memory registers ``MEM_COMMAND``,
   ``MEM_STATUS``, ``MEM_SINGLES``, ``MEM_DOUBLES``, ``MEM_SINGLE_AT``,
   ``MEM_DOUBLE_AT`` and ``MEM_INJECT`` (registers 3 to 9), and ``ERRORS`` gains
-  ``MEM_SINGLE`` and ``MEM_DOUBLE``. ``INFO`` reads 0x1ED0_1208. The hand-off's
+  ``MEM_SINGLE`` and ``MEM_DOUBLE``. ``INFO`` reads 0x1ED0_1308. The hand-off's
   ``register_map.json`` and ``register_map.csv`` hold the derivative's map.
 - Reset. A sweep clears every emulated memory after each core reset and takes
   2048 net cycles (4.82 us at 850 MHz), during which no memory request is
