@@ -82,3 +82,15 @@ tile-33,tile-dm,7_final,174.1,0.0,11.4,0,0,
 cluster-32,cluster-dm,7_final,134.6,0.0,10.1,0,0,
 cluster-33,cluster-dm,6_1_groute,98.6,0.0,11.3,0,,
 cluster-34,cluster-dm,6_1_groute,137.7,0.0,11.5,0,,
+tile-34,tile-rev13,7_final,142.5,0.0,12.6,0,0,7698.9
+cluster-35,cluster-rev13,7_final,102.7,0.0,10.7,0,0,118817
+tile-35,tile-1ghz-13,7_final,59.7,0.0,11.6,0,0,7698.9
+cluster-36,cluster-1ghz-13,7_final,55.2,0.0,11.6,0,0,118817
+tile-36,tile-lp-13,7_final,74.6,0.0,16.2,0,0,7698.9
+cluster-37,cluster-lp-13,7_final,102.2,0.0,10.8,0,0,118817
+tile-37,tile-p6-13,7_final,73.2,0.0,10.6,0,0,10715
+cluster-38,cluster-p6-13,7_final,108.0,0.0,10.6,0,0,161204
+tile-38,tile-dm-13,7_final,174.9,0.0,10.7,0,0,7698.9
+cluster-39,cluster-dm-13,7_final,159.9,0.0,10.0,0,0,118817
+rev13-record-tile,tile-rev13,signoff,166.5,0.0,12.4,0,0,7698.9
+rev13-record-cluster,cluster-rev13,signoff,97.7,0.0,11.0,0,0,118817
