@@ -9,3 +9,6 @@ proc scan_swap {} {
   open_clock_gates
   return $count
 }
+
+# Groups beside the logic too, at placement
+if {[llength [info procs spare_insert]]} { source flow/lp/cluster/spares.tcl }

@@ -1,0 +1,46 @@
+# Spare groups of the low-power cluster
+
+# Mark the squares next to the logic of the first placement as holding logic, then place the groups
+# The incremental placement after the spares moves logic into empty squares beside the band, and on release 1.3 it
+# took east gearbox flops and their slew buffer to 33 um from the nearest group. A marker cell stands in each
+# neighbor square while the groups are placed, and is removed after.
+rename spare_insert spare_insert_grid
+proc spare_insert {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set pitch [spare_dbu $::env(SPARE_PITCH)]
+  set master [[ord::get_db] findMaster [lindex $::env(SPARE_GATES) 0]]
+
+  # Squares of the first placement
+  set squares [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [$inst getLocation] x y
+    dict set squares [expr {($x - [$core xMin]) / $pitch}],[expr {($y - [$core yMin]) / $pitch}] 1
+  }
+
+  # Mark every empty neighbor square inside the core
+  set markers {}
+  foreach square [dict keys $squares] {
+    lassign [split $square ,] column row
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set c [expr {$column + $dx}]
+        set r [expr {$row + $dy}]
+        if {$c < 0 || $r < 0 || [dict exists $squares $c,$r]} continue
+        set x [expr {[$core xMin] + $c * $pitch + $pitch / 2}]
+        set y [expr {[$core yMin] + $r * $pitch + $pitch / 2}]
+        if {$x >= [$core xMax] || $y >= [$core yMax]} continue
+        dict set squares $c,$r 0
+        set marker [odb::dbInst_create $block $master spare_marker_${c}_${r}]
+        $marker setLocation $x $y
+        $marker setPlacementStatus PLACED
+        lappend markers $marker
+      }
+    }
+  }
+  puts "spares: [llength $markers] squares beside the logic marked"
+
+  spare_insert_grid
+  foreach marker $markers { odb::dbInst_destroy $marker }
+}
