@@ -209,7 +209,7 @@ grade-inputs-check-fault:
 
 # The low-power build's own inputs, held the same way to their digests at its build commit. Its links to release
 # 1.2's timing scripts are held by release 1.2's list.
-LP_INPUTS_COMMIT := b467605
+LP_INPUTS_COMMIT := c83de42
 LP_INPUTS_DIGESTS := flow/lp/inputs.sha256
 lp_inputs = BUILD_NAME="the low-power build" DIGEST_TARGET=lp-inputs-digest \
   HELD='^(flow/lp/(activity/.+|cluster/.+|tile/.+|flat/flat_load\.tcl|gates\.tcl|lp\.mk|power\.tcl|rtl\.patch|settings\.mk)|designs/[^/]+_lp\.json|signoff/[^/]+_lp(\.limits)?\.toml|tools/synth_lp\.tcl|scripts/(enable_table\.py|gate_balance\.(mk|tcl)|gate_balance_damage\.py|power_table\.py)|tests/(cases/gate_balance|lp_rtl|reset_x_gates)/.+)$$' \
