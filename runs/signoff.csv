@@ -18,19 +18,19 @@ cluster,wire_length_um,321207
 cluster_1ghz,bench_cut_net_clocks,12
 cluster_1ghz,bench_design_cycle_clocks,256
 cluster_1ghz,bench_workload_start_ns,40537
-cluster_1ghz,cell_area_um2,3561.95
+cluster_1ghz,cell_area_um2,3604.82
 cluster_1ghz,core_area_um2,47747.4
 cluster_1ghz,die_area_um2,118817
 cluster_1ghz,excepted_endpoints,268
 cluster_1ghz,exceptions,18
-cluster_1ghz,hold_slack_ns,0.012435
+cluster_1ghz,hold_slack_ns,0.011024
 cluster_1ghz,max_delays_ns,6
 cluster_1ghz,period_ns,1
-cluster_1ghz,power_mw,157.147
-cluster_1ghz,setup_slack_ns,0.064344
-cluster_1ghz,synth_cells,15486
-cluster_1ghz,timed_endpoints,19832
-cluster_1ghz,wire_length_um,323767
+cluster_1ghz,power_mw,157.748
+cluster_1ghz,setup_slack_ns,0.071056
+cluster_1ghz,synth_cells,16857
+cluster_1ghz,timed_endpoints,19892
+cluster_1ghz,wire_length_um,324944
 cluster_dm,bench_cut_net_clocks,12
 cluster_dm,bench_design_cycle_clocks,256
 cluster_dm,bench_workload_end_ns,58582
@@ -132,19 +132,19 @@ tile,wire_length_um,116970
 tile_1ghz,bench_cut_net_clocks,12
 tile_1ghz,bench_design_cycle_clocks,256
 tile_1ghz,bench_workload_start_ns,40537
-tile_1ghz,cell_area_um2,2142.53
+tile_1ghz,cell_area_um2,2120.65
 tile_1ghz,core_area_um2,7302.6
 tile_1ghz,die_area_um2,7698.94
-tile_1ghz,excepted_endpoints,896
+tile_1ghz,excepted_endpoints,900
 tile_1ghz,exceptions,12
-tile_1ghz,hold_slack_ns,0.011985
+tile_1ghz,hold_slack_ns,0.011496
 tile_1ghz,max_delays_ns,6
 tile_1ghz,period_ns,1
-tile_1ghz,power_mw,17.0622
-tile_1ghz,setup_slack_ns,0.050095
-tile_1ghz,synth_cells,13548
-tile_1ghz,timed_endpoints,8742
-tile_1ghz,wire_length_um,119302
+tile_1ghz,power_mw,17.1443
+tile_1ghz,setup_slack_ns,0.066273
+tile_1ghz,synth_cells,13593
+tile_1ghz,timed_endpoints,8746
+tile_1ghz,wire_length_um,116719
 tile_dm,bench_cut_net_clocks,12
 tile_dm,bench_design_cycle_clocks,256
 tile_dm,bench_workload_end_ns,58582
