@@ -24,7 +24,7 @@ $(LP_ACTIVITY)/%.vcd: $(LP_ACTIVITY_SOURCES)
 
 # Cluster stages follow the build's own design scripts too
 $(CLUSTER_RESULTS)/2_floorplan.odb: flow/lp/cluster/floorplan.tcl flow/lp/cluster/scan.tcl flow/lp/gates.tcl
-$(CLUSTER_RESULTS)/4_1_gplace.odb: flow/lp/cluster/scan.tcl flow/lp/cluster/spares.tcl flow/lp/gates.tcl
+$(CLUSTER_RESULTS)/4_1_gplace.odb: flow/lp/cluster/scan.tcl flow/lib/spare_neighbors.tcl flow/lp/gates.tcl
 $(CLUSTER_RESULTS)/5_cts.odb: flow/lp/cluster/clock.tcl flow/lp/gates.tcl flow/lp/power.tcl
 
 

@@ -31,6 +31,7 @@ $(P6_SRC)/patched: $(P6_SRC)/inputs
 ifeq ($(GRADE),p6)
 # Cluster stages follow the derivative's own design scripts too
 $(CLUSTER_RESULTS)/2_floorplan.odb: flow/p6/cluster/floorplan.tcl $(CLUSTER_PINS)
+$(CLUSTER_RESULTS)/4_1_gplace.odb: flow/p6/cluster/scan.tcl flow/lib/spare_neighbors.tcl
 $(CLUSTER_RESULTS)/3_pdn.odb: flow/p6/cluster/pdn.tcl
 
 # Release 1.2's own checks with the derivative's block names: copies of the held scripts and benches, made in the

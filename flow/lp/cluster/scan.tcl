@@ -11,4 +11,4 @@ proc scan_swap {} {
 }
 
 # Groups beside the logic too, at placement
-if {[llength [info procs spare_insert]]} { source flow/lp/cluster/spares.tcl }
+if {[llength [info procs spare_insert]]} { source flow/lib/spare_neighbors.tcl }

@@ -1,9 +1,9 @@
-# Spare groups of the low-power cluster
+# Spare groups beside the logic
 
-# Mark the squares next to the logic of the first placement as holding logic, then place the groups
-# The incremental placement after the spares moves logic into empty squares beside the band, and on release 1.3 it
-# took east gearbox flops and their slew buffer to 33 um from the nearest group. A marker cell stands in each
-# neighbor square while the groups are placed, and is removed after.
+# Mark the empty squares next to the first placement's logic as holding logic, then place the groups
+# The incremental placement after the spares, and repair after it, can move logic into an empty square beside the
+# logic, out of the plan's reach of every group. A marker cell stands in each such square while the groups are
+# placed, and is removed after. A build takes this by sourcing the file after spares.tcl.
 rename spare_insert spare_insert_grid
 proc spare_insert {} {
   set block [ord::get_db_block]
