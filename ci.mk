@@ -209,10 +209,10 @@ grade-inputs-check-fault:
 
 # The low-power build's own inputs, held the same way to their digests at its build commit. Its links to release
 # 1.2's timing scripts are held by release 1.2's list.
-LP_INPUTS_COMMIT := c83de42
+LP_INPUTS_COMMIT := 562d017
 LP_INPUTS_DIGESTS := flow/lp/inputs.sha256
 lp_inputs = BUILD_NAME="the low-power build" DIGEST_TARGET=lp-inputs-digest \
-  HELD='^(flow/lp/(activity/.+|cluster/.+|tile/.+|flat/flat_load\.tcl|gates\.tcl|lp\.mk|power\.tcl|rtl\.patch|settings\.mk)|designs/[^/]+_lp\.json|signoff/[^/]+_lp(\.limits)?\.toml|tools/synth_lp\.tcl|scripts/(enable_table\.py|gate_balance\.(mk|tcl)|gate_balance_damage\.py|power_table\.py)|tests/(cases/gate_balance|lp_rtl|reset_x_gates)/.+)$$' \
+  HELD='^(flow/lp/(activity/.+|cluster/.+|tile/.+|flat/flat_load\.tcl|gates\.tcl|lp\.mk|power\.tcl|rtl\.patch|settings\.mk)|flow/lib/spare_neighbors\.tcl|designs/[^/]+_lp\.json|signoff/[^/]+_lp(\.limits)?\.toml|tools/synth_lp\.tcl|scripts/(enable_table\.py|gate_balance\.(mk|tcl)|gate_balance_damage\.py|power_table\.py)|tests/(cases/gate_balance|lp_rtl|reset_x_gates)/.+)$$' \
   CLOSED='^(flow/lp/(activity|cluster|tile)|tests/cases/gate_balance|tests/lp_rtl|tests/reset_x_gates)/.+$$' \
   FOLDERS='flow/lp designs signoff tools scripts tests/cases/gate_balance tests/lp_rtl tests/reset_x_gates' \
   bash $(GRADE_INPUTS_SCRIPT)
@@ -255,10 +255,10 @@ lp-inputs-check-fault:
 # The limits are held by the lock too, but a change to them also changes what signoff-08 signed off. Its two links
 # to release 1.2's timing scripts are hashed through their targets, which are held here as well, so that a link
 # pointed elsewhere fails.
-P6_INPUTS_COMMIT := 5a318c8
+P6_INPUTS_COMMIT := 562d017
 P6_INPUTS_DIGESTS := tests/cases/p6_inputs/inputs.sha256
 p6_inputs = BUILD_NAME="the six-processor derivative" DIGEST_TARGET=p6-inputs-digest \
-  HELD='^(flow/p6/.+|designs/[^/]+_p6\.json|signoff/[^/]+_p6(\.limits)?\.toml|scripts/(clock_checks\.tcl|cluster_outline\.tcl|flat_timing\.tcl|loop_paths\.tcl|pin_order\.py)|tests/cases/(cluster_outline|pin_order)/.+)$$' \
+  HELD='^(flow/p6/.+|flow/lib/spare_neighbors\.tcl|designs/[^/]+_p6\.json|signoff/[^/]+_p6(\.limits)?\.toml|scripts/(clock_checks\.tcl|cluster_outline\.tcl|flat_timing\.tcl|loop_paths\.tcl|pin_order\.py)|tests/cases/(cluster_outline|pin_order)/.+)$$' \
   CLOSED='^(flow/p6|tests/cases/cluster_outline|tests/cases/pin_order)/.+$$' \
   FOLDERS='flow/p6 designs signoff scripts tests/cases/cluster_outline tests/cases/pin_order' \
   bash $(GRADE_INPUTS_SCRIPT)
