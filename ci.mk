@@ -132,7 +132,7 @@ ci-early-cluster: $(CI_CLUSTER)/$(CLUSTER_DESIGN).v
 
 # Release 1.2's inputs: every file that its build reads for layouts and sign-off, held to its digest at the
 # build commit. The digests are taken from the commit itself, never from the working tree.
-INPUTS_COMMIT := 584b1d2
+INPUTS_COMMIT := 3f3b381
 INPUTS_DIGESTS := eco/rev12/inputs.sha256
 INPUTS_TOOL_DIGESTS := tools/rev12_inputs.sha256
 INPUTS_SCRIPT := scripts/input_digests.sh

@@ -1,4 +1,4 @@
-# Inputs of release 1.2 at commit 584b1d2, written by make inputs-digest (scripts/input_digests.sh)
+# Inputs of release 1.2 at commit 3f3b381, written by make inputs-digest (scripts/input_digests.sh)
 ecd36c26f3012e7c2a1076912b92c6f1942098eb29992710e0526256fd745bec  constraints/cluster_func.sdc
 129f608cdbc6443e99a3a040c14b00c30fc7bc3aa35ff64eb516ba91acf6ea4c  constraints/cluster_integration.sdc
 f3a40b71de82d7a57b9e5b59fbd0686a0be141a559c6ca943bf142821937a519  constraints/cluster_shift.sdc
@@ -42,6 +42,7 @@ c7ced167efce6b727e6755685deff1c0f654997d5225ec5f7924672312d3d1b5  flow/lib/metal
 37a7ee95af017c29acea95c9bbdfb48e0a82277a34b27cffe7242d11eb32d046  flow/lib/route.tcl
 8cb9d96a2ba80408275be952dbf10aa3f6d480d59c24ba23f55b84cfa20c503f  flow/lib/scan.tcl
 2c2367731d0925b76c8de220915a62068c33e005f77bd8dd628c6b343ddd9db6  flow/lib/setup.tcl
+f99dec26e9bb594552c69daf22aa66a38a79e8ade3e405a4bdf2dac76c3a8f2b  flow/lib/spare_neighbors.tcl
 ca0313052966e44a23b16bb2a6c63e96e68be402891a25fd8c38a077fd214608  flow/lib/spares.tcl
 3d79c53d38c26a5af2f2b9cd374c3a0a7ecf60b5137471e58950a8ea9ba3c99a  flow/lib/stream.py
 4445905c49a1933ca084c52e3d6fb08b622b91e5a42dfc53fce113ce92e7f1e7  flow/lib/supply_pins.py
@@ -150,7 +151,7 @@ dc80c2b778ae722c635be578a37c4342677e6b59ebeca5a54ef0496d8a747b04  tests/cases/le
 3087fde74ba44866aa6955c337c1487aa1d6e20f1ef34e91423c3ea947aa5901  tests/cases/lp_rtl/emem_no_write_clock.sed
 0a14cfe8f4d14bf2e201e6b28a6136f9ec0ae4d35b832c284ea4c19e4804cf90  tests/cases/lp_rtl/instr_mem_no_after_write.sed
 5c88596282304903c5839b434cc35354c7b1adc68cd85163745d073bc23b9b75  tests/cases/lp_rtl/instr_mem_no_reset_read.sed
-73f653c9dcc4d2202e59ca665d5b42388bdd8159adcf78e01b00a2f2a8cafd9a  tests/cases/p6_inputs/inputs.sha256
+59f88c8f8d34edff0d942f04f600f8948501227b1a71bc46fd3faa177abdccfe  tests/cases/p6_inputs/inputs.sha256
 fa91233b94317adaea973bf533ef5f69fbadbf1e296411d0f080d0338198615c  tests/cases/p6_inputs/sequencer_region.sed
 e7a019dfd1b3c1ca3730d51c91ca9b67fab56f4ca1d816601da992f83fce44c7  tests/cases/pin_order/clk_ring_low.sed
 f92b4d949edac44481960dee54fee3beaceb0925f9628630665921c5665ca0ac  tests/cases/pins_equal/clk_ring_north.pl
