@@ -971,7 +971,9 @@ wrong values, an ``OVERRUN`` error or a tile that waits for ever.
   read.
 * A cut net sent by a step is used at least 14 ``clk_core`` cycles later. That
   holds for one flit per tile per two steps. Each further flit queued ahead
-  of it adds 2 cycles.
+  of it adds 2 cycles, and so does each flit from another tile or a link that
+  the destination's crossbar output grants ahead of it. Schedule link inputs
+  for a tile away from the steps at which its cut nets arrive.
 * A memory read's response is used at least 17 ``clk_core`` cycles after the
   step that issues it. That holds while the arbiter grants no other request
   ahead of it. Each request granted ahead of it adds 2 cycles, or 4 for a write
