@@ -94,3 +94,9 @@ tile-38,tile-dm-13,7_final,174.9,0.0,10.7,0,0,7698.9
 cluster-39,cluster-dm-13,7_final,159.9,0.0,10.0,0,0,118817
 rev13-record-tile,tile-rev13,signoff,166.5,0.0,12.4,0,0,7698.9
 rev13-record-cluster,cluster-rev13,signoff,97.7,0.0,11.0,0,0,118817
+cluster-40,cluster-lp-13,7_final,73.5,0.0,10.3,0,0,118817
+cluster-41,cluster-p6-13,7_final,108.8,0.0,13.3,0,0,161204
+1ghz13-record-tile,tile-1ghz-13,signoff,66.3,0.0,11.5,0,0,7698.9
+1ghz13-record-cluster,cluster-1ghz-13,signoff,71.1,0.0,11.0,0,0,118817
+signoff-10-tile,tile-rev13,signoff,166.5,0.0,12.4,0,0,7698.9
+signoff-10-cluster,cluster-rev13,signoff,97.7,0.0,11.0,0,0,118817

@@ -1,0 +1,99 @@
+rev13-signoff: the other builds on release 1.3, recording runs and own checks
+=============================================================================
+
+Whole sign-off runs with ``--record`` wrote each build's rows of ``runs/signoff.csv`` on its release 1.3 layouts,
+one run at a time, at twelve threads (``make GRADE=X SIGNOFF_FLAGS=--record signoff-tile signoff-cluster``). The
+project's own checks of each build ran beside them (``make GRADE=X own-checks`` with the build's list, less
+``lp-power-table``, which reads the low-power sign-off reports). None of these runs applies the release bars,
+which need a run of their own against the recorded rows; the release runs from a clean checkout were not made.
+
+Spare groups beside the logic
+-----------------------------
+
+The first own checks of the low-power and six-processor clusters on 1.3 failed the spare check:
+
+::
+
+   spares cluster: FAIL: every one of 26221 logic cells within 25 um of a group (farthest 32.98 um, load_slew4709)
+   spares cluster: FAIL: every one of 22112 logic cells within 25 um of a group (farthest 29.35 um, rebuffer2928)
+
+Groups are placed at the center of every grid square that holds logic after the first global placement. In
+the low-power cluster the incremental placement after the spares moved east gearbox flops into an empty
+square at the east edge (254 to 257 um, 285 um), and repair put their slew buffer beside them. In the
+six-processor cluster a repair buffer landed in an empty square between the SRAMs. ``flow/lib/spare_neighbors.tcl``
+now puts a marker cell in every empty square next to the logic while the groups are placed and removes it
+after, and both builds source it (commits c83de42 and 562d017). Squares under the tiles have no room and are
+skipped, as the log says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Groups before / after
+     - Farthest logic cell before / after
+     - Final stage after, setup / hold
+   * - Low-power (cluster-40)
+     - 84 / 88
+     - 32.98 / 16.97 um
+     - +73.5 / +10.3 ps, no overflow, no router violation
+   * - Six-processor (cluster-41)
+     - 72 / 77
+     - 29.35 / 21.54 um
+     - +108.8 / +13.3 ps, no overflow, no router violation
+
+The low-power cluster rebuilt after the script moved to ``flow/lib`` equals the one before, DEF for DEF. The
+other builds keep their groups. Their clusters pass with 21.51 um (850 MHz) and 24.83 um (1 GHz grade, a
+flop of the east gearbox), the latter 0.17 um inside the plan's 25 um.
+
+The low-power tile and cluster were also rebuilt once by date before this, because the workload dump that
+synthesis reads was older than the bench of commit 5a318c8. The tile's final stage gives the figures of tile-36.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Layouts
+     - Recording runs
+     - Setup / hold, tile and cluster (sign-off)
+     - Own checks
+   * - 1 GHz grade
+     - tile-35, cluster-36
+     - SIGNOFF PASS tile_1ghz 28 checks, cluster_1ghz 30
+     - +66.3 / +11.5 ps, +71.1 / +11.0 ps
+     - PASS
+   * - Low-power build
+     - tile-36, cluster-40
+     - not yet
+     -
+     - PASS
+   * - Six-processor derivative
+     - tile-37, cluster-41
+     - not yet
+     -
+     - PASS
+
+.. list-table:: Own checks (slow corner for setup, fast for hold)
+   :header-rows: 1
+
+   * - Figure
+     - 1 GHz grade
+     - Low-power build
+     - Six-processor derivative
+   * - Clock-pair tables: tile alone, cluster on the tile's model, flat cluster
+     - +59.7 / +11.7, +67.4 / +11.6, +34.5 / +11.6 ps
+     - +74.6 / +16.2, +70.3 / +10.3, +63.1 / +10.3 ps
+     - +73.2 / +10.6, +108.8 / +13.3, +73.2 / +10.6 ps
+   * - Insertion from ``clk_core``, skew within it, skew at crossings
+     - 400.5, 50.0, 37.4 ps
+     - 484.0, 59.3, 48.0 ps
+     - 450.1, 62.2, 47.2 ps
+   * - SLVT share of the cluster's cells
+     - 3.2% of 148,950
+     - 0.5% of 151,690
+     - 0.8% of 189,628
+
+Other figures of the 1 GHz grade's recording runs: 17.144 and 157.748 mW at the workload (typical corner,
+estimate), IR drop 0.25% and 0.56%, mutants 29/30 and 17/20 (tile), 29/30 and 18/20 (cluster).
