@@ -97,3 +97,44 @@ Results
 
 Other figures of the 1 GHz grade's recording runs: 17.144 and 157.748 mW at the workload (typical corner,
 estimate), IR drop 0.25% and 0.56%, mutants 29/30 and 17/20 (tile), 29/30 and 18/20 (cluster).
+
+Deep-memory derivative: reset_ring from random starts
+-----------------------------------------------------
+
+The failure of ``runs/dm-record.rst`` was traced with a probe bound into the derivative's RTL bench, started with
+``+verilator+rand+reset+2`` and seed 2. Slots 1 and 5, for which tiles 5 and 2 waited, carry cut nets from tiles
+1 and 5, not memory responses. In design cycle 5 tile 1's flit for tile 5 reached crossbar input 1 in the net
+cycle in which the bench's west input flit for tile 5 reached input 8, and output 5 granted input 8; in the next
+net cycle the east input flit for tile 5 reached input 9 and was granted too. Tile 1's net arrived two net cycles
+(4 ``clk_core`` cycles) late, past the 2 spare cycles of the 14-cycle budget, tile 5 waited at step 56, sent its
+step 84 net late, and tile 2 waited at step 98. The reference model counts only the sender's own queue, so it
+allows no wait. The release 1.3 bench without the derivative, with the same probe, sees the same input flits one
+net cycle ahead of tile 1's, so no output meets two requests; the derivative's start, which first waits for the
+end of the memory sweep, moves the tiles' phase against the net and link clocks. The emulated-memory pipeline
+registers without reset play no part: every use is gated by a reset valid bit.
+
+The RTL does as the crossbar section of *Yampah-LEC interface* states, and the compiler rule did not count
+flits from other inputs granted ahead at the destination's output. The rule now counts them, and
+``test_reset_ring`` in the derivative's bench patch sends each design cycle's link inputs only once tile 7 has
+reached step 98 of the previous design cycle, where the last cut net of its program is used (commit b0ca8a6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - RTL bench, ``reset_ring``, random start, seeds 2 and 3
+     - FAIL (``ring read node 2 register 2: read 00000004``)
+     - PASS
+   * - RTL bench, seeds 1 and 4 to 10, and the default start
+     - PASS (seeds 1, 4, 5, 6 and the default start)
+     - PASS
+   * - Sign-off command, ``tile_dm --only bench,gatesim``
+     - gatesim 22 of 24 (dm-record)
+     - bench 16 of 16, gatesim 24 of 24; failed only on the pending row, which was removed
+
+The RTL bench runs were built at ``-O0``. Not tried: the other workload-based runs at random starts, which keep
+the bench's default input timing and may meet the same contention at other phases. The model holds memory read
+responses to the grant plus 14 cycles, where the interface gives 17 from the issuing step; that gap did not act
+here, since the program reads each response 100 steps after it.
