@@ -66,9 +66,9 @@ Results
      - PASS
    * - Low-power build
      - tile-36, cluster-40
-     - not yet
-     -
-     - PASS
+     - SIGNOFF PASS tile_lp 28 checks, cluster_lp 30
+     - +86.6 / +15.0 ps, +77.8 / +10.7 ps
+     - PASS, with ``lp-power-table`` after the recording runs
    * - Six-processor derivative
      - tile-37, cluster-41
      - not yet
@@ -97,6 +97,8 @@ Results
 
 Other figures of the 1 GHz grade's recording runs: 17.144 and 157.748 mW at the workload (typical corner,
 estimate), IR drop 0.25% and 0.56%, mutants 29/30 and 17/20 (tile), 29/30 and 18/20 (cluster).
+The low-power build's: 11.680 and 107.731 mW at the workload, IR drop 0.31% and 0.38%, mutants 29/30 and 16/20
+(tile), 28/30 and 18/20 (cluster).
 
 Deep-memory derivative: reset_ring from random starts
 -----------------------------------------------------
@@ -131,6 +133,9 @@ reached step 98 of the previous design cycle, where the last cut net of its prog
      - PASS (seeds 1, 4, 5, 6 and the default start)
      - PASS
    * - Sign-off command, ``tile_dm --only bench,gatesim``
+     - gatesim 22 of 24 (dm-record)
+     - bench 16 of 16, gatesim 24 of 24; failed only on the pending row, which was removed
+   * - Sign-off command, ``cluster_dm --only bench,gatesim``
      - gatesim 22 of 24 (dm-record)
      - bench 16 of 16, gatesim 24 of 24; failed only on the pending row, which was removed
 

@@ -100,3 +100,5 @@ cluster-41,cluster-p6-13,7_final,108.8,0.0,13.3,0,0,161204
 1ghz13-record-cluster,cluster-1ghz-13,signoff,71.1,0.0,11.0,0,0,118817
 signoff-10-tile,tile-rev13,signoff,166.5,0.0,12.4,0,0,7698.9
 signoff-10-cluster,cluster-rev13,signoff,97.7,0.0,11.0,0,0,118817
+lp13-record-cluster,cluster-lp-13,signoff,77.8,0.0,10.7,0,0,118817
+lp13-record-tile,tile-lp-13,signoff,86.6,0.0,15.0,0,0,7698.9

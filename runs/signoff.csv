@@ -51,19 +51,19 @@ cluster_dm,wire_length_um,317314
 cluster_lp,bench_cut_net_clocks,12
 cluster_lp,bench_design_cycle_clocks,256
 cluster_lp,bench_workload_start_ns,47700
-cluster_lp,cell_area_um2,3691.52
+cluster_lp,cell_area_um2,3824.93
 cluster_lp,core_area_um2,47747.4
 cluster_lp,die_area_um2,118817
 cluster_lp,excepted_endpoints,268
 cluster_lp,exceptions,18
-cluster_lp,hold_slack_ns,0.011735
+cluster_lp,hold_slack_ns,0.010746
 cluster_lp,max_delays_ns,6.1765
 cluster_lp,period_ns,1.1765
-cluster_lp,power_mw,105.941
-cluster_lp,setup_slack_ns,0.111416
-cluster_lp,synth_cells,16102
-cluster_lp,timed_endpoints,20038
-cluster_lp,wire_length_um,316916
+cluster_lp,power_mw,107.731
+cluster_lp,setup_slack_ns,0.077764
+cluster_lp,synth_cells,18482
+cluster_lp,timed_endpoints,20034
+cluster_lp,wire_length_um,323024
 cluster_p6,bench_cut_net_clocks,12
 cluster_p6,bench_design_cycle_clocks,256
 cluster_p6,bench_workload_end_ns,135502
@@ -165,19 +165,19 @@ tile_dm,wire_length_um,117468
 tile_lp,bench_cut_net_clocks,12
 tile_lp,bench_design_cycle_clocks,256
 tile_lp,bench_workload_start_ns,47700
-tile_lp,cell_area_um2,2167.71
+tile_lp,cell_area_um2,2176.68
 tile_lp,core_area_um2,7302.6
 tile_lp,die_area_um2,7698.94
-tile_lp,excepted_endpoints,896
+tile_lp,excepted_endpoints,900
 tile_lp,exceptions,12
-tile_lp,hold_slack_ns,0.012795
+tile_lp,hold_slack_ns,0.014994
 tile_lp,max_delays_ns,6.1765
 tile_lp,period_ns,1.1765
-tile_lp,power_mw,11.5701
-tile_lp,setup_slack_ns,0.105747
-tile_lp,synth_cells,13440
+tile_lp,power_mw,11.6798
+tile_lp,setup_slack_ns,0.086595
+tile_lp,synth_cells,13479
 tile_lp,timed_endpoints,8906
-tile_lp,wire_length_um,118320
+tile_lp,wire_length_um,118626
 tile_p6,bench_cut_net_clocks,12
 tile_p6,bench_design_cycle_clocks,256
 tile_p6,bench_workload_end_ns,135502
