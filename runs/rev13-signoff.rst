@@ -71,8 +71,8 @@ Results
      - PASS, with ``lp-power-table`` after the recording runs
    * - Six-processor derivative
      - tile-37, cluster-41
-     - not yet
-     -
+     - SIGNOFF PASS tile_p6 28 checks; cluster_p6 not run (stopped at its start, at the end of the session)
+     - +89.0 / +10.4 ps (tile)
      - PASS
 
 .. list-table:: Own checks (slow corner for setup, fast for hold)
@@ -97,7 +97,8 @@ Results
 
 Other figures of the 1 GHz grade's recording runs: 17.144 and 157.748 mW at the workload (typical corner,
 estimate), IR drop 0.25% and 0.56%, mutants 29/30 and 17/20 (tile), 29/30 and 18/20 (cluster).
-The low-power build's: 11.680 and 107.731 mW at the workload, IR drop 0.31% and 0.38%, mutants 29/30 and 16/20
+The six-processor tile's: 23.330 mW, IR drop 0.23%, mutants 29/30 and 17/20; its run took 100 minutes
+beside CI (ci-10). The low-power build's: 11.680 and 107.731 mW at the workload, IR drop 0.31% and 0.38%, mutants 29/30 and 16/20
 (tile), 28/30 and 18/20 (cluster).
 
 Deep-memory derivative: reset_ring from random starts

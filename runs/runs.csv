@@ -102,3 +102,4 @@ signoff-10-tile,tile-rev13,signoff,166.5,0.0,12.4,0,0,7698.9
 signoff-10-cluster,cluster-rev13,signoff,97.7,0.0,11.0,0,0,118817
 lp13-record-cluster,cluster-lp-13,signoff,77.8,0.0,10.7,0,0,118817
 lp13-record-tile,tile-lp-13,signoff,86.6,0.0,15.0,0,0,7698.9
+p613-record-tile,tile-p6-13,signoff,89.0,0.0,10.4,0,0,10715

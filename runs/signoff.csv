@@ -182,19 +182,19 @@ tile_p6,bench_cut_net_clocks,12
 tile_p6,bench_design_cycle_clocks,256
 tile_p6,bench_workload_end_ns,135502
 tile_p6,bench_workload_start_ns,132811
-tile_p6,cell_area_um2,2930.32
+tile_p6,cell_area_um2,2928.04
 tile_p6,core_area_um2,10246.5
 tile_p6,die_area_um2,10715
-tile_p6,excepted_endpoints,896
+tile_p6,excepted_endpoints,900
 tile_p6,exceptions,12
-tile_p6,hold_slack_ns,0.013433
+tile_p6,hold_slack_ns,0.01042
 tile_p6,max_delays_ns,6.1765
 tile_p6,period_ns,1.1765
-tile_p6,power_mw,23.2983
-tile_p6,setup_slack_ns,0.103603
-tile_p6,synth_cells,18279
-tile_p6,timed_endpoints,11208
-tile_p6,wire_length_um,224421
+tile_p6,power_mw,23.3303
+tile_p6,setup_slack_ns,0.089009
+tile_p6,synth_cells,18266
+tile_p6,timed_endpoints,11212
+tile_p6,wire_length_um,202006
 tile_rev12,bench_cut_net_clocks,12
 tile_rev12,bench_design_cycle_clocks,256
 tile_rev12,bench_workload_start_ns,47700
