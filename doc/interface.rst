@@ -925,7 +925,9 @@ stops one design cycle behind the others holds them back, because their late
 sends wait for ``cycle_go`` and their memory requests wait for its cycle
 marker, so they never reach step 255. After the broadcast, read each tile's
 ``STATUS``. While some tiles still run, or the stopped tiles' ``CYCLES``
-differ, take the lowest ``CYCLES`` of the stopped tiles. If no tile runs, or a
+differ, take the lowest ``CYCLES`` of the stopped tiles. Count each tile's
+design cycles from its ``CYCLES`` when the tiles were started, since a tile that
+ran alone before has a higher count. If no tile runs, or a
 running tile's ``CYCLES`` is that high or higher, write ``CONTROL`` to 0x5 in
 each stopped tile at the lowest count, so that it runs exactly one more design
 cycle. A running tile whose ``CYCLES`` is lower is still completing a design
