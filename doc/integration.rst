@@ -880,6 +880,13 @@ die, and the tile keeps its outline and ports. The repairs are:
   The stop over the ring therefore ends at every ring speed.
 - In a link reset the crossbar keeps its east flits, so nothing is lost and
   ``EAST_LOST`` stays 0 when the port's buffers are empty as the reset begins.
+- East cycle markers carry the design cycle's count modulo 4 (bit 26 holds its
+  bit 1), the east port keeps the count of the last marker received through a
+  link reset, and after a link reset it sends the marker of its present count
+  once the count has risen since the core reset. A link reset that takes a
+  marker in either direction therefore no longer leaves two clusters waiting
+  for each other. Both ends of an east link must carry this repair: a cluster
+  of release 1.3 built before it (build 9dd1bdd) sends bit 26 as 0.
 
 .. list-table:: What software reads
    :header-rows: 1

@@ -492,8 +492,10 @@ has destination 14 or 15.
 
 A cycle marker (destination 14) travels only on the west and east links. Bit 27
 holds the parity of the design cycle that every tile of the sending cluster
-enabled in its ``BARRIER_MASK`` has started, and bits 26:0 are 0. A marker
-takes a credit like any flit, but it never enters the crossbar.
+enabled in its ``BARRIER_MASK`` has started. On the east link bit 26 holds bit
+1 of that design cycle's count, so that bits 26 and 27 give the count modulo 4,
+and bits 25:0 are 0; on the west link bits 26:0 are 0. A marker takes a credit
+like any flit, but it never enters the crossbar.
 
 Memory request, 32 bits, formed from the memory request register ``M``:
 
@@ -586,11 +588,12 @@ barrier. A tile left out of ``BARRIER_MASK`` always sees ``cycle_go`` high and
 holds no other tile back.
 
 The neighbors take part through cycle markers on the west and east links. The
-barrier also keeps a local parity, which flips when every tile enabled in bits
-7:0 of ``BARRIER_MASK`` has flipped, whatever the neighbors do. With no bit of
-``TILES`` set, the local parity never changes, so after a core reset it stays 0
-and no marker is sent. Each link port owes one marker for every change of the
-local parity and sends the markers in order, each with its own parity, as soon
+barrier also keeps a local count, whose bit 0 is the local parity, which rises
+by one when every tile enabled in bits 7:0 of ``BARRIER_MASK`` has flipped,
+whatever the neighbors do. With no bit of ``TILES`` set, the local count never
+changes, so after a core reset it stays 0 and no marker is sent. Each link port
+owes one marker for every rise of the local count and sends the markers in
+order, each with its own parity and, on the east link, its own count, as soon
 as the link has a free slot and a credit: the west port when no flit waits, the
 east port as the second flit of a word (flit 1), behind an empty flit 0 when no
 flit waits. With the neighbor enabled at both ends of the link, a port owes at
@@ -602,14 +605,18 @@ the markers received from the west and from the east ahead of the cluster
 parity, up to two, and a neighbor with a marker counted counts as flipped when
 bit 8 (west) or bit 9 (east) of ``BARRIER_MASK`` is set. A neighbor one or two
 design cycles ahead therefore counts as flipped, and each flip of the cluster
-parity uses one marker of each enabled neighbor. So
+parity uses one design cycle counted of each enabled neighbor. So
 with both bits set, a tile of one cluster can start design cycle ``d + 2`` only
 when every enabled tile of its neighbors has started ``d + 1``, and a tile
 stopped over the ring holds its neighbors back as it holds its own cluster. A
-port owes no marker after a reset of its link, and a port whose local parity is
-1 then sends a marker again. After a link reset of the east port, the first
-marker received from the east counts only when the last marker counted from it
-had parity 0, so a marker sent again is not counted twice.
+reset of the east port's link takes any marker that it holds or that the link
+holds in either direction. After it, the east port owes one marker, that of the
+present local count, once the local count has risen since the core reset, and
+none before. The east port keeps the count of the last marker received through
+a link reset, and the barrier counts each east marker as the design cycles from
+that count to its own: none for a marker sent again, and two for a marker that
+follows one that the reset took. So a link reset neither loses a neighbor's
+flip nor counts one that the neighbor did not make.
 
 West port
 ---------

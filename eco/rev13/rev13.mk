@@ -1,7 +1,8 @@
 # Release 1.3 sources
 
-# Release 1.3 repairs release 1.2's RTL and extends its bench; every build of 1.3 starts from this copy
-REV13_PATCHES := eco/rev13/rtl.patch eco/rev13/tb.patch
+# Release 1.3 repairs release 1.2's RTL and extends its bench; every build of 1.3 starts from this copy. The link
+# marker patches count east cycle markers modulo 4 through a link reset, with the bench's cases of it.
+REV13_PATCHES := eco/rev13/rtl.patch eco/rev13/tb.patch eco/rev13/link_marker_rtl.patch eco/rev13/link_marker_tb.patch
 REV13_SRC := build/rev13/src
 REV13_RTL_DIR := $(REV13_SRC)/rtl
 REV13_TB_DIR := $(REV13_SRC)/tb
