@@ -16,3 +16,9 @@ release-rev13:
 
 rev13-layouts:
 	@$(MAKE) --no-print-directory GRADE=rev13 tile cluster-tile-views cluster cluster-views
+
+# Cluster stages follow the release's own design scripts too
+ifeq ($(GRADE),rev13)
+$(CLUSTER_RESULTS)/2_floorplan.odb: flow/rev13/cluster/floorplan.tcl flow/rev13/cluster/scan.tcl
+$(CLUSTER_RESULTS)/4_1_gplace.odb: flow/rev13/cluster/scan.tcl flow/lib/spare_neighbors.tcl
+endif

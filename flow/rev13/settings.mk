@@ -17,7 +17,7 @@ PNR_THREADS := 7
 SYNTH_THREADS := 7
 override CLUSTER_THREADS := 7
 
-# Cluster design scripts: release 1.2's, with the pins placed where release 1.2 has them, so that 1.3 drops into
-# 1.2's place on the die
-override CLUSTER_DESIGN_DIR := flow/1ghz/cluster
+# Cluster design scripts: the 1 GHz grade's, which are release 1.2's with the pins placed where release 1.2 has
+# them, so that 1.3 drops into 1.2's place on the die, and spare groups beside the logic too
+override CLUSTER_DESIGN_DIR := flow/rev13/cluster
 export CLUSTER_PINS := flow/1ghz/cluster/pins.tsv

@@ -1,0 +1,2 @@
+# Cluster constraints for the flow of release 1.3, as in the 1 GHz grade
+source flow/1ghz/cluster/setup.tcl
