@@ -100,19 +100,19 @@ cluster_rev12,wire_length_um,321207
 cluster_rev13,bench_cut_net_clocks,12
 cluster_rev13,bench_design_cycle_clocks,256
 cluster_rev13,bench_workload_start_ns,47700
-cluster_rev13,cell_area_um2,3552.55
+cluster_rev13,cell_area_um2,3552.36
 cluster_rev13,core_area_um2,47747.4
 cluster_rev13,die_area_um2,118817
 cluster_rev13,excepted_endpoints,268
 cluster_rev13,exceptions,18
-cluster_rev13,hold_slack_ns,0.010968
+cluster_rev13,hold_slack_ns,0.010781
 cluster_rev13,max_delays_ns,6.1765
 cluster_rev13,period_ns,1.1765
-cluster_rev13,power_mw,144.707
-cluster_rev13,setup_slack_ns,0.097715
-cluster_rev13,synth_cells,15675
-cluster_rev13,timed_endpoints,19892
-cluster_rev13,wire_length_um,325030
+cluster_rev13,power_mw,144.723
+cluster_rev13,setup_slack_ns,0.128561
+cluster_rev13,synth_cells,15535
+cluster_rev13,timed_endpoints,19900
+cluster_rev13,wire_length_um,326319
 tile,bench_cut_net_clocks,12
 tile,bench_design_cycle_clocks,256
 tile,bench_workload_start_ns,47700
