@@ -913,18 +913,21 @@ outlines and pins. The resolved constraints now hold each mode's case values as
 signed off, ``scan_en`` at 0 in ``func`` and at 1 in ``shift``.
 
 Release 1.3 at 850 MHz is signed off with the release bars at both levels
-(run signoff-10). Its timing, power and IR-drop figures are within 1% of
-release 1.2's or better: setup and hold slack of +166.5 and +12.4 ps in the
-tile and +97.7 and +11.0 ps in the cluster, and 144.71 mW per cluster at the
-workload (an estimate on typical SRAM models) against 1.2's 145.14 mW. The chip
-budget below rests on release 1.2's sustained figures, and release 1.3's
-sustained power has not been measured.
+with the link-marker repair (run signoff-11, build bd4871e), and that build
+supersedes the first release of 1.3 (signoff-10, build 9dd1bdd). Its timing,
+power and IR-drop figures are within 1% of release 1.2's or better: setup and
+hold slack of +166.5 and +12.4 ps in the tile and +128.6 and +10.8 ps in the
+cluster, and 144.72 mW per cluster at the workload (an estimate on typical
+SRAM models) against 1.2's 145.14 mW. The chip budget below rests on release
+1.2's sustained figures, and release 1.3's sustained power has not been
+measured.
 
 The 1 GHz grade, the low-power build and both derivatives build from 1.3's
 sources too, and read ``REVISION`` 0x13. The sections below give their figures
-as signed off on release 1.2. On 1.3 the 1 GHz grade and the low-power build
-pass the sign-off command at both levels in recording runs, and neither is
-released yet. The repository's README gives the state of each build.
+as signed off on release 1.2. On 1.3 before the link-marker repair the 1 GHz
+grade and the low-power build passed the sign-off command at both levels in
+recording runs; none of them is signed off or released with the repair. The
+repository's README gives the state of each build.
 
 1 GHz grade
 ~~~~~~~~~~~
