@@ -43,10 +43,10 @@ own (``make GRADE=... spare-check``).
      - PASS 21.50 um (tile 10.56 um)
      - bp614: 16 of 16 (twelve runs 82 s together, beside other runs)
    * - Deep-memory derivative
-     - cluster-47, not made
-     - global route: +149.5 / +12.0 ps
-     - 1 track on 1 gcell edge after repair; detailed routing not started
-     - not run
+     - cluster-47 not made (abaee78); cluster-48 (the commit that adds the strip below)
+     - cluster-47 at global route: +149.5 / +12.0 ps; cluster-48: +120.7 / +10.2 ps
+     - cluster-47: 1 track on 1 gcell edge after repair, detailed routing not started; cluster-48: 0, 0
+     - cluster-48: PASS 22.81 um (tile 10.52 um)
      - bdm14: 16 of 16 after the mend below (twelve runs 64 s together)
 
 Release 1.3 at 850 MHz
@@ -70,6 +70,22 @@ release bench's link reset does, and the second check (bdm14) passed 16 of 16.
 The cluster's global route ended with one gcell edge on M6 over its capacity by one track, at (213.75, 201.78) um,
 after the repairs of that stage: the nets there are two east inputs (``east_in_data[0]``, ``east_in_data[32]``),
 the buffers that repair put on such inputs, and two nets of the east gearbox. Before the repairs the route had no
-overflow. The flow stops a route with overflow ahead of detailed routing, so the layout is not made. One trial
-with M6's capacity adjustment at 5% instead of 10% gave the same overflow and was set aside; its database stays
-in the build folder only. The cause at that point, and its remedy, are open.
+overflow. The flow stops a route with overflow ahead of detailed routing, so the layout (cluster-47) was not made.
+One trial with M6's capacity adjustment at 5% instead of 10% gave the same overflow and was set aside.
+
+The cause: 131 of the 132 cells on the east port nets stood at x = 210 to 220 um, west of the east bank SRAM
+(x = 214.5 to 234.8 um), while the east pins stand at the die edge (x = 272.4 um) and the east gearbox's logic
+east of the SRAM. The port buffers that placement adds stay in no group, and the legalizer keeps such cells out
+of every region; east of that SRAM each row lies in the east gearbox's region or the east port's, so the
+legalizer put each port buffer at the nearest free row, west of the SRAM (``input2943`` at x = 211.8 um right
+after the buffers were added). Each east port net then crossed the SRAM twice, on M6, the only horizontal layer
+over it, and repair added buffer chains to those long nets at the SRAM's west edge. The tightest area of the
+route lay over that SRAM, at 121% of what detailed routing can fill.
+
+The remedy: the east port region leaves a strip of 2 um along the east die edge to the port buffers
+(``DM_PORT_BUFFER_STRIP`` in ``flow/dm/settings.mk``, applied in ``flow/dm/cluster/regions.tcl``); the port
+registers keep the other 14 um of the region. cluster-48, laid out with it from the floorplan on, routed with 0
+overflow before and after the repairs, its tightest area at 84% (over the north tile strip, away from the SRAMs),
+M6 demand of 131,415 against 169,907 and a global route of 370,215 um against 406,696 um; the repairs added
+1,992 buffers (3,291 before) and 816 hold buffers (455 before). Detailed routing ended with 0 violations, the
+final stage at +120.7 / +10.2 ps, and the spare check passed at 22.81 um (62 of 62 groups whole).

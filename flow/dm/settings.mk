@@ -50,7 +50,9 @@ DM_SRAM_CHANNEL ?= 20
 DM_SRAM_ORIENTATIONS ?= MY R0 MY R0
 # Levels of logic in front of a gearbox's registers that join its region
 DM_CONE_DEPTH ?= 8
-export DM_SRAM_PAIRS DM_SRAM_CHANNEL DM_SRAM_ORIENTATIONS DM_CONE_DEPTH
+# Width of the strip along the east die edge that the east port region leaves to the port buffers, um
+DM_PORT_BUFFER_STRIP ?= 2
+export DM_SRAM_PAIRS DM_SRAM_CHANNEL DM_SRAM_ORIENTATIONS DM_CONE_DEPTH DM_PORT_BUFFER_STRIP
 
 # Constraints: release 1.2's, with the 10% derate of a typical-only view on the new SRAM
 override CLUSTER_SDC := constraints/dm/cluster_func.sdc

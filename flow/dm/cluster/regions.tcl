@@ -66,3 +66,15 @@ dict for {name box} $boxes {
   set cone [cone_of [cells_under u_$name/] $env(DM_CONE_DEPTH)]
   guide_region $name [list $box] [concat $members $cone]
 }
+
+# Port buffers, which placement adds later in no group, need free rows near their pins. East of the east SRAM every
+# row lies in the gearbox's or the east port's region, and the legalizer keeps cells of no group out of regions,
+# so the east port region leaves a strip along the die edge to them. Without it each east port buffer stood west of
+# the SRAM, and each east port net crossed the SRAM twice on M6.
+set group [$block findGroup east]
+set members [$group getInsts]
+set region [$group getRegion]
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
+guide_region east [list [list [expr {$die_width - $depth}] $band_bottom \
+  [expr {$die_width - $env(DM_PORT_BUFFER_STRIP)}] $band_top]] $members
