@@ -103,3 +103,14 @@ signoff-10-cluster,cluster-rev13,signoff,97.7,0.0,11.0,0,0,118817
 lp13-record-cluster,cluster-lp-13,signoff,77.8,0.0,10.7,0,0,118817
 lp13-record-tile,tile-lp-13,signoff,86.6,0.0,15.0,0,0,7698.9
 p613-record-tile,tile-p6-13,signoff,89.0,0.0,10.4,0,0,10715
+cluster-42,cluster-rev13-lm,7_final,129.9,0.0,11.3,0,0,118817
+cluster-43,cluster-1ghz-lm,7_final,43.5,0.0,10.4,0,0,118817
+cluster-44,cluster-lp-lm,7_final,46.7,0.0,10.2,0,0,118817
+cluster-45,cluster-rev13-lm,7_final,128.5,0.0,12.2,0,0,118817
+cluster-46,cluster-p6-lm,7_final,111.5,0.0,11.3,0,0,161204
+cluster-47,cluster-dm-lm,6_1_groute,149.5,0.0,12.0,1,,
+link-record-tile,tile-rev13,signoff,166.5,0.0,12.4,0,0,7698.9
+link-record-cluster,cluster-rev13-lm,signoff,128.6,0.0,10.8,0,0,118817
+signoff-11-tile,tile-rev13,signoff,166.5,0.0,12.4,0,0,7698.9
+signoff-11-cluster,cluster-rev13-lm,signoff,128.6,0.0,10.8,0,0,118817
+cluster-48,cluster-dm-lm,7_final,120.7,0.0,10.2,0,0,118817
