@@ -89,3 +89,8 @@ overflow before and after the repairs, its tightest area at 84% (over the north 
 M6 demand of 131,415 against 169,907 and a global route of 370,215 um against 406,696 um; the repairs added
 1,992 buffers (3,291 before) and 816 hold buffers (455 before). Detailed routing ended with 0 violations, the
 final stage at +120.7 / +10.2 ps, and the spare check passed at 22.81 um (62 of 62 groups whole).
+
+The derivative's own checks (``DM_OWN_CHECKS`` of ``flow/dm/checks.mk``, with their fault cases) then passed on
+cluster-48 in the working checkout (``make GRADE=dm own-checks``): the flat cluster's worst setup in ``func`` at
+SS is +45.8 ps and the cluster on the tile's model +75.9 ps; the clock checks give an insertion of 390.3 ps from
+``clk_core`` (limit 710 ps), a skew of 38.9 ps within it, and SLVT cells 0.4% of 149,664.
