@@ -45,3 +45,60 @@ change for it. The cluster's rows changed in cell area, hold and setup slack, po
 bench check took the link-marker cases (16 of 16); its mutant survivors are those of release 1.2's kinds: a
 divider's clear term (16) and the net edge as the condition of a tile's response data and receive-ready loads (93,
 105).
+
+1 GHz grade
+-----------
+
+The sign-off command with ``--record`` on the grade's layouts in the working checkout (cluster-43, and the tile
+whose inputs are unchanged since its recording run on 1.3), at commit f261c37. The first run was the cluster's
+alone (``signoff run signoff/cluster_1ghz.toml --record -j 12``). Its power, IR-drop and levels checks could not
+run, because the build folder held no whole run of the grade's tile for them to read:
+
+::
+
+   ERROR power        0 of 1 items passed, 2169 s
+           error run: macro.report: there is no file build/signoff/tile_1ghz/report.json
+   SIGNOFF FAIL cluster_1ghz (not signed off): 27 passed; failed: power, ir, levels; not applicable: antenna, rebuilt, faults, record
+
+Its other fifteen figures were written, and it dropped the cluster's power row. The tile's whole run followed
+(``signoff run signoff/tile_1ghz.toml --record -j 14``), then the cluster's three missing checks alone with
+``--only power,ir,levels --record``, which renewed the power row:
+
+::
+
+   SIGNOFF PASS tile_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  power        4 of 4 items passed, 899 s
+   PASS  ir           2 of 2 items passed, 1460 s
+   PASS  levels       1 of 1 items passed, 0 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile_1ghz
+     - cluster_1ghz
+     - recording runs on 1.3 before the repair (tile, cluster)
+   * - setup / hold slack
+     - +66.3 / +11.5 ps
+     - +58.2 / +14.1 ps
+     - +66.3 / +11.5 ps, +71.1 / +11.0 ps
+   * - power at the workload (typical, estimate)
+     - 17.144 mW
+     - 157.77 mW
+     - 17.144 mW, 157.75 mW
+   * - IR drop, VDD
+     - 0.25%
+     - 0.56%
+     -
+   * - mutants caught, all / control
+     - 29 of 30, 17 of 20
+     - 29 of 30, 18 of 20
+     -
+   * - cell area
+     - 2120.6 um2
+     - 3681.7 um2
+     - 2120.6 um2, 3604.8 um2
+
+The tile's sixteen figures equal its rows, so ``runs/signoff.csv`` did not change for it. The cluster's rows
+changed in cell area, hold and setup slack, power, synthesized cells, timed endpoints and wire length. The
+cluster's bench check took the link-marker cases (16 of 16).

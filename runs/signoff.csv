@@ -18,19 +18,19 @@ cluster,wire_length_um,321207
 cluster_1ghz,bench_cut_net_clocks,12
 cluster_1ghz,bench_design_cycle_clocks,256
 cluster_1ghz,bench_workload_start_ns,40537
-cluster_1ghz,cell_area_um2,3604.82
+cluster_1ghz,cell_area_um2,3681.73
 cluster_1ghz,core_area_um2,47747.4
 cluster_1ghz,die_area_um2,118817
 cluster_1ghz,excepted_endpoints,268
 cluster_1ghz,exceptions,18
-cluster_1ghz,hold_slack_ns,0.011024
+cluster_1ghz,hold_slack_ns,0.014067
 cluster_1ghz,max_delays_ns,6
 cluster_1ghz,period_ns,1
-cluster_1ghz,power_mw,157.748
-cluster_1ghz,setup_slack_ns,0.071056
-cluster_1ghz,synth_cells,16857
-cluster_1ghz,timed_endpoints,19892
-cluster_1ghz,wire_length_um,324944
+cluster_1ghz,power_mw,157.769
+cluster_1ghz,setup_slack_ns,0.058218
+cluster_1ghz,synth_cells,16861
+cluster_1ghz,timed_endpoints,19900
+cluster_1ghz,wire_length_um,329134
 cluster_dm,bench_cut_net_clocks,12
 cluster_dm,bench_design_cycle_clocks,256
 cluster_dm,bench_workload_end_ns,58582
