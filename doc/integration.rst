@@ -923,11 +923,14 @@ SRAM models) against 1.2's 145.14 mW. The chip budget below rests on release
 measured.
 
 The 1 GHz grade, the low-power build and both derivatives build from 1.3's
-sources too, and read ``REVISION`` 0x13. The sections below give their figures
-as signed off on release 1.2. On 1.3 before the link-marker repair the 1 GHz
-grade and the low-power build passed the sign-off command at both levels in
-recording runs; none of them is signed off or released with the repair. The
-repository's README gives the state of each build.
+sources too, and read ``REVISION`` 0x13. The 1 GHz grade is signed off with the
+release bars at both levels with the link-marker repair (run signoff-12, build
+52a91b7): setup and hold slack of +66.3 and +11.5 ps in the tile and +58.2 and
++14.1 ps in the cluster, and 157.77 mW per cluster at the workload (an
+estimate on typical SRAM models). The low-power build and both derivatives are
+not yet signed off with the repair, and the sections below give their figures
+as signed off on release 1.2. The repository's README gives the state of each
+build.
 
 1 GHz grade
 ~~~~~~~~~~~

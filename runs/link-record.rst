@@ -102,3 +102,17 @@ Its other fifteen figures were written, and it dropped the cluster's power row. 
 The tile's sixteen figures equal its rows, so ``runs/signoff.csv`` did not change for it. The cluster's rows
 changed in cell area, hold and setup slack, power, synthesized cells, timed endpoints and wire length. The
 cluster's bench check took the link-marker cases (16 of 16).
+
+Low-power build
+---------------
+
+The tile's whole run on the build's layouts in the working checkout (``signoff run signoff/tile_lp.toml --record
+-j 12``, tile inputs unchanged since its recording run on 1.3), at commit bd353f6, so that the cluster's power,
+IR-drop and levels checks have a tile report to read:
+
+::
+
+   SIGNOFF PASS tile_lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its sixteen figures equal its rows of ``runs/signoff.csv``: setup / hold +86.6 / +15.0 ps, 11.680 mW at the
+workload (typical, estimate), IR drop 0.31%, mutants 29 of 30 and 16 of 20 (control), cell area 2176.7 um2.

@@ -116,3 +116,6 @@ signoff-11-cluster,cluster-rev13-lm,signoff,128.6,0.0,10.8,0,0,118817
 cluster-48,cluster-dm-lm,7_final,120.7,0.0,10.2,0,0,118817
 1ghz-lm-record-tile,tile-1ghz-13,signoff,66.3,0.0,11.5,0,0,7698.9
 1ghz-lm-record-cluster,cluster-1ghz-lm,signoff,58.2,0.0,14.1,0,0,118817
+signoff-12-tile,tile-1ghz-13,signoff,66.3,0.0,11.5,0,0,7698.9
+signoff-12-cluster,cluster-1ghz-lm,signoff,58.2,0.0,14.1,0,0,118817
+lp-lm-record-tile,tile-lp-13,signoff,86.6,0.0,15.0,0,0,7698.9
