@@ -116,3 +116,37 @@ IR-drop and levels checks have a tile report to read:
 
 Its sixteen figures equal its rows of ``runs/signoff.csv``: setup / hold +86.6 / +15.0 ps, 11.680 mW at the
 workload (typical, estimate), IR drop 0.31%, mutants 29 of 30 and 16 of 20 (control), cell area 2176.7 um2.
+
+The cluster's whole run followed on cluster-44 (``signoff run signoff/cluster_lp.toml --record -j 12``), at
+commit e498c1c:
+
+::
+
+   SIGNOFF PASS cluster_lp: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cluster_lp
+     - recording run on 1.3 before the repair
+   * - setup / hold slack
+     - +84.8 / +10.0 ps
+     - +77.8 / +10.7 ps
+   * - power at the workload (typical, estimate)
+     - 107.80 mW
+     - 107.73 mW
+   * - IR drop, VDD
+     - 0.38%
+     -
+   * - mutants caught, all / control
+     - 28 of 30, 18 of 20
+     -
+   * - cell area
+     - 3833.4 um2
+     - 3824.9 um2
+
+The cluster's rows changed in cell area, hold and setup slack, power, synthesized cells, timed endpoints and wire
+length. Its bench check took the link-marker cases (16 of 16). The mutant survivors are release 1.2's kinds
+(divider clear term 17, net-edge conditions 93 and 104) and the low-power build's SRAM clock-gate enable (6). No
+release run of the build has been made on these rows.

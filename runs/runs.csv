@@ -119,3 +119,4 @@ cluster-48,cluster-dm-lm,7_final,120.7,0.0,10.2,0,0,118817
 signoff-12-tile,tile-1ghz-13,signoff,66.3,0.0,11.5,0,0,7698.9
 signoff-12-cluster,cluster-1ghz-lm,signoff,58.2,0.0,14.1,0,0,118817
 lp-lm-record-tile,tile-lp-13,signoff,86.6,0.0,15.0,0,0,7698.9
+lp-lm-record-cluster,cluster-lp-lm,signoff,84.8,0.0,10.0,0,0,118817

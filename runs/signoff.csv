@@ -51,19 +51,19 @@ cluster_dm,wire_length_um,317314
 cluster_lp,bench_cut_net_clocks,12
 cluster_lp,bench_design_cycle_clocks,256
 cluster_lp,bench_workload_start_ns,47700
-cluster_lp,cell_area_um2,3824.93
+cluster_lp,cell_area_um2,3833.4
 cluster_lp,core_area_um2,47747.4
 cluster_lp,die_area_um2,118817
 cluster_lp,excepted_endpoints,268
 cluster_lp,exceptions,18
-cluster_lp,hold_slack_ns,0.010746
+cluster_lp,hold_slack_ns,0.009996
 cluster_lp,max_delays_ns,6.1765
 cluster_lp,period_ns,1.1765
-cluster_lp,power_mw,107.731
-cluster_lp,setup_slack_ns,0.077764
-cluster_lp,synth_cells,18482
-cluster_lp,timed_endpoints,20034
-cluster_lp,wire_length_um,323024
+cluster_lp,power_mw,107.799
+cluster_lp,setup_slack_ns,0.084792
+cluster_lp,synth_cells,18583
+cluster_lp,timed_endpoints,20038
+cluster_lp,wire_length_um,327174
 cluster_p6,bench_cut_net_clocks,12
 cluster_p6,bench_design_cycle_clocks,256
 cluster_p6,bench_workload_end_ns,135502
