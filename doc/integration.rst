@@ -927,9 +927,12 @@ sources too, and read ``REVISION`` 0x13. The 1 GHz grade is signed off with the
 release bars at both levels with the link-marker repair (run signoff-12, build
 52a91b7): setup and hold slack of +66.3 and +11.5 ps in the tile and +58.2 and
 +14.1 ps in the cluster, and 157.77 mW per cluster at the workload (an
-estimate on typical SRAM models). The low-power build and both derivatives are
-not yet signed off with the repair, and the sections below give their figures
-as signed off on release 1.2. The repository's README gives the state of each
+estimate on typical SRAM models). The low-power build is signed off with the
+release bars at both levels with the repair too (run signoff-13, build
+494e044): +86.6 and +15.0 ps in the tile, +84.8 and +10.0 ps in the cluster,
+and 11.680 and 107.80 mW per tile and per cluster at the workload. Both
+derivatives are not yet signed off with the repair. The sections below give the
+figures as signed off on release 1.2, and the README gives the state of each
 build.
 
 1 GHz grade

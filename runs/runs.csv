@@ -120,3 +120,5 @@ signoff-12-tile,tile-1ghz-13,signoff,66.3,0.0,11.5,0,0,7698.9
 signoff-12-cluster,cluster-1ghz-lm,signoff,58.2,0.0,14.1,0,0,118817
 lp-lm-record-tile,tile-lp-13,signoff,86.6,0.0,15.0,0,0,7698.9
 lp-lm-record-cluster,cluster-lp-lm,signoff,84.8,0.0,10.0,0,0,118817
+signoff-13-tile,tile-lp-13,signoff,86.6,0.0,15.0,0,0,7698.9
+signoff-13-cluster,cluster-lp-lm,signoff,84.8,0.0,10.0,0,0,118817
