@@ -148,5 +148,23 @@ commit e498c1c:
 
 The cluster's rows changed in cell area, hold and setup slack, power, synthesized cells, timed endpoints and wire
 length. Its bench check took the link-marker cases (16 of 16). The mutant survivors are release 1.2's kinds
-(divider clear term 17, net-edge conditions 93 and 104) and the low-power build's SRAM clock-gate enable (6). No
-release run of the build has been made on these rows.
+(divider clear term 17, net-edge conditions 93 and 104) and the low-power build's SRAM clock-gate enable (6). The
+build's release run on these rows is signoff-13 (``runs/signoff-13.rst``).
+
+Six-processor derivative
+------------------------
+
+The tile's whole run on the derivative's layouts in the working checkout (``signoff run signoff/tile_p6.toml
+--record -j 12``, at commit 494e044, tile inputs unchanged since its recording run on 1.3), so that the cluster's
+power, IR-drop and levels checks have a tile report to read. It started after the low-power build's release
+sign-off (signoff-13) had ended, beside that run's own checks, and took 105 minutes, of which the power check's
+workload simulation took most:
+
+::
+
+   SIGNOFF PASS tile_p6: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its sixteen figures equal its rows of ``runs/signoff.csv``: setup / hold +89.0 / +10.4 ps, 23.330 mW over the
+sustained window (typical, estimate), IR drop 0.23%, mutants 29 of 30 and 17 of 20 (control), cell area
+2928.0 um2. The survivors are 11 (a divider gate's test pin at 0), 99 (response-ready inverted), 107 (bit 15 of
+the cycle counter) and 108 (the ring's gap decode).
