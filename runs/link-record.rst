@@ -168,3 +168,37 @@ Its sixteen figures equal its rows of ``runs/signoff.csv``: setup / hold +89.0 /
 sustained window (typical, estimate), IR drop 0.23%, mutants 29 of 30 and 17 of 20 (control), cell area
 2928.0 um2. The survivors are 11 (a divider gate's test pin at 0), 99 (response-ready inverted), 107 (bit 15 of
 the cycle counter) and 108 (the ring's gap decode).
+
+The cluster's whole run followed on cluster-46 (``signoff run signoff/cluster_p6.toml --record -j 12``), at
+commit e9306fc, with the bench of that commit (the first three link-marker cases). It took 88 minutes, the last
+35 of them beside a CI run (ci-12):
+
+::
+
+   SIGNOFF PASS cluster_p6: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cluster_p6
+     - recording run on 1.3 before the repair
+   * - setup / hold slack
+     - +116.7 / +10.7 ps
+     - +80.4 / +11.8 ps
+   * - power over the sustained window (typical, estimate)
+     - 206.10 mW
+     - 205.86 mW
+   * - IR drop, VDD
+     - 0.65%
+     -
+   * - mutants caught, all / control
+     - 29 of 30, 18 of 20
+     -
+   * - cell area
+     - 3502.3 um2
+     - 3567.1 um2
+
+The cluster's rows changed in cell area, hold and setup slack, power, synthesized cells, timed endpoints and wire
+length. The survivors are 16 (a divider's clear term), 93 and 108 (the net edge as the condition of a tile's
+response data and receive-ready loads). No release run of the derivative has been made on these rows.

@@ -122,3 +122,5 @@ lp-lm-record-tile,tile-lp-13,signoff,86.6,0.0,15.0,0,0,7698.9
 lp-lm-record-cluster,cluster-lp-lm,signoff,84.8,0.0,10.0,0,0,118817
 signoff-13-tile,tile-lp-13,signoff,86.6,0.0,15.0,0,0,7698.9
 signoff-13-cluster,cluster-lp-lm,signoff,84.8,0.0,10.0,0,0,118817
+p6-lm-record-tile,tile-p6-13,signoff,89.0,0.0,10.4,0,0,10715
+p6-lm-record-cluster,cluster-p6-lm,signoff,116.7,0.0,10.7,0,0,161204

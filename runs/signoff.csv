@@ -68,19 +68,19 @@ cluster_p6,bench_cut_net_clocks,12
 cluster_p6,bench_design_cycle_clocks,256
 cluster_p6,bench_workload_end_ns,135502
 cluster_p6,bench_workload_start_ns,132811
-cluster_p6,cell_area_um2,3567.11
+cluster_p6,cell_area_um2,3502.29
 cluster_p6,core_area_um2,64875.8
 cluster_p6,die_area_um2,161204
 cluster_p6,excepted_endpoints,276
 cluster_p6,exceptions,18
-cluster_p6,hold_slack_ns,0.011781
+cluster_p6,hold_slack_ns,0.010708
 cluster_p6,max_delays_ns,6.1765
 cluster_p6,period_ns,1.1765
-cluster_p6,power_mw,205.858
-cluster_p6,setup_slack_ns,0.080423
-cluster_p6,synth_cells,15524
-cluster_p6,timed_endpoints,19896
-cluster_p6,wire_length_um,348966
+cluster_p6,power_mw,206.101
+cluster_p6,setup_slack_ns,0.116718
+cluster_p6,synth_cells,15604
+cluster_p6,timed_endpoints,19956
+cluster_p6,wire_length_um,355277
 cluster_rev12,bench_cut_net_clocks,12
 cluster_rev12,bench_design_cycle_clocks,256
 cluster_rev12,bench_workload_start_ns,47700
