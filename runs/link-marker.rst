@@ -1,5 +1,5 @@
 link-marker: the east cycle markers that a link reset takes, and their test
-==========================================================================
+===========================================================================
 
 Release 1.3's barrier judged the first east marker after a link reset by its parity: it counted the marker only
 when the last one counted had parity 0, and took a marker of parity 1 for one sent again when the last one

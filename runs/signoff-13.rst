@@ -1,5 +1,5 @@
 signoff-13: the low-power build of release 1.3 on the link-marker sources, from a clean checkout
-===============================================================================================
+================================================================================================
 
 The release was made from a fresh clone of 494e044, which holds the build's recording rows (link-record,
 ``runs/link-record.rst``), with ``build/`` linked to a folder that held only an earlier build of the same
